@@ -85,3 +85,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 32768
+
+# Outline at RTL freeze: four 53% partitions stacked with channels of at most 30 um and the
+# 3:2 ratio give a die of 2491.65 x 1661.10 um (4,138,881 um2); the bar leaves 1% for snapping
+[[goal]]
+figure = "die_area_um2"
+max = 4180000

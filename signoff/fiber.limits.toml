@@ -37,3 +37,9 @@ max = 16
 [[goal]]
 figure = "bench_slot_latency"
 max = 17
+
+# Outline at RTL freeze: the 53% starting utilization gives a die of 1588.32 x 378.00 um
+# (600,385 um2); the bar leaves 1% for row and site snapping
+[[goal]]
+figure = "die_area_um2"
+max = 606000
