@@ -67,17 +67,21 @@ module decimator (
 
   // Restart entry just written
   // A result two cycles behind a restart entry of its sensor read dec_b one cycle before the
-  // entry's write, so it starts over here instead.
-  reg         written_restart;
-  reg  [7:0]  written_sensor;
+  // entry's write, so it starts over here instead. We compare in cycle 5 against the entry in
+  // cycle 7 and carry the flag, which keeps the compare off the cycle 6 select.
+  wire [7:0] stage5_sensor = sensor_line[39:32];
+  wire [5:0] stage5_generation = generation_line[29:24];
+
+  reg         stage6_forced;
+  reg  [5:0]  stage6_expected;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_restart <= 1'b0;
-      written_sensor <= 8'd0;
+      stage6_forced <= 1'b0;
+      stage6_expected <= 6'd0;
     end else begin
-      written_restart <= restart_entry & ~clear;
-      written_sensor <= stage7_sensor;
+      stage6_forced <= restart_line[5] | (restart_entry & ~clear & (stage7_sensor == stage5_sensor));
+      stage6_expected <= stage5_generation - 6'd1;
     end
   end
 
@@ -104,51 +108,39 @@ module decimator (
   wire        pending = dec_b_read_data[46];
   wire        primed = dec_b_read_data[47];
 
-  wire        forced = restart_line[6] | (written_restart & (written_sensor == stage6_sensor));
-  wire        restart = ~pending | (stage6_generation != previous_generation + 6'd1) | forced;
-  wire        dump = ~restart & (stage6_index == 5'd0);
+  wire        restart = ~pending | (previous_generation != stage6_expected) | stage6_forced;
+  wire        at_dump = stage6_index == 5'd0;
+  wire        dump = ~restart & at_dump;
   wire [23:0] dump_word = {anchor, 18'd0} + window_sum[33:10] + {23'd0, window_sum[9]};
 
-  reg  [5:0]  new_anchor;
+  // Continuing arm, with dump or plain update
+  // A start over needs nothing from the memories, so its values are fixed ahead and restart
+  // only picks between the two arms at the flops.
+  wire [5:0]  kept_anchor = at_dump ? dump_word[23:18] : anchor;
 
-  always @(*) begin
-    if (restart) begin
-      new_anchor = result_phase[23:18];
-    end else if (dump) begin
-      new_anchor = dump_word[23:18];
-    end else begin
-      new_anchor = anchor;
-    end
-  end
-
-  // d against the new anchor, and e = d - rem (no remainder after a start over)
-  wire [5:0]  contribution_upper = result_phase[23:18] - new_anchor;
-  wire [23:0] contribution = {contribution_upper, result_phase[17:0]};
-  wire [26:0] remainder = restart ? 27'd0 : result_remainder;
-  wire [27:0] error = {{4{contribution_upper[5]}}, contribution} -
-                      {remainder[26], remainder};
+  // d against the new anchor, and e = d - rem
+  wire [5:0]  contribution_upper = result_phase[23:18] - kept_anchor;
+  wire [23:0] kept_contribution = {contribution_upper, result_phase[17:0]};
+  wire [27:0] kept_error = {{4{contribution_upper[5]}}, kept_contribution} -
+                           {result_remainder[26], result_remainder};
 
   // Re-base of the carried sum to the new anchor: (anchor_old - anchor_new) x 528 x 2^18
   wire [5:0]  anchor_shift = anchor - dump_word[23:18];
   wire [15:0] rebase = {anchor_shift[5], anchor_shift, 9'd0} +
                        {{6{anchor_shift[5]}}, anchor_shift, 4'd0};
   wire [33:0] rebased_carry = {stage6_carry[32], stage6_carry} + {rebase, 18'd0};
+  wire [33:0] kept_window = at_dump ? rebased_carry : window_sum;
+  wire [32:0] kept_carry = at_dump ? 33'd0 : stage6_carry;
 
-  reg  [33:0] base_window;
-  reg  [32:0] base_carry;
+  // Start-over arm: the anchor is the result's own, so d has no upper part and rem is 0
+  wire [23:0] fresh_contribution = {6'd0, result_phase[17:0]};
+  wire [27:0] fresh_error = {10'd0, result_phase[17:0]};
 
-  always @(*) begin
-    if (restart) begin
-      base_window = 34'd0;
-      base_carry = 33'd0;
-    end else if (dump) begin
-      base_window = rebased_carry;
-      base_carry = 33'd0;
-    end else begin
-      base_window = window_sum;
-      base_carry = stage6_carry;
-    end
-  end
+  wire [5:0]  new_anchor = restart ? result_phase[23:18] : kept_anchor;
+  wire [23:0] contribution = restart ? fresh_contribution : kept_contribution;
+  wire [27:0] error = restart ? fresh_error : kept_error;
+  wire [33:0] base_window = restart ? 34'd0 : kept_window;
+  wire [32:0] base_carry = restart ? 33'd0 : kept_carry;
 
   reg         stage7_emit;
   reg         stage7_primed;

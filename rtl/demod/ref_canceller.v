@@ -279,12 +279,14 @@ module ref_canceller (
   assign lookup_time = select_time;
 
   // Multiplier schedule
-  // Results enter cycle 0 on one parity only, so each multiplier alternates between two
-  // operations of consecutive cycles:
+  // Results enter cycle 0 on one parity only, so the time and ratio multipliers alternate
+  // between two operations of consecutive cycles:
   //   time product   cycle 1  delta x t          cycle 4  V[23:0] x t_prev
   //   ratio product  cycle 3  r x Rq[23:0]       cycle 4  r x Rq[47:24]
-  //   change product cycle 3  V = r x change     cycle 4  V[40:24] x t_prev
-  // where change = delta_new - delta_old of the result's generation.
+  //   change product cycle 3  V = r x change
+  //   upper product  cycle 4  V[40:24] x t_prev
+  // where change = delta_new - delta_old of the result's generation. The change product has
+  // operands straight from flops, because a shared one with selected operands missed the period.
   // serve_slot is high in cycles 1 and 3 of a result and low in cycles 0, 2 and 4.
   reg  [24:0] time_factor;
   reg  [9:0]  time_value;
@@ -344,6 +346,7 @@ module ref_canceller (
   reg  [15:0] change_ratio;
   reg  [24:0] estimate_factor;
   reg  [24:0] change_factor;
+  reg  [16:0] change_upper;
   reg  [23:0] stage3_upper;
   reg  [23:0] stage3_phase;
   reg  [23:0] stage4_phase;
@@ -354,6 +357,7 @@ module ref_canceller (
       change_ratio <= 16'd0;
       estimate_factor <= 25'd0;
       change_factor <= 25'd0;
+      change_upper <= 17'd0;
       stage3_upper <= 24'd0;
       stage3_phase <= 24'd0;
       stage4_phase <= 24'd0;
@@ -361,9 +365,10 @@ module ref_canceller (
       if (~serve_slot) begin
         estimate_ratio <= ratio_read_data;
         change_ratio <= ratio_read_data;
+        change_factor <= stage2_change;
       end
       estimate_factor <= serve_slot ? {stage3_upper[23], stage3_upper} : {1'b0, estimate[23:0]};
-      change_factor <= serve_slot ? {{8{change_full[40]}}, change_full[40:24]} : stage2_change;
+      change_upper <= change_full[40:24];
       stage3_upper <= estimate[47:24];
       stage3_phase <= stage2_phase;
       stage4_phase <= stage3_phase;
@@ -377,10 +382,10 @@ module ref_canceller (
   reg  [15:0] stage5_carry;
   reg  [23:0] stage5_phase;
 
-  wire [15:0] change_multiplier = serve_slot ? change_ratio : {6'd0, previous_time};
   wire signed [39:0] estimate_full = $signed(estimate_ratio) * $signed(estimate_factor);
+  wire signed [27:0] upper_full = $signed(change_upper) * $signed({1'b0, previous_time});
 
-  assign change_full = $signed(change_multiplier) * $signed(change_factor);
+  assign change_full = $signed(change_ratio) * $signed(change_factor);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,7 +395,7 @@ module ref_canceller (
       stage5_phase <= 24'd0;
     end else begin
       estimate_product <= estimate_full;
-      change_product <= change_full[26:0];
+      change_product <= upper_full[26:0];
       stage5_carry <= estimate_product[39:24];
       stage5_phase <= stage4_phase;
     end
