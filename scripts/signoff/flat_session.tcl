@@ -27,9 +27,13 @@ proc stop {message} {
 if {[catch {
 
 # Views of the corner
+# The cells are timed on the platform's copy of the kit's Liberty (revision 0.1.3), which synthesis
+# and the signoff command read. The kit's libs.ref holds the re-characterized 0.1.4, which reads
+# the top's decimator path 0.21 ns slower at the slow corner, so the two sessions would not compare.
+if {![info exists ::env(FLOW_HOME)]} { stop "FLOW_HOME is not set" }
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach size {64x64 256x16 256x48 256x32} {
   lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib
 }
