@@ -161,13 +161,13 @@ says = "XCHECK FAIL"
 name = "clock_partition_late"
 patch = "tests/cases/faults/clock_partition_late.patch"
 command = "make -s own-clock OWN_BUILD=build/fault_flat OWN_DEMOD_OUT=tests/cases/faults/flat_case/demod OWN_FIBER_OUT=tests/cases/faults/flat_case/fiber OWN_CONSTRAINTS=tests/cases/faults/flat_case/constraints"
-says = "clock: func slow: core_clk skew 1.556 ns over 0.7 ns"
+says = "clock: func slow: core_clk skew 1.554 ns over 0.7 ns"
 
 [[fault]]
 name = "flat_link_overload"
 patch = "tests/cases/faults/flat_link_overload.patch"
 command = "make -s own-flat-timing OWN_BUILD=build/fault_flat OWN_DEMOD_OUT=tests/cases/faults/flat_case/demod OWN_FIBER_OUT=tests/cases/faults/flat_case/fiber OWN_CONSTRAINTS=tests/cases/faults/flat_case/constraints"
-says = "flat timing: func slow: setup WNS -9.292 ns, TNS -9.292 ns, 1 endpoints"
+says = "flat timing: func slow: setup WNS -9.299 ns, TNS -9.299 ns, 1 endpoints"
 
 [[fault]]
 name = "keepout_cell"
