@@ -149,3 +149,13 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die, 28,205 cells at the top
      - 3d0264e
+   * - r12_flat_vs_signoff.rst
+     - demod
+     - own flat timing of the r11 databases, cells on sign-off's Liberty
+     - -0.216
+     - -2.16
+     - +0.014
+     - n/a
+     - n/a
+     - n/a
+     - 5af17f9

@@ -39,8 +39,8 @@ flow committed with it; r02 and r03 are at 758d983 and 90e8d6f.
 | Partition setup / hold, every mode and corner | met | +0.160 ns / +0.069 ns | r10 |
 | Top setup, slow corner | met | -0.216 ns (17 endpoints) | r11 |
 | Top hold, every mode and corner | met | +0.014 ns worst (fast corner) | r11 |
-| Clock insertion through the hierarchy | at most 5.1 ns | 2.82 ns slow, 1.22 ns fast (0.91 ns to the partition pins, 1.55 ns inside at slow) | r11 (own clock check) |
-| Clock skew over all registers of all levels | at most 0.7 ns | 0.798 ns slow (0.33 ns of it the ECO's useful skew), 0.322 ns fast; open | r11 (own clock check) |
+| Clock insertion through the hierarchy | at most 5.1 ns | 2.80 ns slow, 1.20 ns fast (0.90 ns to the partition pins, 1.54 ns inside at slow) | r11 databases, own clock check (r12) |
+| Clock skew over all registers of all levels | at most 0.7 ns | 0.799 ns slow (0.33 ns of it the ECO's useful skew), 0.323 ns fast; open | r11 databases, own clock check (r12) |
 | Port-register skew, core_clk | 0.5 ns (sign-off) | 0.24 ns slow | r11 |
 | Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.073%, top 0.58% per rail (sign-off, fed at the five taps per rail); own map 0.91% VSS | r10, r11 |
 | Power, top with four partitions | compared over three runs | see below | r11 (own power check) |
@@ -79,9 +79,9 @@ of r08.
 
 Open, with its figure in signoff/pending: the top's setup slack and electrical limits, and its
 record. Of the own checks, the scan shift passes at both levels and the power check passes; the clock
-check fails on skew (0.798 ns against 0.7) and the GDS layout check on N-well of the cells along
-the keep-out's west edge, 0.14 um inside the quarter; flat timing reads -0.423 ns of setup at the slow
-corner and -0.018 ns of hold at the fast one (runs/r11). Mutant survivors, reset-window hazards found by reading and other known
+check fails on skew (0.799 ns against 0.7) and the GDS layout check on N-well of the cells along
+the keep-out's west edge, 0.14 um inside the quarter; flat timing reads the same -0.216 ns of setup at the slow
+corner as sign-off and meets hold (runs/r12). Mutant survivors, reset-window hazards found by reading and other known
 weaknesses are in doc/verification.rst.
 
 ## Building and testing
