@@ -154,9 +154,9 @@ violation on r11:
   These paths keep at least 3.3 ns of setup slack at the slow corner and 0.18 ns of hold slack
   at the fast one.
 * Port paths differ by up to 0.115 ns at the slow corner. The port delays count from the mean
-  clock arrival at the registers. In plain ``sta`` the constraint helper counts the partitions'
-  flops and the SRAM clock pins in that mean, while in sign-off's ``openroad`` session it leaves
-  block masters out. The worst port slacks are 0.398 ns in sign-off against 0.513 ns flat for
+  clock arrival at the registers. In plain ``sta`` the ``at_mean_arrival`` procedure that the SDC
+  sources counts the partitions' flops and the SRAM clock pins in that mean, while in sign-off's
+  ``openroad`` session it leaves block masters out. The worst port slacks are 0.398 ns in sign-off against 0.513 ns flat for
   setup at the slow corner, and 0.335 ns against 0.303 ns for hold.
 * The flow's own stages read the kit's 0.1.4 cells (``flow/common.tcl``: placement, clock tree,
   routing, ECO and the partition view), as do the power, IR and scan scripts. Synthesis and
