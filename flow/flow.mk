@@ -240,3 +240,54 @@ build/%/final.gds: build/%/final.odb flow/gds.py
 build/%/route.png: build/%/final.gds flow/route_image.py
 	klayout -b -r flow/route_image.py -rd gds=$< -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  -rd image=$@ -rd pixels=2000
+
+# Hand-off views of both levels in build/views/LEVEL, from the final databases. Each Liberty
+# view is written in a session of its own, with only its corner loaded. The kit's extraction
+# rules hold one process corner, so the three SPEF files carry the same parasitics.
+VIEW_LEVELS = fiber demod
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift bist
+view_files = $(addprefix build/views/$(1)/,$(1).gds $(1).lef $(1).v $(1)_supply.v \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc))
+
+.PHONY: views
+views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level)))
+	scripts/check_view_sdc.sh $(filter %.sdc,$^)
+
+# The finishing session writes the netlist and parasitics after the database
+build/%/final.v build/%/final.spef: build/%/final.odb
+	@test -f $@
+
+build/demod/demod.lef: build/demod/final.odb flow/demod/abstract.tcl
+	$(call stage,demod,flow/demod/abstract.tcl,abstract_lef,FLOW_CORNER=lef)
+
+build/demod/demod_%.lib: build/demod/final.odb build/demod/final.spef build/fiber/fiber_%.lib \
+  flow/demod/abstract.tcl $(DEMOD_SDC)
+	$(call stage,demod,flow/demod/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
+
+define level_views
+build/views/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1).lef: build/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1)_%.spef: build/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1).v build/views/$(1)/$(1)_supply.v &: build/$(1)/final.odb build/$(1)/final.v flow/views.tcl
+	$$(call stage,$(1),flow/views.tcl,views_netlist,FLOW_VIEW=netlist)
+
+build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/views.tcl constraints/$(1).sdc \
+  constraints/$(1)_%.sdc
+	$$(call stage,$(1),flow/views.tcl,views_$$*,FLOW_VIEW=$$*)
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
