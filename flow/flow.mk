@@ -291,3 +291,18 @@ build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/vie
 	$$(call stage,$(1),flow/views.tcl,views_$$*,FLOW_VIEW=$$*)
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+
+# The top's slow Liberty view against flat timing of the top and its partitions, first under
+# the conditions that the view is written in, then under the functional sign-off constraints
+.PHONY: views-compare
+views-compare: build/views/demod/demod_slow.lib build/demod/final.v build/demod/final.spef build/fiber/final.v \
+  build/fiber/final.spef scripts/compare_views.tcl
+	@for variant in view signoff; do \
+	  log=build/views/compare_$$variant.log; \
+	  VIEWS_CONSTRAINTS=$$variant sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep "^views compare" $$log; \
+	  if [ $$status -ne 0 ] || [ $$(grep -c "^views compare" $$log) -ne 5 ]; then \
+	    tail -n 20 $$log; echo "views compare: the $$variant session failed, exit $$status"; exit 1; \
+	  fi; \
+	done

@@ -79,11 +79,15 @@ if {$corner eq "lef"} {
 # One corner in the session, so each view keeps its own delays. The view carries no port
 # drivers, as the partition's does, because the chip times its own drivers into the pins.
 # The constraints' set_driving_cell is skipped here for that reason.
+# The parasitics are read again after the constraints, to drop the delays that their
+# mean-arrival search leaves behind. Without it every output table counts the 0.02 pF load
+# twice, about 0.09 ns too slow at the slow corner.
 load_stage final $corner
 set ::clock_tree_built 1
 read_spef $build/final.spef
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_constraints flow
+read_spef $build/final.spef
 write_timing_model -library_name demod_$corner -cell_name demod $build/demod_$corner.lib
 puts "flow: wrote $build/demod_$corner.lib"
