@@ -1,8 +1,13 @@
 # The top's slow Liberty view against flat timing of the top and its four partitions, on a few
-# port paths. Run with sta from the project's root; VIEWS_CONSTRAINTS is 'signoff' (the
+# port paths. Run with sta from the project's root. VIEWS_CONSTRAINTS is 'signoff' (the
 # functional mode as signed off) or 'view' (the conditions under which the view is written).
+# VIEWS_DEMOD_NETLIST, VIEWS_DEMOD_SPEF, VIEWS_FIBER_NETLIST and VIEWS_FIBER_SPEF name the flat
+# session's netlists and slow parasitics.
 
 set variant $::env(VIEWS_CONSTRAINTS)
+foreach name {DEMOD_NETLIST DEMOD_SPEF FIBER_NETLIST FIBER_SPEF} {
+  set [string tolower $name] $::env(VIEWS_$name)
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set view build/views/demod/demod_slow.lib
 set load 0.02
@@ -12,7 +17,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach file [list $view build/demod/final.v build/fiber/final.v build/demod/final.spef build/fiber/final.spef] {
+foreach file [list $view $demod_netlist $fiber_netlist $demod_spef $fiber_spef] {
   if {![file exists $file]} { stop "no $file" }
 }
 if {$variant ni {signoff view}} { stop "VIEWS_CONSTRAINTS is $variant, not signoff or view" }
@@ -91,14 +96,14 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach size {64x64 256x16 256x48 256x32} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
-read_verilog build/demod/final.v
-read_verilog build/fiber/final.v
+read_verilog $demod_netlist
+read_verilog $fiber_netlist
 if {[catch {link_design -no_black_boxes demod} message]} { stop "link: $message" }
-read_spef build/demod/final.spef
+read_spef $demod_spef
 set partitions [get_cells -filter "ref_name == fiber" *]
 if {[llength $partitions] != 4} { stop "[llength $partitions] partitions, 4 expected" }
 foreach partition $partitions {
-  read_spef -path [get_full_name $partition] build/fiber/final.spef
+  read_spef -path [get_full_name $partition] $fiber_spef
 }
 
 # The view is written from the flow's constraints without port drivers, and write_timing_model
