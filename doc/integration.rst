@@ -4,9 +4,9 @@ Pachanga-DEMOD integration notes
 ``demod`` is a hard block that demodulates the four fibers of the seismic-array interrogator. It
 takes the four ADC buses on its west edge, sends the phase stream from its east edge, and has its
 register port, TAP, scan ports, clocks and resets on its south edge. The outline is a 3:2
-rectangle, 2,582.37 x 1,721.58 um in the current placement run. The final size, pin positions and
-supply taps come with the block's LEF from the final layout. The ports, registers and their rules
-are given in Pachanga-DEMOD interface.
+rectangle, 2,491.65 x 1,661.10 um in the final layout of run r11. ``make views`` writes the
+views that the chip needs (section Views). The ports, registers and their rules are given in
+Pachanga-DEMOD interface.
 
 Clocks
 ------
@@ -34,52 +34,220 @@ them, so the chip need not relate their phases. Inside the block, clock insertio
 5.1 ns (2.3 ns from the top's pin to the partition pins and 2.8 ns inside a partition), and the
 skew over all registers of all levels is at most 0.7 ns.
 
-Port timing
------------
+Pins
+----
 
-Every port budget counts from the mean arrival of the port's clock at the block's port
-registers, which is the convention of the sign-off port checks. The chip must therefore launch
-and capture the block's synchronous ports with a clock in step with that mean internal arrival,
-not with the clock at the block's pin. With a mean ``core_clk`` arrival A, for example, the ADC
-data may change from A to A + 3.4 ns after a ``core_clk`` edge at the pin, and ``phase_data`` is
-stable from A + 3.75 ns until A + 7.5 ns. Counted from the pin, the 3.75 ns output budget would
-end before a flop clocked 5.1 ns late could launch.
-
-The arrivals below come from the sign-off run of the routed top (runs/r11), in the functional
-mode. The last column is the largest distance of a port register's clock from that mean.
+Every signal pin is a rectangle 0.20 um wide and 0.72 um deep at the die edge, on Metal3 on the
+west and east edges and on Metal2 on the south edge. The table gives the span of the pin centres along the edge,
+counted from the south-west corner. The LEF gives each bit's own position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 26 7 7 14 14 32
 
-   * - Clock
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge, layer
+     - Pin centres (um)
+   * - ``adc0_data``, ``adc0_frame``
+     - in
+     - 14, 1
+     - ``core_clk``
+     - west, Metal3
+     - y 1,329.30 to 1,358.70
+   * - ``adc1_data``, ``adc1_frame``
+     - in
+     - 14, 1
+     - ``core_clk``
+     - west, Metal3
+     - y 921.90 to 951.30
+   * - ``adc2_data``, ``adc2_frame``
+     - in
+     - 14, 1
+     - ``core_clk``
+     - west, Metal3
+     - y 709.80 to 739.20
+   * - ``adc3_data``, ``adc3_frame``
+     - in
+     - 14, 1
+     - ``core_clk``
+     - west, Metal3
+     - y 302.40 to 331.80
+   * - ``phase_valid``, ``phase_data``
+     - out
+     - 1, 32
+     - ``core_clk``
+     - east, Metal3
+     - y 436.80 to 506.10
+   * - ``phase_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - east, Metal3
+     - y 441.00
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - ``reg_clk``
+     - south, Metal2
+     - x 1,659.36 to 1,947.36
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - south, Metal2
+     - x 1,654.56 to 1,942.56
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck`` rise
+     - south, Metal2
+     - x 1,683.36 and 1,887.36
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1
+     - ``tck`` fall
+     - south, Metal2
+     - x 1,925.76 and 1,889.76
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - ``core_clk``
+     - south, Metal2
+     - x 1,649.76 to 1,961.76
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - ``core_clk``
+     - south, Metal2
+     - x 1,803.36 and 1,796.16
+   * - ``core_clk``, ``reg_clk``, ``tck``
+     - in
+     - 1
+     -
+     - south, Metal2
+     - x 1,952.16, 1,810.56 and 1,791.36
+   * - ``core_rst_n``, ``reg_rst_n``, ``trst_n``
+     - in
+     - 1
+     - asynchronous
+     - south, Metal2
+     - x 1,949.76, 1,714.56 and 1,896.96
+   * - ``VDD``, ``VSS``
+     - inout
+     - 1
+     -
+     - south and west, TopMetal2
+     - five taps each (section Supply and floorplan)
+
+The sample buses sit in channel order beside their own partitions, fiber 0 at the north. The
+phase stream leaves the east edge level with the output buffer, and the south pins lie under the
+top's logic column.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of the port's clock over the block's registers,
+which is the convention of the sign-off port checks. The chip must therefore launch and capture
+the block's synchronous ports with a clock in step with that mean internal arrival, not with the
+clock at the block's pin. With a mean ``core_clk`` arrival A, for example, the ADC data may change
+from A to A + 3.4 ns after a ``core_clk`` edge at the pin, and ``phase_data`` is stable from
+A + 3.75 ns until A + 7.5 ns. Counted from the pin, the 3.75 ns output budget would end before a
+flop clocked 5.1 ns late could launch.
+
+The table gives, for each port group and corner, the mean arrival and the span of clock arrivals
+at the group's port registers (the first register behind an input and the last one ahead of an
+output), in the functional mode. The last column is the largest distance of a port register from
+the mean. The means are the figures of the sign-off run of the routed top (runs/r11), and the
+spans come from ``make port-arrivals`` on that run's netlists and parasitics. An arrival is the
+midpoint of the earliest and latest arrival with the 5% derates, counted from the clock edge at
+the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners are slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 16 22 16
+
+   * - Port group
+     - Clock
      - Corner
-     - Mean arrival at the port registers
-     - Largest distance from the mean
-   * - ``core_clk``
-     - slow (1.08 V, 125 C)
-     - 2.28 ns
-     - 0.24 ns
-   * - ``core_clk``
-     - fast (1.32 V, -40 C)
-     - 0.98 ns
-     - 0.06 ns
-   * - ``reg_clk``
-     - slow (1.08 V, 125 C)
-     - 0.66 ns
-     - 0.02 ns
-   * - ``reg_clk``
-     - fast (1.32 V, -40 C)
-     - 0.28 ns
-     - 0.01 ns
-   * - ``tck``
-     - slow (1.08 V, 125 C)
-     - 0.69 ns
-     - 0.08 ns
-   * - ``tck``
-     - fast (1.32 V, -40 C)
-     - 0.29 ns
-     - 0.04 ns
+     - Mean arrival (ns)
+     - Port registers (ns)
+     - Largest distance (ns)
+   * - sample buses
+     - ``core_clk``
+     - slow
+     - 2.28
+     - 2.04 to 2.07
+     - 0.24
+   * - 
+     - 
+     - typical
+     - 1.44
+     - 1.35 to 1.37
+     - 0.09
+   * - 
+     - 
+     - fast
+     - 0.98
+     - 0.96 to 0.98
+     - 0.02
+   * - phase stream
+     - ``core_clk``
+     - slow
+     - 2.28
+     - 2.16 to 2.30
+     - 0.12
+   * - 
+     - 
+     - typical
+     - 1.44
+     - 1.36 to 1.45
+     - 0.08
+   * - 
+     - 
+     - fast
+     - 0.98
+     - 0.92 to 0.99
+     - 0.06
+   * - register port
+     - ``reg_clk``
+     - slow
+     - 0.66
+     - 0.64 to 0.67
+     - 0.02
+   * - 
+     - 
+     - typical
+     - 0.41
+     - 0.40 to 0.42
+     - 0.01
+   * - 
+     - 
+     - fast
+     - 0.28
+     - 0.26 to 0.28
+     - 0.01
+   * - TAP
+     - ``tck``
+     - slow
+     - 0.69
+     - 0.69 to 0.78
+     - 0.08
+   * - 
+     - 
+     - typical
+     - 0.43
+     - 0.43 to 0.50
+     - 0.06
+   * - 
+     - 
+     - fast
+     - 0.29
+     - 0.28 to 0.33
+     - 0.04
 
 .. list-table::
    :header-rows: 1
@@ -144,23 +312,191 @@ Each reset can also be applied alone later:
 * ``trst_n`` leaves everything else running. A BIST run in progress completes, and the reset never
   starts one.
 
+TAP
+---
+
+The block's TAP is an IEEE 1149.1 controller with a 4-bit instruction register, for the memory
+BIST and the block's identification. ``tms`` and ``tdi`` are sampled on the rising edge of
+``tck``, and ``tdo`` and ``tdo_en`` change on the falling edge. ``tdo_en`` is high only in
+Shift-IR and Shift-DR, so the chip can drive its own ``tdo`` or its scan chain from ``tdo`` while
+``tdo_en`` is high. ``trst_n`` puts the controller in Test-Logic-Reset, where IDCODE is selected.
+Capture-IR loads 0001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Instruction
+     - Code
+     - Data register
+     - Use
+   * - ``IDCODE``
+     - 0001
+     - 32 bits
+     - captures 0x1DE30001 (version 1, part 0xDE30, manufacturer field 0). Selected after reset.
+   * - ``BIST_START``
+     - 1000
+     - 1 bit
+     - Update-DR starts a memory BIST run, whatever bit was shifted in. Captures 0.
+   * - ``BIST_RESULT``
+     - 1001
+     - 18 bits
+     - captures the fail bits (15:0), done (16) and busy (17). The fail bits read zero until done.
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+     - captures 0
+
+The block has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST fall to BYPASS. The chip's
+boundary scan must come from the chip's own TAP, with the block's TAP on a chain behind it or on
+its own pins. As an example, after ``trst_n`` the sequence ``tms`` 0, 1, 0, 0 on four rising
+edges of ``tck`` reaches Shift-DR with IDCODE selected, and the next 32 cycles shift 0x1DE30001
+out of ``tdo``, least significant bit first.
+
 Supply and floorplan
 --------------------
 
-The block is fed from the chip's ring through five taps per rail (VDD and VSS) on TopMetal2:
-three on the south edge and two on the west edge. Inside the block TopMetal2 carries power only,
-and signals use Metal1 to TopMetal1. The tap positions come with the LEF.
+The block is fed from the chip's ring through five taps per rail (VDD and VSS) on TopMetal2,
+three on the south edge and two on the west edge. Each tap is a 10 x 10 um square pin at the die
+edge, and its centre is given below. The south taps of the two rails come in pairs 30 um apart,
+and the west taps sit high, toward fiber 0, which is farthest from the south edge.
 
-The north-east quarter of the outline (a quarter of the width and a quarter of the height) is kept
-out for the chip's process monitor and its quiet supply. The block puts nothing below TopMetal2 in
-it, so the chip can place the monitor there and reach it from the block's north and east edges.
-Where the chip's TopMetal2 runs beside the block's for more than 50 um and either line is wider
-than 5 um, the two must be 5 um apart (the kit's rule TM2.bR).
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Rail
+     - Edge
+     - Tap centres (um)
+   * - VDD
+     - south
+     - (334.00, 5.00), (857.00, 5.00), (1,380.00, 5.00)
+   * - VSS
+     - south
+     - (304.00, 5.00), (827.00, 5.00), (1,350.00, 5.00)
+   * - VDD
+     - west
+     - (5.00, 1,016.00), (5.00, 1,456.00)
+   * - VSS
+     - west
+     - (5.00, 1,036.00), (5.00, 1,476.00)
+
+Inside the block TopMetal2 carries power only, in straps 10 um wide that run east to west across
+the whole outline, VDD and VSS in turn every 20 um. Signals use Metal1 to TopMetal1. The grid
+generator also leaves a small pin at each end of every TopMetal2 strap in the layout, but the LEF
+shows only the taps, and the IR figures below assume that the chip feeds the block at the taps
+alone.
+
+The keep-out for the chip's process monitor and its quiet supply covers the north-east quarter
+of the outline, from (1,868.64, 1,243.62) um to the corner at (2,491.65, 1,661.10) um, which is
+623.01 x 417.48 um. Its south-west corner lies on the block's row and site grid, so it is a little
+larger than a quarter of the width and height. The block puts nothing below TopMetal2 in it, so
+the chip can place the monitor there and reach it from the block's north and east edges on
+Metal1 to TopMetal1. The block's TopMetal2 straps do cross it. Where the chip's TopMetal2 runs
+beside the block's for more than 50 um and either line is wider than 5 um, the two must be 5 um
+apart (the kit's rule TM2.bR).
 
 The block's static IR drop at virus power, counted from the taps, is at most 0.5% inside a
 partition and 1.1% in the top, 1.6% in all, which is 2% at 1.25 times virus power. The chip's
 drop up to the taps comes on top of this. The block's power at the virus, workload and BIST runs
 will be given from the final layout (to be measured).
+
+Views
+-----
+
+``make views`` writes the hand-off views of the top and of the partition into
+``build/views/demod`` and ``build/views/fiber``. Every view is made from the level's final
+database (``build/LEVEL/final.odb`` with its netlist, extraction and GDS), so it is redone when
+that database changes. The views are build products and are not committed. The figures in this
+section come from views built on the final databases of run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the final layout. The top's contains the partitions, the SRAMs and the cells.
+   * - ``LEVEL.lef``
+     - the abstract, with its pins and obstructions (below)
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model at each corner, each written in an OpenROAD session that holds only that
+       corner
+   * - ``LEVEL.v``, ``LEVEL_supply.v``
+     - gate netlist without and with supply pins. Both contain the fill and antenna cells.
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics
+   * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - the constraints of each mode, written out by ``write_sdc`` after reading them
+
+The partition's LEF blocks Metal1 to Metal5 over its whole outline and shows its TopMetal1 supply
+straps as pins, which is what the top's grid lands on. The top's LEF blocks Metal1 to TopMetal1
+everywhere except in the keep-out, and TopMetal2 over the whole outline, because its straps cross
+the keep-out too. Its only supply pins are the ten taps.
+
+The Liberty views carry no port drivers, no derating and no clock uncertainty, so the chip's own
+values apply on top. The top's views are written with the flow's constraints, in which
+``test_mode`` is low and ``scan_en`` is free, so they hold the functional arcs of all three clocks
+and the scan shift arcs of ``core_clk``. The partition's views are the ones that the top was
+built and timed against.
+
+The written SDC files stand alone. ``make views`` fails if one of them holds a ``source`` command
+or names a file of the project or the tools. Each port budget is written against the reference
+register that the constraints pick, the one nearest the mean arrival at the slow and fast corners,
+so the files time the block's own netlist only. The reasons for the timing exceptions are given
+in the constraints that they are written from.
+
+The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the
+same nominal parasitics, and the Liberty views are timed with them. The sign-off run scales the
+capacitance by 1.12 at the slow corner and by 0.88 at the fast one. At the slow corner that makes
+the views slightly optimistic, by up to 0.06 ns on the paths below.
+
+``make views-compare`` times four port paths of the top's slow Liberty view against the flat
+netlists of the top and its four partitions in OpenSTA. Setup is counted from the clock edge at
+the clock pin, like the view's setup arcs, and clock to output is taken at the 0.02 pF load of the
+constraints. The first flat column uses the view's own parasitics and conditions (no drivers,
+derating or uncertainty), the second the same conditions with the sign-off run's parasitics, and
+the last the functional constraints and parasitics as signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Path, slow corner
+     - Liberty view (ns)
+     - Flat, view's conditions (ns)
+     - Flat, sign-off parasitics (ns)
+     - Flat, as signed off (ns)
+   * - ``adc1_data[5]`` setup to ``core_clk``
+     - 1.014
+     - 1.020
+     - 0.996
+     - 1.215
+   * - ``reg_req`` setup to ``reg_clk``
+     - 0.538
+     - 0.538
+     - 0.546
+     - 0.806
+   * - ``core_clk`` to ``phase_data[11]``
+     - 2.767
+     - 2.770
+     - 2.827
+     - 3.267
+   * - ``tck`` falling to ``tdo``
+     - 1.359
+     - 1.362
+     - 1.384
+     - 1.526
+
+``adc1_data[5]`` and ``phase_data[11]`` are the bits with the largest figures in the view. Under
+the same conditions the view agrees with the flat netlists within 7 ps. The sign-off parasitics
+move the figures by up to 0.06 ns, which the views leave out as described above. The rest of the
+last column is the margin of the sign-off constraints: 0.22 ns of setup uncertainty, 5% derating
+early and late, and a ``sg13g2_buf_4`` driver on every input, the clock pins included. The driver
+on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to that clock's arrival, which
+lengthens its clock-to-output figures and shortens its setup ones. The chip adds its own
+uncertainty, derating and drivers to the view in their place.
 
 Scan and test mode
 ------------------

@@ -292,25 +292,28 @@ build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/vie
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
 
-# The top's slow Liberty view against flat timing of the top and its partitions, first with the
-# view's own parasitics and under the conditions that it is written in, then as signed off:
-# the sign-off run's netlists and parasitics (OWN_DEMOD_OUT, OWN_FIBER_OUT) and constraints
+# The top's slow Liberty view against flat timing of the top and its partitions: under the
+# conditions that the view is written in, first with its own parasitics and then with those of
+# the sign-off run (OWN_DEMOD_OUT, OWN_FIBER_OUT), and last as signed off, with that run's
+# netlists and parasitics and the functional constraints
 .PHONY: views-compare port-arrivals
-VIEWS_FLAT_view = VIEWS_DEMOD_NETLIST=build/demod/final.v VIEWS_DEMOD_SPEF=build/views/demod/demod_slow.spef \
+VIEWS_FLAT_views = VIEWS_DEMOD_NETLIST=build/demod/final.v VIEWS_DEMOD_SPEF=build/views/demod/demod_slow.spef \
   VIEWS_FIBER_NETLIST=build/fiber/final.v VIEWS_FIBER_SPEF=build/views/fiber/fiber_slow.spef
 VIEWS_FLAT_signoff = VIEWS_DEMOD_NETLIST=$(OWN_DEMOD_OUT)/layout/final.v \
   VIEWS_DEMOD_SPEF=$(OWN_DEMOD_OUT)/parasitics/slow_1p08V_125C.spef \
   VIEWS_FIBER_NETLIST=$(OWN_FIBER_OUT)/layout/final.v VIEWS_FIBER_SPEF=$(OWN_FIBER_OUT)/parasitics/slow_1p08V_125C.spef
 views-compare: build/views/demod/demod_slow.lib build/views/demod/demod_slow.spef build/views/fiber/fiber_slow.spef \
   build/demod/final.v build/fiber/final.v scripts/compare_views.tcl
-	@for variant in view signoff; do \
-	  log=build/views/compare_$$variant.log; \
-	  if [ $$variant = view ]; then flat="$(VIEWS_FLAT_view)"; else flat="$(VIEWS_FLAT_signoff)"; fi; \
-	  env $$flat VIEWS_CONSTRAINTS=$$variant sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
+	@for session in view,views view,signoff signoff,signoff; do \
+	  constraints=$${session%,*}; parasitics=$${session#*,}; \
+	  log=build/views/compare_$${constraints}_$$parasitics.log; \
+	  if [ $$parasitics = views ]; then flat="$(VIEWS_FLAT_views)"; else flat="$(VIEWS_FLAT_signoff)"; fi; \
+	  env $$flat VIEWS_CONSTRAINTS=$$constraints VIEWS_LABEL=$$constraints/$$parasitics \
+	    sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep "^views compare" $$log; \
 	  if [ $$status -ne 0 ] || [ $$(grep -c "^views compare" $$log) -ne 5 ]; then \
-	    tail -n 20 $$log; echo "views compare: the $$variant session failed, exit $$status"; exit 1; \
+	    tail -n 20 $$log; echo "views compare: the $$session session failed, exit $$status"; exit 1; \
 	  fi; \
 	done
 

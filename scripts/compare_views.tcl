@@ -2,9 +2,10 @@
 # port paths. Run with sta from the project's root. VIEWS_CONSTRAINTS is 'signoff' (the
 # functional mode as signed off) or 'view' (the conditions under which the view is written).
 # VIEWS_DEMOD_NETLIST, VIEWS_DEMOD_SPEF, VIEWS_FIBER_NETLIST and VIEWS_FIBER_SPEF name the flat
-# session's netlists and slow parasitics.
+# session's netlists and slow parasitics, and VIEWS_LABEL names the session in the printout.
 
 set variant $::env(VIEWS_CONSTRAINTS)
+set label $::env(VIEWS_LABEL)
 foreach name {DEMOD_NETLIST DEMOD_SPEF FIBER_NETLIST FIBER_SPEF} {
   set [string tolower $name] $::env(VIEWS_$name)
 }
@@ -140,7 +141,7 @@ proc flat_output {port clock edge} {
   return [sta::time_sta_ui [expr {[$end data_arrival_time] - $launch}]]
 }
 
-puts [format "views compare (%s): %-28s %8s %8s %8s" $variant path view flat difference]
+puts [format "views compare: %-18s %-30s %8s %8s %8s" $label path view flat difference]
 foreach row [list \
   [list "$adc_pin setup" [view_arc $adc_pin core_clk setup_rising] [flat_setup $adc_pin]] \
   [list "reg_req setup" [view_arc reg_req reg_clk setup_rising] [flat_setup reg_req]] \
@@ -148,6 +149,6 @@ foreach row [list \
     [flat_output $phase_pin core_clk rise]] \
   [list "tdo clock to output" [view_arc tdo tck falling_edge] [flat_output tdo tck fall]]] {
   lassign $row name from_view from_flat
-  puts [format "views compare (%s): %-28s %8.3f %8.3f %8.3f" $variant $name $from_view $from_flat \
+  puts [format "views compare: %-18s %-30s %8.3f %8.3f %8.3f" $label $name $from_view $from_flat \
     [expr {$from_flat - $from_view}]]
 }

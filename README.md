@@ -104,6 +104,14 @@ in the top's detailed routing. Other targets: `make bench`, `make xcheck`, `make
 scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
 unmodified file by its last commit, so only stages whose inputs changed are redone.
 
+    make views
+
+writes the hand-off views of both levels from their final databases into build/views/fiber and
+build/views/demod: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and
+without supply pins, SPEF and the SDC of each mode. `make views-compare` times the top's slow
+Liberty view against the flat netlists, and `make port-arrivals` gives the clock arrival at the
+port registers. doc/integration.rst describes the views and their figures.
+
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts ($FLOW_HOME), Yosys, Verilator, Icarus Verilog, KLayout and Python 3, with
 the IHP SG13G2 PDK in $PDK_ROOT. The own power check also needs Debian's `verilator` package
@@ -120,6 +128,6 @@ when the top bench is built with tracing.
 | constraints/ | SDC per level and mode |
 | flow/ | synthesis settings and the Tcl stages of both levels, ECO included |
 | signoff/ | `signoff` configurations, the locked limits and the pending list |
-| scripts/ | own checks |
+| scripts/ | own checks, the comparison of the views and the port arrivals |
 | doc/ | specification, interface, design review, integration notes, verification |
 | runs/ | run table, records and pictures |
