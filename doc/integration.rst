@@ -34,6 +34,9 @@ them, so the chip need not relate their phases. Inside the block, clock insertio
 5.1 ns (2.3 ns from the top's pin to the partition pins and 2.8 ns inside a partition), and the
 skew over all registers of all levels is at most 0.7 ns.
 
+The clock pins load the chip's clock nets with 153 fF (``core_clk``), 18 fF (``reg_clk``) and
+34 fF (``tck``) at the slow corner, as the Liberty views give them, wire included.
+
 Pins
 ----
 
