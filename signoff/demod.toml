@@ -180,3 +180,9 @@ name = "tm2_close_strap"
 patch = "tests/cases/faults/layout_tm2_close_strap.patch"
 command = "tests/cases/faults/layout_case/build.sh build/fault_layout && make -s own-layout-demod own-layout-gds OWN_BUILD=build/fault_layout OWN_DEMOD_DB=build/fault_layout/demod.odb OWN_FIBER_LEF=tests/cases/faults/layout_case/fiber.lef OWN_DEMOD_GDS=build/fault_layout/demod.gds"
 says = "layout gds: FAIL TM2.bR: 4.00 um at (305,97;309,403)"
+
+[[fault]]
+name = "view_sdc_sources"
+patch = "tests/cases/faults/view_sdc_sources.patch"
+command = "scripts/check_view_sdc.sh tests/cases/faults/view_sdc_case/demod_func.sdc"
+says = "VIEW SDC FAIL: tests/cases/faults/view_sdc_case/demod_func.sdc reads or names files outside itself"
