@@ -240,3 +240,93 @@ build/%/final.gds: build/%/final.odb flow/gds.py
 build/%/route.png: build/%/final.gds flow/route_image.py
 	klayout -b -r flow/route_image.py -rd gds=$< -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  -rd image=$@ -rd pixels=2000
+
+# Hand-off views of both levels in build/views/LEVEL, from the final databases. Each Liberty
+# view is written in a session of its own, with only its corner loaded. The kit's extraction
+# rules hold one process corner, so the three SPEF files carry the same parasitics.
+VIEW_LEVELS = fiber demod
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift bist
+view_files = $(addprefix build/views/$(1)/,$(1).gds $(1).lef $(1).v $(1)_supply.v \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc))
+
+.PHONY: views
+views: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level)))
+	scripts/check_view_sdc.sh $(filter %.sdc,$^)
+
+# The finishing session writes the netlist and parasitics after the database
+build/%/final.v build/%/final.spef: build/%/final.odb
+	@test -f $@
+
+build/demod/demod.lef: build/demod/final.odb flow/demod/abstract.tcl
+	$(call stage,demod,flow/demod/abstract.tcl,abstract_lef,FLOW_CORNER=lef)
+
+build/demod/demod_%.lib: build/demod/final.odb build/demod/final.spef build/fiber/fiber_%.lib \
+  flow/demod/abstract.tcl $(DEMOD_SDC)
+	$(call stage,demod,flow/demod/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
+
+define level_views
+build/views/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1).lef: build/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1)_%.spef: build/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1).v build/views/$(1)/$(1)_supply.v &: build/$(1)/final.odb build/$(1)/final.v flow/views.tcl
+	$$(call stage,$(1),flow/views.tcl,views_netlist,FLOW_VIEW=netlist)
+
+build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/views.tcl constraints/$(1).sdc \
+  constraints/$(1)_%.sdc
+	$$(call stage,$(1),flow/views.tcl,views_$$*,FLOW_VIEW=$$*)
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+
+# The top's slow Liberty view against flat timing of the top and its partitions: under the
+# conditions that the view is written in, first with its own parasitics and then with those of
+# the sign-off run (OWN_DEMOD_OUT, OWN_FIBER_OUT), and last as signed off, with that run's
+# netlists and parasitics and the functional constraints
+.PHONY: views-compare port-arrivals
+VIEWS_FLAT_views = VIEWS_DEMOD_NETLIST=build/demod/final.v VIEWS_DEMOD_SPEF=build/views/demod/demod_slow.spef \
+  VIEWS_FIBER_NETLIST=build/fiber/final.v VIEWS_FIBER_SPEF=build/views/fiber/fiber_slow.spef
+VIEWS_FLAT_signoff = VIEWS_DEMOD_NETLIST=$(OWN_DEMOD_OUT)/layout/final.v \
+  VIEWS_DEMOD_SPEF=$(OWN_DEMOD_OUT)/parasitics/slow_1p08V_125C.spef \
+  VIEWS_FIBER_NETLIST=$(OWN_FIBER_OUT)/layout/final.v VIEWS_FIBER_SPEF=$(OWN_FIBER_OUT)/parasitics/slow_1p08V_125C.spef
+views-compare: build/views/demod/demod_slow.lib build/views/demod/demod_slow.spef build/views/fiber/fiber_slow.spef \
+  build/demod/final.v build/fiber/final.v scripts/compare_views.tcl
+	@for session in view,views view,signoff signoff,signoff; do \
+	  constraints=$${session%,*}; parasitics=$${session#*,}; \
+	  log=build/views/compare_$${constraints}_$$parasitics.log; \
+	  if [ $$parasitics = views ]; then flat="$(VIEWS_FLAT_views)"; else flat="$(VIEWS_FLAT_signoff)"; fi; \
+	  env $$flat VIEWS_CONSTRAINTS=$$constraints VIEWS_LABEL=$$constraints/$$parasitics \
+	    sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep "^views compare" $$log; \
+	  if [ $$status -ne 0 ] || [ $$(grep -c "^views compare" $$log) -ne 5 ]; then \
+	    tail -n 20 $$log; echo "views compare: the $$session session failed, exit $$status"; exit 1; \
+	  fi; \
+	done
+
+# Clock arrival at the top's port registers by port group, at each corner of the sign-off run
+port-arrivals: scripts/port_arrivals.tcl
+	@mkdir -p build/views
+	@for corner in slow typ fast; do \
+	  log=build/views/port_arrivals_$$corner.log; \
+	  VIEWS_CORNER=$$corner OWN_DEMOD=$(OWN_DEMOD_OUT) OWN_FIBER=$(OWN_FIBER_OUT) \
+	    sta -no_init -exit scripts/port_arrivals.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep "^port arrival" $$log | { [ $$corner = slow ] && cat || tail -n +2; }; \
+	  if [ $$status -ne 0 ] || [ $$(grep -c "^port arrival" $$log) -ne 5 ]; then \
+	    tail -n 20 $$log; echo "port arrivals: the $$corner session failed, exit $$status"; exit 1; \
+	  fi; \
+	done
