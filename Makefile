@@ -6,12 +6,13 @@ SIGNOFF_CORES ?= 4
 FUNCTION_CORES ?= 12
 
 include flow/flow.mk
+include flow/ci.mk
 include scripts/signoff/own.mk
 
 .PHONY: signoff restamp ci function bench mutants coverage xcheck early floorplan-check floorplan-check-fiber floorplan-check-demod
 
 # The test command of the README: everything CI runs on a landing
-ci: function xcheck fiber-ci demod-place early floorplan-check
+ci: function xcheck fiber-ci ci-top ci-early ci-floorplan-check
 
 # Lock, design, bench, coverage and mutants at both levels
 function:
@@ -43,6 +44,7 @@ xcheck:
 # Floorplan and scan targets of the placed levels
 CHECK_FIBER_DB ?= build/fiber/6_place.odb
 CHECK_DEMOD_DB ?= build/demod/6_place.odb
+CHECK_FIBER_LEF ?= build/fiber/fiber.lef
 CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 floorplan-check: fiber-place demod-place floorplan-check-fiber floorplan-check-demod
@@ -51,7 +53,7 @@ floorplan-check-fiber:
 	CHECK_LEVEL=fiber CHECK_DB=$(CHECK_FIBER_DB) $(CHECK) 2>&1 | grep -E "^(floorplan|FLOORPLAN)"; exit $${PIPESTATUS[0]}
 
 floorplan-check-demod:
-	CHECK_LEVEL=demod CHECK_DB=$(CHECK_DEMOD_DB) CHECK_FIBER_LEF=build/fiber/fiber.lef $(CHECK) 2>&1 \
+	CHECK_LEVEL=demod CHECK_DB=$(CHECK_DEMOD_DB) CHECK_FIBER_LEF=$(CHECK_FIBER_LEF) $(CHECK) 2>&1 \
 	  | grep -E "^(floorplan|FLOORPLAN)"; exit $${PIPESTATUS[0]}
 
 # Both levels from RTL to GDS with their ECO stages and views, a sign-off run of each, and the

@@ -1,6 +1,6 @@
 # Physical flow of fiber and demod through placement
 
-FLOW_THREADS := 8
+FLOW_THREADS ?= 8
 RTL_DIR ?= rtl
 FIBER_VERILOG = $(sort $(wildcard $(RTL_DIR)/common/*.v)) $(sort $(wildcard $(RTL_DIR)/fiber/*.v))
 DEMOD_VERILOG = $(sort $(wildcard $(RTL_DIR)/common/*.v)) $(sort $(wildcard $(RTL_DIR)/demod/*.v))

@@ -3,6 +3,9 @@ include = "signoff/demod.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+fiber_views = "build/fiber"
+
 [files]
 synth = "build/demod/1_synth.v"
 odb = "build/demod/final.odb"
@@ -43,11 +46,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# CI points the views at the globally placed partition's (-D fiber_views=...)
 [[macro]]
 name = "fiber"
-lef = "build/fiber/fiber.lef"
+lef = "$fiber_views/fiber.lef"
 gds = "build/fiber/final.gds"
-lib = { slow = "build/fiber/fiber_slow.lib", fast = "build/fiber/fiber_fast.lib", typical = "build/fiber/fiber_typ.lib" }
+lib = { slow = "$fiber_views/fiber_slow.lib", fast = "$fiber_views/fiber_fast.lib", typical = "$fiber_views/fiber_typ.lib" }
 
 # Power and IR at the largest of the three bench runs: the parallel BIST run, over the first
 # bist_en pulse at the partitions (drain, march and clear sweep), drew 115.6 mW against 113.2 mW
