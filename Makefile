@@ -19,7 +19,7 @@ function:
 	signoff run signoff/fiber.toml --only lock,design,bench,coverage,mutants --out build/signoff/fiber_function -j $(FUNCTION_CORES)
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/demod_function -j $(FUNCTION_CORES)
 
-# Constraints of every mode at both levels, on the placed databases
+# Constraints of every mode at both levels, on the full flow's placed databases
 early: fiber-ci demod-place
 	signoff run signoff/fiber.toml --early build/fiber/5_global_place.odb --out build/signoff/fiber_early -j $(SIGNOFF_CORES)
 	signoff run signoff/demod.toml --early build/demod/6_place.odb --out build/signoff/demod_early -j $(SIGNOFF_CORES)

@@ -90,18 +90,36 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff` (lock, design, bench, coverage and mutants at both levels), the Icarus
-four-state check, the flow of both levels through placement, `signoff --early` on the placed
-databases and the floorplan check.
+It runs these steps in turn and stops at the first that fails:
+
+| Step | Make target | What fails it |
+|---|---|---|
+| `signoff run --only lock,design,bench,coverage,mutants` on both levels | `function` | a file that differs from its locked copy, a failing bench, coverage or mutants under their bars |
+| Icarus four-state check of the top | `xcheck` | a control output unknown after reset |
+| Partition from synthesis through global placement | `fiber-ci` | a constraint that matches nothing, an unconstrained endpoint, an illegal macro, a supply pin on no net or a broken grid |
+| Top from synthesis through global placement | `ci-top` | the same stage checks at the top |
+| `signoff run --early` on both globally placed databases | `ci-early` | constraints of any mode or corner against the limits |
+| Floorplan and scan check (scripts/check_floorplan.tcl) on the same databases | `ci-floorplan-check` | utilization, SRAM strips and their pin sides, pin edges, scan chains, routing layers, the 3:2 outline, the keep-out, the partition stack and its channels |
+
+CI builds the top without the partition's back end. The partition's LEF and Liberty are written
+from its global placement (flow/fiber/placed_views.tcl) into build/ci_top/build/fiber, and the
+top's own targets run in build/ci_top, whose `build/` holds those views. The outline, pins and
+supply pins in that LEF are the ones the routed partition has, because they are fixed by the
+floorplan and grid stages. The Liberty's arcs come from ideal clocks and placement parasitics, so
+CI judges no slack at either level. What CI leaves to `make signoff` at the top is its detailed placement,
+clock tree, routing, timing, power and IR, and the checks that read the routed partition.
+The partition's checks of an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
+keep-out check on the CI database (runs/r12_ci_subset.rst).
 
     make signoff
 
 rebuilds both levels from RTL to GDS with their ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks of scripts/signoff. It takes about three hours on 8 threads (estimated from the stage times of r10 and r11), most of it
-in the top's detailed routing. Other targets: `make bench`, `make xcheck`, `make fiber-final`,
-`make demod-final`, `make floorplan-check`, `make own-clock`, `make own-power`. `build/` is
-scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
+the own checks of scripts/signoff. It takes about three hours on 8 threads (estimated from the
+stage times of r10 and r11), most of it in the top's detailed routing. Other targets: `make bench`,
+`make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
+placed levels), `make own-clock`, `make own-power`. `build/` is scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
 unmodified file by its last commit, so only stages whose inputs changed are redone.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
