@@ -149,3 +149,13 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die, 28,205 cells at the top
      - 3d0264e
+   * - r12_ci_subset.rst
+     - fiber, demod
+     - global placement in CI, the top on views of the placed partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1588.32 x 378.00 um (55.4%), 2491.65 x 1661.10 um
+     - 7a0bd0f

@@ -103,14 +103,20 @@ It runs these steps in turn and stops at the first that fails:
 
 CI builds the top without the partition's back end. The partition's LEF and Liberty are written
 from its global placement (flow/fiber/placed_views.tcl) into build/ci_top/build/fiber, and the
-top's own targets run in build/ci_top, whose `build/` holds those views. The outline, pins and
-supply pins in that LEF are the ones the routed partition has, because they are fixed by the
-floorplan and grid stages. The Liberty's arcs come from ideal clocks and placement parasitics, so
-CI judges no slack at either level. What CI leaves to `make signoff` at the top is its detailed placement,
-clock tree, routing, timing, power and IR, and the checks that read the routed partition.
+top's own targets run in build/ci_top, whose `build/` holds those views. The LEF has the routed
+partition's outline, pins and supply pins, because the floorplan and grid stages fix them. The
+Liberty's arcs come from ideal clocks and placement parasitics, so CI judges no slack at either
+level. CI leaves the detailed placement, clock tree, routing, timing, power and IR of both levels
+to `make signoff`, and with them every check that reads the routed partition.
 The partition's checks of an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
 keep-out check on the CI database (runs/r12_ci_subset.rst).
+
+From a fresh clone of commit 7a0bd0f, with an empty HOME and 4 threads for every step
+(`FUNCTION_CORES=4 FLOW_THREADS=4 SIGNOFF_CORES=4`), `.ci/run` passed in 532 s (8.9 minutes)
+while other runs kept the machine's load average between 7 and 10 (r12). The top's mutants take
+288 s of that, and the flow of both levels with its checks 182 s. The default thread counts (12
+cores for the function checks, 8 threads for the flow) were not timed.
 
     make signoff
 
