@@ -159,3 +159,13 @@ in the files named in the first column.
      - n/a
      - n/a
      - 5af17f9
+   * - r14_ci_subset.rst
+     - fiber, demod
+     - global placement in CI, the top on views of the placed partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1588.32 x 378.00 um (55.4%), 2491.65 x 1661.10 um
+     - 7a0bd0f
