@@ -6,6 +6,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $build/reports
 set_thread_count $::env(FLOW_THREADS)
 
+# Cell timing comes from the platform's copy of the kit's Liberty (revision 0.1.3), which
+# synthesis and the signoff command read. The kit's libs.ref holds a re-characterized 0.1.4
+# that reads long paths about 3% slower (r12), so the flow would repair against other delays.
+set cell_views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 # Memories of each level
 set sram_masters(fiber) {RM_IHPSG13_1P_64x64_c2_bm_bist}
 set sram_masters(demod) {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -23,8 +28,38 @@ set corner_views(slow) {slow_1p08V_125C slow_1p08V_125C}
 set corner_views(fast) {fast_1p32V_m40C fast_1p32V_m55C}
 set corner_views(typ) {typ_1p20V_25C typ_1p20V_25C}
 
+# The top's SRAM inputs came out of sign-off at up to 0.71 ns of slew against the macros'
+# 0.595 ns (r11), so the top's flow reads a copy of each SRAM view whose pin limits are a
+# quarter tighter. Sign-off reads the kit's own views.
+proc tight_sram_view {path} {
+  global build
+  file mkdir $build/views
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set tight ""
+  set start 0
+  set count 0
+  while {[regexp -start $start -indices {(\n\s*)max_transition\s*:\s*"([0-9.]+)"} $text whole lead value]} {
+    set limit [string range $text {*}$value]
+    append tight [string range $text $start [expr {[lindex $whole 0] - 1}]]
+    append tight [string range $text {*}$lead] [format {max_transition : "%.4f"} [expr {0.75 * $limit}]]
+    set start [expr {[lindex $whole 1] + 1}]
+    incr count
+  }
+  append tight [string range $text $start end]
+  if {$count == 0} {
+    error "no pin max_transition in $path"
+  }
+  set copy $build/views/[file tail $path]
+  set file [open $copy w]
+  puts -nonewline $file $tight
+  close $file
+  return $copy
+}
+
 proc read_views {{corners {slow fast}}} {
-  global kit level sram_masters corner_views
+  global kit level sram_masters corner_views cell_views
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   foreach master $sram_masters($level) {
@@ -37,9 +72,13 @@ proc read_views {{corners {slow fast}}} {
   define_corners {*}$corners
   foreach corner $corners {
     lassign $corner_views($corner) cells srams
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $cell_views/sg13g2_stdcell_$cells.lib
     foreach master $sram_masters($level) {
-      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$srams.lib
+      set view $kit/sg13g2_sram/lib/${master}_$srams.lib
+      if {$level eq "demod"} {
+        set view [tight_sram_view $view]
+      }
+      read_liberty -corner $corner $view
     }
     if {$level eq "demod"} {
       read_liberty -corner $corner build/fiber/fiber_$corner.lib

@@ -20,6 +20,45 @@ foreach port [all_inputs -no_clocks] {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer_$name
 }
 
+# Top: nets shared by the partitions
+# The configuration and BIST buses run from one driver to all four partitions. Buffered only
+# after routing, such a net got a buf_1 sized for no wire (r11), so each partition gets its own
+# buffer now, at the nearest rows east of its pins, and repair then buffers the trunk.
+if {$level eq "demod"} {
+  set block [ord::get_db_block]
+  set shared 0
+  set buffers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set partition_pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "fiber" || ![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![sta::is_clock $pin]} {
+        lappend partition_pins $iterm
+      }
+    }
+    if {[llength $partition_pins] < 2} continue
+    foreach iterm $partition_pins {
+      lassign [$iterm getAvgXY] found x y
+      set box [[$iterm getInst] getBBox]
+      set column_x [expr {[$box xMax] + [$box xMin] + [dbu 2.0]}]
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set name partition_buffer_$shared
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
+        -location [list [um $column_x] [um [expr {$y - [dbu 15.0]}]]] -buffer_name $name \
+        -net_name partition_net_$shared
+      lappend buffers $name
+      incr shared
+    }
+  }
+  if {$shared == 0} {
+    error "no net shared by the partitions"
+  }
+  set_dont_touch [get_cells $buffers]
+  puts "flow: $shared partition input pins on shared nets get a buffer each"
+}
+
 # Slew, capacitance and fanout first: the reset, scan enable and chain nets are long
 repair_design
 global_connect
@@ -29,7 +68,9 @@ detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement
 
 # Setup at both corners
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The top aims 0.3 ns above the period at placement, since its tree and routing cost more
+set setup_margin [expr {$level eq "demod" ? 0.3 : 0.05}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_connect
 detailed_placement
 optimize_mirroring

@@ -151,7 +151,6 @@ puts "flow: $buffer_count SRAM outputs buffered"
 # slew is repaired again after it.
 if {$level eq "demod"} {
   source flow/demod/sram_clock_shift.tcl
-  source flow/demod/useful_skew.tcl
   repair_design -slew_margin 20 -cap_margin 20
   # Nets that the repairs change lose their extracted wires and are timed with none (EST-0027),
   # so the ECO's setup read 0.23 to 0.36 ns better than the extraction after it. Placement

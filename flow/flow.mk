@@ -129,7 +129,7 @@ build/demod/1_synth.v: $(DEMOD_VERILOG) $(DEMOD_SDC) flow/demod/config.mk $(RTL_
 	cp build/demod/orfs/results/ihp-sg13g2/demod/base/1_2_yosys.v $@
 	cp build/demod/orfs/reports/ihp-sg13g2/demod/base/synth_stat.txt build/demod/synth_stat.txt
 
-build/demod/2_floorplan.odb: build/demod/1_synth.v flow/demod/floorplan.tcl $(DEMOD_SDC) $(FLOW_COMMON)
+build/demod/2_floorplan.odb: build/demod/1_synth.v flow/demod/floorplan.tcl flow/demod/nwell_overhang.py $(DEMOD_SDC) $(FLOW_COMMON)
 	$(call stage,demod,flow/demod/floorplan.tcl,2_floorplan)
 
 build/demod/3_scan.odb: build/demod/2_floorplan.odb flow/scan.tcl
@@ -172,7 +172,7 @@ build/%/place.png: build/%/6_place.odb flow/image.tcl flow/image.py
 
 build/demod/7_cts.odb: $(FIBER_VIEWS) flow/demod/clock_sinks.tcl flow/demod/clock_branches.tcl
 build/demod/8_global_route.odb: flow/demod/diodes.tcl
-build/demod/12_eco.odb: flow/demod/sram_clock_shift.tcl flow/demod/useful_skew.tcl
+build/demod/12_eco.odb: flow/demod/sram_clock_shift.tcl
 
 build/%/7_cts.odb: build/%/6_place.odb flow/cts.tcl
 	$(call stage,$*,flow/cts.tcl,7_cts)

@@ -57,11 +57,14 @@ lib = { slow = "$fiber_views/fiber_slow.lib", fast = "$fiber_views/fiber_fast.li
 # bist_en pulse at the partitions (drain, march and clear sweep), drew 115.6 mW against 113.2 mW
 # for the virus run and 106.7 mW for the workload (own power script, first routed top).
 # The block is fed only at the five taps per rail that flow/demod/grid.tcl draws, whose
-# centres its log prints.
+# centres its log prints. Each partition counts with its power in this same window, 15.15 mW
+# by the own power check of r11 (build/own/power/bist_power.tsv, u_fiber0_mw to u_fiber3_mw),
+# in place of the 13.75 mW of the partition's own bench.
 [power]
 workload = "test=bist"
 from_ns = 88166
 to_ns = 167426
+macro_mw.fiber = 15.2
 sources.VDD = [["TopMetal2", 5.0, 1016.0], ["TopMetal2", 5.0, 1456.0], ["TopMetal2", 334.0, 5.0], ["TopMetal2", 857.0, 5.0], ["TopMetal2", 1380.0, 5.0]]
 sources.VSS = [["TopMetal2", 5.0, 1036.0], ["TopMetal2", 5.0, 1476.0], ["TopMetal2", 304.0, 5.0], ["TopMetal2", 827.0, 5.0], ["TopMetal2", 1350.0, 5.0]]
 

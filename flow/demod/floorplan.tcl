@@ -35,12 +35,18 @@ if {$column_width < 620.0} {
 }
 
 # Keep-out for the chip's process monitor: the north-east quarter of width and height
-# Its corner goes down to the site and row grid, so that the rows and their Metal1 rails
-# end on the 5 nm drawing grid. The keep-out only grows by that.
+# A cell's N-well reaches past its outline, so the core stops short of the quarter by the
+# widest overhang in the kit's cell layouts, then goes down to the site and row grid, so that
+# the rows and their Metal1 rails end on the 5 nm drawing grid.
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+lassign [exec klayout -b -r flow/demod/nwell_overhang.py -rd gds=$cell_gds] overhang_x overhang_y
+puts "flow: cell N-well reaches $overhang_x um beside and $overhang_y um above or below the outline"
 set margin_x [expr {6 * $site_width}]
 set margin_y $row_height
-set keepout_x0 [expr {$margin_x + floor((0.75 * $die_width - $margin_x) / $site_width) * $site_width}]
-set keepout_y0 [expr {$margin_y + floor((0.75 * $die_height - $margin_y) / $row_height) * $row_height}]
+set quarter_x0 [expr {0.75 * $die_width}]
+set quarter_y0 [expr {0.75 * $die_height}]
+set keepout_x0 [expr {$margin_x + floor(($quarter_x0 - $overhang_x - $margin_x) / $site_width) * $site_width}]
+set keepout_y0 [expr {$margin_y + floor(($quarter_y0 - $overhang_y - $margin_y) / $row_height) * $row_height}]
 
 set report [open $build/reports/floorplan.txt w]
 foreach line [list \
@@ -49,7 +55,8 @@ foreach line [list \
   [format "die %.2f x %.2f um (4 x %.2f + 5 x %.2f high, 1.5 times as wide)" \
     $die_width $die_height $fiber_height $channel_y] \
   [format "top column from x = %.2f um, %.2f um wide" $column_x0 $column_width] \
-  [format "keep-out from (%.2f, %.2f) um to the north-east corner" $keepout_x0 $keepout_y0]] {
+  [format "keep-out from (%.2f, %.2f) um to the north-east corner, %.2f and %.2f um short of the quarter" \
+    $keepout_x0 $keepout_y0 [expr {$quarter_x0 - $keepout_x0}] [expr {$quarter_y0 - $keepout_y0}]]] {
   puts "flow: $line"
   puts $report $line
 }
@@ -71,12 +78,15 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 set_routing_layers -signal $signal_layers($level)
 
-# Keep-out: nothing below TopMetal2
+# Keep-out: nothing below TopMetal2 in the quarter
+# The obstructions start at the quarter itself, not at the core's corner: the Metal1 rail on
+# the core's edge reaches 0.22 um past it, and the grid leaves out a rail that meets one.
 set block [ord::get_db_block]
 create_blockage -region [list $keepout_x0 $keepout_y0 $die_width $die_height]
+set obstruction [list [dbu [expr {ceil($quarter_x0 / 0.005) * 0.005}]] \
+  [dbu [expr {ceil($quarter_y0 / 0.005) * 0.005}]] [dbu $die_width] [dbu $die_height]]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [dbu $keepout_x0] [dbu $keepout_y0] [dbu $die_width] [dbu $die_height]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$obstruction
 }
 
 # Partitions, fiber 0 at the north, sample pins facing the west channel

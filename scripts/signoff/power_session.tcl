@@ -10,7 +10,9 @@ proc stop {message} {
 if {[catch {
   # Views
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  # Cells from the platform's copy of the Liberty (0.1.3), which the signoff command reads
+  if {![info exists ::env(FLOW_HOME)]} { stop "FLOW_HOME is not set" }
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   foreach size {64x64 256x16 256x48 256x32} {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
   }
