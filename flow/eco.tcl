@@ -9,12 +9,37 @@ load_stage routed
 set ::clock_tree_built 1
 read_constraints flow
 set_routing_layers -signal $signal_layers($level)
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/routed.spef
+# The kit's extraction rules are nominal, and sign-off scales their capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one. The ECO reads the same, since the partition's third pass
+# read 0.31 ns of setup here on a buf_1 chain that sign-off put at 0.01 ns.
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 flow/scale_spef.py $build/routed.spef $build/routed_$corner.spef $factor
+  read_spef -corner $corner $build/routed_$corner.spef
 }
 tee -quiet -variable cap_report {report_check_types -max_capacitance -violators}
 puts $cap_report
 report_worst_slack -min -digits 3
+
+# A net whose extraction reaches only some of its pins has a wire that the router's check
+# passes and the extraction does not (the partition's third pass: one net, two abutting sinks,
+# which sign-off's extraction read the same way). Routed again in place it came out the same,
+# so the cells of the pins left out move by a site and the net is routed again.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set partial_nets {}
+set partial_cells {}
+set in_partial 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set in_partial 1
+  } elseif {[regexp {^Found } $line]} {
+    set in_partial 0
+  } elseif {$in_partial && [regexp {^ (\S+)$} $line -> driver]} {
+    lappend partial_nets [get_name [get_nets -of_objects [get_pins $driver]]]
+  } elseif {$in_partial && [regexp {^  (\S+)$} $line -> load]} {
+    lappend partial_cells [get_name [get_cells -of_objects [get_pins $load]]]
+  }
+}
+puts "flow: [llength $partial_nets] nets with partial parasitics: $partial_nets"
 
 # Repairs
 remove_fillers
@@ -30,6 +55,13 @@ global_route -start_incremental
 # cells move. cut_rows would cut around the partitions too, and moving the diodes beside their
 # pins kept the reroute from converging, so the rows are cut here one SRAM at a time.
 set row_cut_cells [dict create]
+foreach name [lsort -unique $partial_cells] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [[[$inst getMaster] getSite] getWidth]}] $y
+  dict set row_cut_cells $name 1
+  puts "flow: $name moves by a site"
+}
 if {$level eq "demod"} {
   set reach_x [dbu 2.4]
   set reach_y [dbu 3.0]
@@ -119,9 +151,8 @@ if {$level eq "demod"} {
 }
 
 # The resizer leaves macro outputs alone, so each SRAM output near its load limit gets a buffer
-# of its own right beside its pin, which then drives the wire. Sign-off extracts the slow corner
-# with 1.12 times the nominal capacitance that this flow reads, so we buffer every output whose
-# nominal load is over 55 fF (62 fF at sign-off) against the 64 fF limit.
+# of its own right beside its pin, which then drives the wire. We buffer every output whose load
+# at the slow corner, as sign-off extracts it, is over 62 fF against the 64 fF limit.
 set buffer_count 0
 set core [$block getCoreArea]
 set scene [sta::find_scene slow]
@@ -131,7 +162,7 @@ if {[llength $outputs] == 0} {
 }
 foreach pin $outputs {
   set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
-  if {$load <= 55.0} {
+  if {$load <= 62.0} {
     continue
   }
   set iterm [$block findITerm [get_full_name $pin]]
@@ -146,18 +177,20 @@ foreach pin $outputs {
 }
 puts "flow: $buffer_count SRAM outputs buffered"
 
-# Top: SRAM clocks, then slew, load and fanout with margins for the slow corner's extra
-# capacitance, and setup on the extracted wires. Setup repair can leave new slew misses, so
-# slew is repaired again after it.
+# Top: SRAM clocks first. Then, at both levels, slew, load and fanout with margins for the slow
+# corner's extra capacitance, and setup on the extracted wires. Setup repair can leave new slew
+# misses, so slew is repaired again after it. The partition's third pass needed these too: one
+# flop output drove 300.3 fF against 300 and missed setup by 0.085 ns at sign-off.
 if {$level eq "demod"} {
   source flow/demod/sram_clock_shift.tcl
-  repair_design -slew_margin 20 -cap_margin 20
-  # Nets that the repairs change lose their extracted wires and are timed with none (EST-0027),
-  # so the ECO's setup read 0.23 to 0.36 ns better than the extraction after it. Placement
-  # estimates cannot be mixed with the extraction here (EST-0104), so the margin covers it.
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100
-  repair_design -slew_margin 20 -cap_margin 20
-
+}
+repair_design -slew_margin 20 -cap_margin 20
+# Nets that the repairs change lose their extracted wires and are timed with none (EST-0027),
+# so the top's ECO read setup 0.23 to 0.36 ns better than the extraction after it. Placement
+# estimates cannot be mixed with the extraction here (EST-0104), so the margin covers it.
+repair_timing -setup -setup_margin [expr {$level eq "demod" ? 0.3 : 0.15}] -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+if {$level eq "demod"} {
   # repair_design left weak buffers on the configuration nets that run to three partitions
   # (0.49 pF on a buf_1) and on some SRAM data inputs, so a weak buffer that drives a pin over
   # its slew or load limit, or an SRAM input, becomes a buf_8
@@ -178,7 +211,7 @@ if {$level eq "demod"} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
     replace_cell [$inst getName] sg13g2_buf_8
     incr upsized
   }
@@ -226,6 +259,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach name $partial_nets {
+  dict set nets $name [$block findNet $name]
 }
 # Clock nets that an SRAM's branch buffer left or joined
 if {[info exists moved]} {

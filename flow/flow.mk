@@ -192,7 +192,7 @@ build/%/11_fill.odb: build/%/10_detail_route.odb flow/fill.tcl
 build/%/routed.odb: build/%/11_fill.odb flow/finish.tcl
 	$(call stage,$*,flow/finish.tcl,routed,FLOW_FINISH_FROM=11_fill FLOW_FINISH_NAME=routed)
 
-build/%/12_eco.odb: build/%/routed.odb flow/eco.tcl
+build/%/12_eco.odb: build/%/routed.odb flow/eco.tcl flow/scale_spef.py
 	$(call stage,$*,flow/eco.tcl,12_eco)
 
 build/%/final.odb: build/%/12_eco.odb flow/finish.tcl
