@@ -196,3 +196,76 @@ timing and power have not been run yet, and the flow has reached placement at bo
        Test-Logic-Reset either way.
      - ``demod_tb`` ``+test=resets``: ``tms`` 0, 1, 1, 0, 0 on the first edges after release
      - pass
+
+Review of the cycle-6 and change-product retiming
+-------------------------------------------------
+
+Commit b8ad944 moved the decimator's restart-entry compare from cycle 6 to cycle 5
+(``stage6_forced``, ``stage6_expected``) and gave the canceller's change product its operands
+straight from flops, with a 17 x 11 upper product (``change_upper``, ``upper_full``) in place of
+the shared 16 x 25 one. The change is meant to be an exact retiming. We read it against the
+specification and ``result_path``, and checked it with a sequential equivalence proof between the
+old and the new canceller and decimator, joined as in ``result_path``.
+
+The proof (``tests/equiv/run.sh``) drives both copies with the same inputs, with reset in the
+first cycle and free after it, so resets in mid-run, ``clear``, ``hold``, restart entries at any
+phase and any generation are all covered. The SRAM read data are shared free inputs, which makes
+every ``pending``, ``primed`` and generation value possible. Every memory request, write flag and
+address, the write data of each write, ``word`` with ``word_valid``, the ratio port and ``busy``
+are compared in every cycle. It closes by 2-induction with smtbmc and z3, helped by a register
+correspondence that is itself asserted. Products are free values tied to their twins by equal
+operands, and the old cycle-4 product is tied to the new upper product by a lemma that
+``tests/equiv/change_product.sv`` proves for all operands (abc pdr). The two planted faults in
+``tests/cases/faults/equiv_*.patch`` make it fail (``tests/equiv/run.sh forced_stage prove``),
+and with a depth of 12 the first one gives a counterexample from reset at cycle 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - serious
+     - b8ad944 deletes ``flow/demod/useful_skew.tcl``, but ``flow/flow.mk`` still lists it as a
+       prerequisite of ``build/demod/12_eco.odb`` and ``flow/eco.tcl`` still sources it. ``make``
+       stops with "No rule to make target 'flow/demod/useful_skew.tcl'", so ``make signoff``
+       cannot build the top past routing. CI stops at placement and does not see it.
+     - Remove both references, or restore the script if the useful skew is still wanted.
+     - ``make -n build/demod/12_eco.odb``
+     - open
+   * - N2
+     - note
+     - The retimed decimator and canceller give the same memory accesses, words and port
+       outputs as before in every cycle from reset. The internal registers differ only where
+       nothing reads them. ``stage6_expected`` resets to 0 instead of 63, so the start-over
+       select differs in the first cycle after reset, when cycle 6 is empty and its stage-7
+       values are never written. The new upper product takes t_prev zero-extended and equals the
+       old product in the 27 kept bits.
+     - None needed. A reset value of 63 would make the register exact from reset.
+     - ``tests/equiv/run.sh``: proved by 2-induction, no depth limit
+     - proved
+   * - N3
+     - note
+     - The proof trusts that ``change_product.sv`` writes the two change products exactly as
+       the RTL does, because the multipliers are cut. A fault in the RTL's upper product, such
+       as t_prev taken as signed, would still pass. A bounded check with real multipliers did
+       not get past cycle 8 in several minutes with abc bmc3, and an induction with the real
+       upper product did not finish in 30 minutes.
+     - The top bench covers the products through the model.
+     - ``demod_tb`` ``+test=interpolation`` and ``+test=ratios`` (not rerun for this review)
+     - open
+   * - N4
+     - note
+     - Text left behind by b8ad944. The canceller's header still says that each multiplier
+       serves two operations. ``signoff/pending`` names the ``written_sensor`` and
+       ``change_factor`` paths, which no longer exist, and the README and pending clock rows
+       count the ECO's useful skew that the commit removes. No flow run has measured the timing
+       that the commit aims at.
+     - Update the comment, and the pending rows after the next run of the top.
+     - The next full run of the top
+     - open
