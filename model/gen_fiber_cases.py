@@ -170,11 +170,15 @@ def main():
               [slot_set(1, carrier, frequencies=frequencies)])
     write_run(run)
 
-    # power virus, full-scale input near the Nyquist rate
+    # power virus, full-scale input near the Nyquist rate, as long as the workload
+    # A frame_delay write at the first sample leaves the register port on a write, as the top leaves
+    # it after setup. A deselected macro with its write enable high takes ten times the clock energy
+    # of one left on a read (2.59 pJ against 0.25 pJ in the SRAM Liberty).
     virus = 32768 - 544
     stimulus = Stimulus(virus, 64, 2, 0x9E3779B9, 0, 7919, 12345, 2711)
-    strobes = frames(16, 6)
-    run = Run("virus", stimulus, strobes, strobes[-1] + 1024 + 40, [slot_set(2, virus)])
+    strobes = frames(16, workload_frames)
+    run = Run("virus", stimulus, strobes, strobes[-1] + 1024 + 40, [slot_set(2, virus)],
+              events=[(FRAME_DELAY, 0, 0)])
     write_run(run)
 
     # strobes at every sample of slots 43 and 63

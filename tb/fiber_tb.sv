@@ -547,6 +547,8 @@ module fiber_tb;
     if (bist_fail !== 3'b111) fail("bist_fail not sticky after the test ended");
 
     // entry B: the other backgrounds, a request waiting and a strobe ignored
+    // Its march is the power window of the BIST run, as all three macros take one access a cycle.
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
     bist_en = 1'b1;
     bist_idle(3);
     if (bist_fail !== 3'b000) fail($sformatf("bist_fail %b not cleared when bist_en rose", bist_fail));
@@ -577,6 +579,7 @@ module fiber_tb;
     if (held_done) fail("register access served while bist_en was high");
     bist_idle(2);
     bist_en = 1'b0;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
     fall_cycle = cyc;
     while (!held_done) tick();
     if (held_ack <= fall_cycle) fail("register access acknowledged before bist_en fell");
@@ -672,6 +675,7 @@ module fiber_tb;
     expect_count = param[P_RESULTS];
     load_set(0);
     check_set_sample();
+    if (test_name != "bist") $display("FIGURE window_start_ns %0d", longint'($realtime));
     fork
       traffic();
       schedule_events();
@@ -679,6 +683,7 @@ module fiber_tb;
         if (param[P_STATUS_READS] != 0) status_reads();
       end
     join
+    if (test_name != "bist") $display("FIGURE window_end_ns %0d", longint'($realtime));
     repeat (4) tick();
     if (expect_index != expect_count) begin
       fail($sformatf("%0d of %0d results seen", expect_index, expect_count));
