@@ -13,7 +13,7 @@ OWN_CONSTRAINTS ?= constraints
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: own own-clock own-flat-timing own-layout own-layout-fiber own-layout-demod own-layout-gds
-.PHONY: own-scan own-scan-fiber own-scan-demod own-power
+.PHONY: own-scan own-scan-fiber own-scan-demod own-power activity
 
 # Every check runs, and the target fails if any of them did
 OWN_CHECKS = own-clock own-flat-timing own-layout own-scan own-power
@@ -89,3 +89,18 @@ own-power:
 	python3 scripts/signoff/power.py --demod $(patsubst %/,%,$(dir $(OWN_DEMOD_DB))) \
 	  --fiber $(patsubst %/,%,$(dir $(OWN_FIBER_DB))) --verilator $(OWN_POWER_VERILATOR) \
 	  --build $(OWN_BUILD)/power --threads 4
+
+# Virus, workload and BIST activity of each level on its final netlist with its own bench, as
+# SAIF in build/activity/LEVEL, with power and toggle rates by unit. Both levels run, and the
+# target fails if either did.
+ACTIVITY_THREADS ?= 3
+ACTIVITY = python3 scripts/signoff/activity.py --demod $(patsubst %/,%,$(dir $(OWN_DEMOD_DB))) \
+  --fiber $(patsubst %/,%,$(dir $(OWN_FIBER_DB))) --verilator $(OWN_POWER_VERILATOR) \
+  --build build/activity --threads $(ACTIVITY_THREADS)
+
+activity:
+	@failed=""; \
+	for level in fiber demod; do \
+	  $(ACTIVITY) --level $$level || failed="$$failed $$level"; \
+	done; \
+	[ -z "$$failed" ] || { echo "ACTIVITY FAIL:$$failed"; exit 1; }

@@ -85,7 +85,7 @@ def read_table(path):
     return figures
 
 
-def build_bench(build, verilator, netlists, threads):
+def build_bench(build, verilator, netlists, threads, bench="tb/demod_tb.sv", top="demod_tb"):
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
     srams = kit / "sg13g2_sram/verilog"
     liberty = kit / LIBERTY
@@ -108,7 +108,7 @@ def build_bench(build, verilator, netlists, threads):
     sources = [models]
     sources += [srams / f"RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in SRAM_SIZES]
     sources += [srams / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-    sources += netlists + [Path("tb/demod_tb.sv")]
+    sources += netlists + [Path(bench)]
     for source in sources + [bench_main]:
         if not source.is_file():
             fail(f"no {source}")
@@ -121,7 +121,7 @@ def build_bench(build, verilator, netlists, threads):
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--x-initial", "unique", "--x-assign", "unique", "--output-split", "20000",
-               "-j", str(threads), "--top-module", "demod_tb", "--prefix", "Vbench", "-o", "bench",
+               "-j", str(threads), "--top-module", top, "--prefix", "Vbench", "-o", "bench",
                "--Mdir", str(build / "obj"), "-MAKEFLAGS", "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1"]
     command += [str(source) for source in sources] + [str(bench_main)]
     shutil.rmtree(build / "obj", ignore_errors=True)
@@ -135,7 +135,7 @@ def figure(text, name):
     return int(match.group(1)) if match else None
 
 
-def simulate(binary, build, test):
+def simulate(binary, build, test, scope=SCOPE, gate=f"{SCOPE}/u_fiber0/bist_en"):
     """A plain gate-level run for the window, then the run that writes the activity in it."""
     plain = build / f"{test}_plain.log"
     code = run([str(binary.resolve()), f"+test={test}"], plain, timeout=3600)
@@ -151,12 +151,12 @@ def simulate(binary, build, test):
     saif = build / f"{test}.saif"
     saif.unlink(missing_ok=True)
     log = build / f"{test}_activity.log"
-    command = [str(binary.resolve()), f"+test={test}", f"+saif={saif.resolve()}", f"+scope={SCOPE}",
+    command = [str(binary.resolve()), f"+test={test}", f"+saif={saif.resolve()}", f"+scope={scope}",
                f"+from_ns={start}", f"+to_ns={end}"]
     # The BIST run's window holds traffic before the march, so it is narrowed to the first
     # bist_en pulse at the partitions: drain, march and clear sweep
-    if test == "bist":
-        command.append(f"+gate={SCOPE}/u_fiber0/bist_en")
+    if test == "bist" and gate:
+        command.append(f"+gate={gate}")
     code = run(command, log, timeout=3600)
     text = log.read_text(errors="replace")
     if code is None:
@@ -185,12 +185,12 @@ def parallel(work, jobs, workers):
     return results
 
 
-def power_session(build, files, test):
+def power_session(build, files, test, level="demod", scope=SCOPE):
     out = build / f"{test}_power.tsv"
     log = build / f"{test}_power.log"
     environment = dict(os.environ, OWN_DEMOD_NETLIST=str(files["demod_v"]), OWN_FIBER_NETLIST=str(files["fiber_v"]),
                        OWN_DEMOD_SPEF=str(files["demod_spef"]), OWN_FIBER_SPEF=str(files["fiber_spef"]),
-                       OWN_SAIF=str(build / f"{test}.saif"), OWN_SCOPE=SCOPE, OWN_OUT=str(out))
+                       OWN_SAIF=str(build / f"{test}.saif"), OWN_SCOPE=scope, OWN_OUT=str(out), OWN_LEVEL=level)
     code = run(["sta", "-no_init", "-exit", "scripts/signoff/power_session.tcl"], log, timeout=3 * 3600,
                environment=environment)
     figures = read_table(out)

@@ -1,6 +1,7 @@
 # Flat power of demod and its four partitions from one run's activity, typical corner
 # sta -no_init -exit scripts/signoff/power_session.tcl, with OWN_DEMOD_NETLIST, OWN_FIBER_NETLIST,
-# OWN_DEMOD_SPEF, OWN_FIBER_SPEF, OWN_SAIF, OWN_SCOPE and OWN_OUT (the table to write)
+# OWN_DEMOD_SPEF, OWN_FIBER_SPEF, OWN_SAIF, OWN_SCOPE and OWN_OUT (the table to write).
+# With OWN_LEVEL=fiber the partition stands alone, and the demod files are not read.
 
 proc stop {message} {
   puts "POWER ERROR: $message"
@@ -16,19 +17,34 @@ if {[catch {
   foreach size {64x64 256x16 256x48 256x32} {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
   }
-  foreach name {OWN_FIBER_NETLIST OWN_DEMOD_NETLIST OWN_DEMOD_SPEF OWN_FIBER_SPEF OWN_SAIF} {
+  set level demod
+  if {[info exists ::env(OWN_LEVEL)]} { set level $::env(OWN_LEVEL) }
+  set files {OWN_FIBER_NETLIST OWN_FIBER_SPEF OWN_SAIF}
+  if {$level eq "demod"} { lappend files OWN_DEMOD_NETLIST OWN_DEMOD_SPEF }
+  foreach name $files {
     if {![file exists $::env($name)]} { stop "no file $::env($name)" }
   }
   read_verilog $::env(OWN_FIBER_NETLIST)
-  read_verilog $::env(OWN_DEMOD_NETLIST)
-  link_design -no_black_boxes demod
-  set partitions [get_cells -filter "ref_name == fiber" *]
-  if {[llength $partitions] != 4} { stop "[llength $partitions] partitions, 4 expected" }
+  if {$level eq "demod"} {
+    read_verilog $::env(OWN_DEMOD_NETLIST)
+    link_design -no_black_boxes demod
+    set partitions [get_cells -filter "ref_name == fiber" *]
+    if {[llength $partitions] != 4} { stop "[llength $partitions] partitions, 4 expected" }
+  } elseif {$level eq "fiber"} {
+    link_design -no_black_boxes fiber
+    set partitions {}
+  } else {
+    stop "unknown level $level"
+  }
 
   # Parasitics of the top, and of each partition from its own extraction
-  read_spef $::env(OWN_DEMOD_SPEF)
-  foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $::env(OWN_FIBER_SPEF)
+  if {$level eq "demod"} {
+    read_spef $::env(OWN_DEMOD_SPEF)
+    foreach partition $partitions {
+      read_spef -path [get_full_name $partition] $::env(OWN_FIBER_SPEF)
+    }
+  } else {
+    read_spef $::env(OWN_FIBER_SPEF)
   }
   with_output_to_variable parasitics { report_parasitic_annotation }
   if {![regexp -line {^Found (\d+) unannotated drivers} $parasitics -> unannotated]} {
@@ -37,7 +53,7 @@ if {[catch {
 
   # Constraints and activity
   set ::clock_tree_built 1
-  read_sdc constraints/demod_func.sdc
+  read_sdc constraints/${level}_func.sdc
   set_propagated_clock [all_clocks]
   read_saif -scope $::env(OWN_SCOPE) $::env(OWN_SAIF)
   with_output_to_variable annotation { report_activity_annotation }
@@ -62,10 +78,13 @@ if {[catch {
     puts $out [format "%s_mw\t%.4f" [string tolower $group] [expr {$power * 1e3}]]
   }
   # with_output_to_variable runs its body in a scope of its own, which can't see the partitions
-  sta::redirect_string_begin
-  report_power -instances $partitions -digits 6
-  set report [sta::redirect_string_end]
-  puts $report
+  set report ""
+  if {$partitions ne {}} {
+    sta::redirect_string_begin
+    report_power -instances $partitions -digits 6
+    set report [sta::redirect_string_end]
+    puts $report
+  }
   set partition_power 0.0
   foreach partition $partitions {
     set name [get_full_name $partition]
