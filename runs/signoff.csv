@@ -8,7 +8,7 @@ fiber,excepted_endpoints,0
 fiber,exceptions,6
 fiber,hold_slack_ns,0.068844
 fiber,period_ns,7.5
-fiber,power_mw,13.7475
+fiber,power_mw,28.1141
 fiber,setup_slack_ns,0.159829
 fiber,synth_cells,16983
 fiber,timed_endpoints,14232

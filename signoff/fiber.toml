@@ -19,6 +19,15 @@ sdc = ["constraints/fiber_shift.sdc"]
 name = "bist"
 sdc = ["constraints/fiber_bist.sdc"]
 
+# Power and IR at the largest of the bench's runs on the final netlist: the BIST run over its
+# second memory test (checkerboard and stripe backgrounds, one access a cycle on all three
+# macros) drew 27.7 mW against 16.1 mW for the virus and 14.6 mW for the workload over their
+# traffic (make activity, r16)
+[power]
+workload = "test=bist"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # Partition ports: registered on both sides, each side may use 40% of the period
 [[timing.port]]
 name = "*"
