@@ -401,8 +401,9 @@ apart (the kit's rule TM2.bR).
 
 The block's static IR drop at virus power, counted from the taps, is at most 0.5% inside a
 partition and 1.1% in the top, 1.6% in all, which is 2% at 1.25 times virus power. The chip's
-drop up to the taps comes on top of this. The block's power at the virus, workload and BIST runs
-will be given from the final layout (to be measured).
+drop up to the taps comes on top of this. On the r11 netlists at the typical corner, the block
+draws 110.3 mW in the virus run, 103.9 mW in the sustained workload and 113.6 mW in the
+parallel BIST run (runs/r16_virus_activity.rst).
 
 Views
 -----

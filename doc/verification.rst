@@ -22,7 +22,8 @@ slot_latency``, measured at the pins.
    * - workload
      - all 64 slots over many frames; the figures
    * - virus
-     - full-scale near-Nyquist input, every slot enabled
+     - full-scale near-Nyquist input, every slot enabled, 16 frames with the register port left
+       on a write; activity for power
    * - strobe_drop
      - a strobe at every cycle of slots 43 and 63 (review finding R6)
    * - frame_delay
@@ -35,7 +36,8 @@ slot_latency``, measured at the pins.
    * - reset
      - a core reset in mid-traffic and an access in the first cycle after it
    * - bist
-     - BIST entry with a state read and a configuration fetch waiting, partial BIST writes
+     - BIST entry with a state read and a configuration fetch waiting, partial BIST writes; the
+       second memory test gives the partition's sign-off power
    * - bist_entry
      - ``bist_en`` pulses of 1 to 4 cycles at each sample position of a slot
 

@@ -169,3 +169,13 @@ in the files named in the first column.
      - n/a
      - 1588.32 x 378.00 um (55.4%), 2491.65 x 1661.10 um
      - 7a0bd0f
+   * - r16_virus_activity.rst
+     - fiber, demod
+     - virus, workload and BIST activity on the r11 final netlists, own power at the typical corner
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fiber 16.05 / 14.55 / 27.66 mW, demod 110.25 / 103.88 / 113.62 mW
+     - 7ae4073

@@ -42,7 +42,7 @@ flow committed with it; r02 and r03 are at 758d983 and 90e8d6f.
 | Clock insertion through the hierarchy | at most 5.1 ns | 2.80 ns slow, 1.20 ns fast (0.90 ns to the partition pins, 1.54 ns inside at slow) | r11 databases, own clock check (r12) |
 | Clock skew over all registers of all levels | at most 0.7 ns | 0.799 ns slow (0.33 ns of it the ECO's useful skew), 0.323 ns fast; open | r11 databases, own clock check (r12) |
 | Port-register skew, core_clk | 0.5 ns (sign-off) | 0.24 ns slow | r11 |
-| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.073%, top 0.58% per rail (sign-off, fed at the five taps per rail); own map 0.91% VSS | r10, r11 |
+| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.086% at its BIST run, top 0.58% per rail (sign-off, fed at the five taps per rail); own map 0.91% VSS | r16, r11 |
 | Power, top with four partitions | compared over three runs | see below | r11 (own power check) |
 | DRC, LVS, antenna, routing | clean | clean at both levels | r10, r11 |
 | Electrical (slew, load, fanout) | clean | partition clean; top 9 slew and 4 load pins over (a buf_1 on a 558 fF net, SRAM data inputs at 0.70 ns against 0.595) | r10, r11 |
@@ -65,6 +65,27 @@ The partition alone drops at most 0.21% (VDD, virus). Both levels together drop 
 1.03% (VSS) at their worst runs, 1.31% and 1.29% at 1.25 times, against 2%. Sign-off's own
 power of the top at the BIST run is 108.6 mW, because it counts each partition at its own
 bench's 13.75 mW.
+
+### Activity of both levels
+
+`make activity` runs each level's own bench on its final netlist and writes the SAIF of the
+virus, workload and BIST runs into build/activity/LEVEL, with power at the typical corner and
+toggle rates by unit. On the r11 netlists (runs/r16_virus_activity.rst):
+
+| Level | Run | Window | Power | Macros |
+|---|---|---|---|---|
+| fiber | virus | traffic, 16,441 cycles | 16.05 mW | 3.03 mW |
+| fiber | sustained workload | traffic, 16,441 cycles | 14.55 mW | 1.88 mW |
+| fiber | BIST, second memory test | 545 cycles | 27.66 mW | 13.90 mW |
+| demod | virus | 67,634 cycles | 110.25 mW (15.96 mW a partition) | 18.01 mW |
+| demod | sustained workload | 100,402 cycles | 103.88 mW (15.37 mW a partition) | 17.83 mW |
+| demod | parallel BIST | 10,568 cycles | 113.62 mW (15.04 mW a partition) | 36.21 mW |
+
+The virus draws more than the sustained workload at both levels. Each level signs off on the
+run that draws most. The top takes the parallel BIST run (signoff/demod.toml). The partition
+takes its own bench's BIST run over the second memory test, where all three macros take one
+access a cycle (signoff/fiber.toml: 28.11 mW and 0.086% static drop in sign-off's own run).
+The SAIF files are kept xz-compressed in runs/activity/.
 
 ## What is closed and what is open
 
@@ -125,7 +146,7 @@ rebuilds both levels from RTL to GDS with their ECO stages and the partition's v
 the own checks of scripts/signoff. It takes about three hours on 8 threads (estimated from the
 stage times of r10 and r11), most of it in the top's detailed routing. Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
-placed levels), `make own-clock`, `make own-power`. `build/` is scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
+placed levels), `make own-clock`, `make own-power`, `make activity` (SAIF of both levels). `build/` is scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
 unmodified file by its last commit, so only stages whose inputs changed are redone.
 
     make views
