@@ -59,7 +59,8 @@ lib = { slow = "$fiber_views/fiber_slow.lib", fast = "$fiber_views/fiber_fast.li
 # The block is fed only at the five taps per rail that flow/demod/grid.tcl draws, whose
 # centres its log prints. Each partition counts with its power in this same window, 15.15 mW
 # by the own power check of r11 (build/own/power/bist_power.tsv, u_fiber0_mw to u_fiber3_mw),
-# in place of the 13.75 mW of the partition's own bench.
+# in place of the partition's own sign-off power (28.1 mW over its bench's second memory test,
+# r16). The top's march leaves the partition macros idle at addresses 64 to 255 of each element.
 [power]
 workload = "test=bist"
 from_ns = 88166
