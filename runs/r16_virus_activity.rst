@@ -413,9 +413,11 @@ output buffer of ``track_phase`` took the next bit's net::
 Not run or not checked
 ----------------------
 
-* Neither level had a full sign-off run with the new partition case and configuration. Only
-  ``lock,design,bench`` and ``power,ir`` of the partition ran. The partition's gate-level
-  simulation, coverage and mutants with the longer virus were not run.
+* Neither level had a full sign-off run with the new partition case and configuration. Of the
+  partition's checks, ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` (30 of 30 and
+  19 of 20 in control, as in the README), ``gatesim`` (18 of 18)
+  and ``power,ir`` ran and passed. ``gatesim`` read a netlist synthesized afresh with the
+  current flow beside the r10 final netlist.
 * The own power check (``make own-power``) and its IR maps were not rerun. Its top-level runs
   are the same bench runs as ``make activity``. Its r11 figures in the README (112.0, 105.4
   and 114.7 mW) were timed with the kit's cell Liberty 0.1.4, which the own sessions have not
