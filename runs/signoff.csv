@@ -1,6 +1,8 @@
 name,figure,value
 fiber,bench_slot_cycles,16
 fiber,bench_slot_latency,13
+fiber,bench_window_end_ns,48264
+fiber,bench_window_start_ns,44177
 fiber,cell_area_um2,262736
 fiber,core_area_um2,572886
 fiber,die_area_um2,600385
