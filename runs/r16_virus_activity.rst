@@ -161,8 +161,9 @@ signoff/fiber.toml --only power,ir`` on the r10 partition gave::
     figures: power_mw=28.114
 
 with a static drop of 1.035 mV (0.086%) against 0.875 mV (0.073%) at the workload's
-13.75 mW. The limit is 0.5%. ``runs/signoff.csv`` was renewed for ``power_mw`` with
-``--record`` on the same checks.
+13.75 mW. The limit is 0.5%. ``runs/signoff.csv`` was renewed with ``--record`` for
+``power_mw`` and for the bench's two window figures, which the record check otherwise failed
+as missing. ``signoff run signoff/fiber.toml --only bench,power,record`` then passed.
 
 .. list-table:: Which run each level signs off on
    :header-rows: 1
