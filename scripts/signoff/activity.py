@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Virus, workload and BIST activity of one level on its final netlist, as SAIF, with power and
-toggle rates by unit."""
+"""Virus, workload and BIST activity of one level on its final netlist, with power and toggle rates."""
 import argparse
 import collections
 import re
