@@ -237,7 +237,7 @@ and with a depth of 12 the first one gives a counterexample from reset at cycle 
        cannot build the top past routing. CI stops at placement and does not see it.
      - Remove both references, or restore the script if the useful skew is still wanted.
      - ``make -n build/demod/12_eco.odb``
-     - open
+     - closed in b8651b6, which removed both references
    * - N2
      - note
      - The retimed decimator and canceller give the same memory accesses, words and port
@@ -257,8 +257,9 @@ and with a depth of 12 the first one gives a counterexample from reset at cycle 
        not get past cycle 8 in several minutes with abc bmc3, and an induction with the real
        upper product did not finish in 30 minutes.
      - The top bench covers the products through the model.
-     - ``demod_tb`` ``+test=interpolation`` and ``+test=ratios`` (not rerun for this review)
-     - open
+     - ``demod_tb`` ``+test=interpolation`` and ``+test=ratios``, which passed with the rest
+       of the top bench (13 of 13) on b8ad944
+     - covered by the bench
    * - N4
      - note
      - Text left behind by b8ad944. The canceller's header still says that each multiplier
