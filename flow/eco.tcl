@@ -152,7 +152,8 @@ if {$level eq "demod"} {
 
 # The resizer leaves macro outputs alone, so each SRAM output near its load limit gets a buffer
 # of its own right beside its pin, which then drives the wire. We buffer every output whose load
-# at the slow corner, as sign-off extracts it, is over 62 fF against the 64 fF limit.
+# at the slow corner is over 56 fF against the 64 fF limit, because sign-off's own extraction
+# read 67.6 fF on a pin that this one put under 62 fF (third pass of the top).
 set buffer_count 0
 set core [$block getCoreArea]
 set scene [sta::find_scene slow]
@@ -162,7 +163,7 @@ if {[llength $outputs] == 0} {
 }
 foreach pin $outputs {
   set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
-  if {$load <= 62.0} {
+  if {$load <= 56.0} {
     continue
   }
   set iterm [$block findITerm [get_full_name $pin]]
@@ -211,9 +212,18 @@ if {$level eq "demod"} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} continue
-    replace_cell [$inst getName] sg13g2_buf_8
-    incr upsized
+    if {[$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_[124]$} $master]} {
+      replace_cell [$inst getName] sg13g2_buf_8
+      incr upsized
+    } elseif {[regexp {^(sg13g2_\w+)_1$} $master -> function]
+              && [[ord::get_db] findMaster ${function}_2] ne "NULL"} {
+      # A gate of the smallest size that drives an SRAM pin directly (dec_b's A_MEN from an
+      # a21oi_1 came out at 0.627 ns against 0.595 in the third pass) takes the next size
+      replace_cell [$inst getName] ${function}_2
+      incr upsized
+    }
   }
   puts "flow: $upsized weak drivers upsized"
 }
