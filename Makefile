@@ -7,6 +7,7 @@ FUNCTION_CORES ?= 12
 
 include flow/flow.mk
 include scripts/signoff/own.mk
+include scripts/bist/bist.mk
 
 .PHONY: signoff restamp ci function bench mutants coverage xcheck early floorplan-check floorplan-check-fiber floorplan-check-demod
 

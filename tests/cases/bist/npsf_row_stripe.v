@@ -1,0 +1,25 @@
+// Static neighbourhood pattern-sensitive fault: the base cell is pulled to 1 while it holds 0,
+// the same bit of the words above and below holds 1 and the adjacent bits of its own word
+// hold 0. Only the row stripe background sets up that pattern.
+module sram_fault;
+
+  localparam ADDRESS = `FAULT_DEPTH / 2 + 4;
+  localparam BIT = `FAULT_WIDTH / 2;
+
+  reg base;
+  reg north;
+  reg south;
+  reg west;
+  reg east;
+
+  always @(negedge `FAULT_CORE.CLK_MUX) begin
+    base = `FAULT_CORE.memory[ADDRESS][BIT];
+    north = `FAULT_CORE.memory[ADDRESS - 1][BIT];
+    south = `FAULT_CORE.memory[ADDRESS + 1][BIT];
+    west = `FAULT_CORE.memory[ADDRESS][BIT - 1];
+    east = `FAULT_CORE.memory[ADDRESS][BIT + 1];
+    if (base === 1'b0 && north === 1'b1 && south === 1'b1 && west === 1'b0 && east === 1'b0)
+      `FAULT_CORE.memory[ADDRESS][BIT] = 1'b1;
+  end
+
+endmodule
