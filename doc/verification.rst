@@ -73,6 +73,88 @@ protocols, register contents and the TAP. It prints ``FIGURE block_cycles``.
      - register map, whole-word rules, a sensor disabled and re-enabled (R12), ``strobe_drop``,
        output buffer overflow
 
+BIST on the final netlists
+--------------------------
+
+``make bist-netlist`` runs the memory BIST on the routed netlists of both levels, the top
+(``build/demod/final.v``) with four copies of the partition (``build/fiber/final.v``), in Icarus
+with the kit's cell and SRAM models. The bench ``tb/bist_netlist_tb.v`` drives only the pins: it
+releases the resets, reads ``IDCODE``, waits through ``BIST_RESULT`` for the clear sweep after
+reset, starts a run with ``BIST_START`` and polls ``BIST_RESULT`` until busy has been seen and
+done is set. The fail bits shifted out on ``tdo`` must equal the case's expected bits, with
+done 1 and busy 0. The bench also counts the cycles in which partition 0 sees ``bist_en`` and
+its BIST accesses per background, so a march that skips or repeats part of a background fails
+the case.
+
+Delays come from the routed databases. OpenSTA writes an SDF of each level at the slow and the
+fast corner from ``final.odb`` and its SPEF, under the BIST constraints with propagated clocks
+(``scripts/bist/sdf.tcl``). Icarus cannot use that SDF as it stands, because it splits instance
+names at every dot and searches the filler cells too, so ``scripts/bist/prepare.py`` writes a
+simulation copy of each netlist and its SDF:
+
+* instances get plain names (``u_config.u_macro`` becomes ``u_config_u_macro``);
+* filler, decap and antenna cells are left out;
+* every wire delay (SDF ``INTERCONNECT``) becomes a delayed assign in front of its load pin,
+  because Icarus does not annotate wire delays on a flat netlist;
+* cell delays stay in the SDF, one value per arc: the largest at the slow corner and the
+  smallest at the fast corner. The SRAM's read path from ``A_BIST_CLK`` gets the delay of its
+  ``A_CLK`` path, which the Liberty view gives alone.
+
+The bench reports the clock insertion and the read delay that it sees at fiber 0's ``config``
+macro, and an annotated case fails when they are missing. Runs without delays use the same
+copies with a 0.1 ns delay on every register output in a copy of the cell file, since with
+zero-delay models a flop behind more clock buffers takes its neighbour's new value.
+
+Fault models
+~~~~~~~~~~~~
+
+Each fault class is a small module in ``tests/cases/bist/`` that the bench instantiates. It
+works on the SRAM model's memory array at the falling edge of the macro's clock, between the
+write of one rising edge and the read of the next. Cells are placed near the middle of the
+macro, away from its first and last word and bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Fault
+   * - ``stuck_at.v``
+     - one cell reads 0 whatever is written
+   * - ``transition.v``
+     - one cell cannot rise from 0 to 1
+   * - ``coupling.v``
+     - idempotent coupling: a rise of a cell writes 0 into the same bit of the word below
+   * - ``npsf_checkerboard.v``
+     - static NPSF: the base cell is pulled to 1 while it holds 0 and its four neighbours hold 1
+   * - ``npsf_row_stripe.v``
+     - static NPSF: as above, with 1 in the words above and below and 0 in the adjacent bits
+   * - ``npsf_column_stripe.v``
+     - static NPSF: as above, with 1 in the adjacent bits and 0 in the words above and below
+
+The neighbours are logical, like the backgrounds (same bit of addresses a - 1 and a + 1,
+bits b - 1 and b + 1 of address a). A march element writes a whole word at once, so the bits of
+one word always hold the same background at the same polarity, and an ascending or descending
+element never leaves the words on both sides of a cell written while the cell is not. Each NPSF
+pattern therefore arises under exactly one background: all four neighbours opposite only under
+the checkerboard, the word neighbours alone only under the row stripe and the bit neighbours
+alone only under the column stripe. That is why the march repeats itself over several
+backgrounds, as the march tests with multiple backgrounds reviewed by Kim, Hong and Kim,
+"Parallel Accessible Design for Detection of Neighborhood Pattern Sensitive Faults in High
+Density DRAMs", section 2, do.
+
+To show that, an NPSF case also runs with its background taken out of the march. The bench
+forces the controller's ``bist_background`` nets to solid whenever the register holds the
+removed background, so every collar sees solid in its place and the run keeps its length. That
+happens in the simulation only. The case passes when the run then reports no failing macro.
+
+``tests/cases/bist/cases.tsv`` lists the cases: the fault, the macro, the delays, the removed
+background and the expected fail bits. Each fault class goes into one macro of each size
+(``ratio``, ``dec_a`` or ``dec_b``, ``outbuf`` and a partition's 64x64), and a few run with the
+slow or fast delays. A case fails on any other fail bits, a missing figure, an unknown bit, a
+time-out or a compile error, and the target fails if any case does. The results of the last
+run are in runs/r13_bist_netlist.rst.
+
 Results
 -------
 
@@ -118,6 +200,24 @@ These are open and listed so they are not lost.
 * The N = 18 build of the partition stops inside ABC (r02); N = 12 is built.
 * The register access time has no specified bound; the bench allows 120 core cycles, and the RTL
   takes about 27.
+* The BIST netlist runs check function with delays, not timing. Icarus does not evaluate the
+  models' setup and hold checks, so a violation would show only as a wrong value. The sign-off
+  timing in the ``bist`` mode covers those paths.
+* The netlist copies leave out the wire delays from a driver to the level's own output ports
+  (88 at the top, 71 in the partition, all a few picoseconds), and Icarus gives the SRAM's read
+  path one delay for all bits, so the bench uses one per macro (the largest bit at the slow
+  corner, the smallest at the fast).
+* Only 4 of the 40 fault cases run with delays (two at each corner), to keep the target under an
+  hour on 3 threads. The others run without delays on the same netlists.
+* Each fault sits in one cell near the middle of the macro. Faults in the first or last word or
+  bit, where a neighbour is missing, are not injected, and the fault models work on the SRAM
+  model's array, not on the macro's layout. Because the macros' internal topology is not
+  documented, the NPSF neighbours are logical ones, and the column multiplexing of the c2
+  macros means that the physical neighbours may differ.
+* The four backgrounds set up one neighbourhood pattern of each kind. They are far from the
+  full set of patterns for a five-cell neighbourhood (161 Eulerian patterns for the type-1 tiling,
+  section 4 of the paper by Kim, Hong and Kim cited above), so an NPSF that needs another
+  pattern is missed.
 * Reset crossings that the crossing check does not judge, found by reading the RTL while the
   top's ``[[crossing]]`` entries were written. Each needs a reset edge inside a narrow window,
   and no zero-delay bench can show it.

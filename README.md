@@ -100,7 +100,8 @@ rebuilds both levels from RTL to GDS with their ECO stages and the partition's v
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
 the own checks of scripts/signoff. It takes about three hours on 8 threads (estimated from the stage times of r10 and r11), most of it
 in the top's detailed routing. Other targets: `make bench`, `make xcheck`, `make fiber-final`,
-`make demod-final`, `make floorplan-check`, `make own-clock`, `make own-power`. `build/` is
+`make demod-final`, `make floorplan-check`, `make own-clock`, `make own-power`, and `make bist-netlist`
+for the memory BIST on the final netlists through the TAP (doc/verification.rst). `build/` is
 scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
 unmodified file by its last commit, so only stages whose inputs changed are redone.
 
