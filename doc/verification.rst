@@ -152,8 +152,11 @@ happens in the simulation only. The case passes when the run then reports no fai
 background and the expected fail bits. Each fault class goes into one macro of each size
 (``ratio``, ``dec_a`` or ``dec_b``, ``outbuf`` and a partition's 64x64), and a few run with the
 slow or fast delays. A case fails on any other fail bits, a missing figure, an unknown bit, a
-time-out or a compile error, and the target fails if any case does. The results of the last
-run are in runs/r13_bist_netlist.rst.
+time-out or a compile error, and the target fails if any case does. A missing netlist, database,
+SPEF or partition Liberty view stops it before any simulation. ``tests/cases/bist/bad_expectation.tsv``
+expects a clean run from a macro with a stuck-at cell, so
+``make bist-netlist BIST_CASES=tests/cases/bist/bad_expectation.tsv`` must fail. The results of
+the last run are in runs/r13_bist_netlist.rst.
 
 Results
 -------
