@@ -149,3 +149,13 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die, 28,205 cells at the top
      - 3d0264e
+   * - r13_bist_netlist.rst
+     - both
+     - BIST through the TAP on the final netlists, slow and fast SDF, 43 cases pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0ab48c5
