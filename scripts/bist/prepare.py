@@ -122,7 +122,6 @@ def read_sdf(path, pick):
     cells = {}
     wires = []
     instance = None
-    condition = False
     for line in Path(path).read_text().splitlines():
         stripped = line.strip()
         if stripped.startswith("(INSTANCE"):
@@ -134,13 +133,16 @@ def read_sdf(path, pick):
             continue
         if stripped.startswith("(TIMINGCHECK"):
             continue
-        match = re.fullmatch(r"\(INTERCONNECT (\S+) (\S+) (\(\S*\)) (\(\S*\))\)", stripped)
+        # One delay stands for both edges
+        match = re.fullmatch(r"\(INTERCONNECT (\S+) (\S+) (\(\S*\))(?: (\(\S*\)))?\)", stripped)
         if match:
             rise = triple(match.group(3), pick)
-            fall = triple(match.group(4), pick)
+            fall = triple(match.group(4) or match.group(3), pick)
             wires.append((match.group(1), match.group(2), rise, fall))
             continue
-        match = re.search(r"\(IOPATH (\(\w+ \S+\)|\S+) (\S+) (\(\S*\)) (\(\S*\))\)", stripped)
+        match = re.search(r"\(IOPATH (\(\w+ \S+\)|\S+) (\S+) (\(\S*\))(?: (\(\S*\)))?\)", stripped)
+        if match is None and ("IOPATH" in stripped or "INTERCONNECT" in stripped):
+            fail(f"{path}: unread line {stripped!r}")
         if match:
             source, sink = match.group(1), match.group(2)
             if celltype.startswith("RM_IHPSG13"):
@@ -148,7 +150,7 @@ def read_sdf(path, pick):
             key = (source, sink)
             arcs = cells.setdefault(instance, {"type": celltype, "arcs": {}})["arcs"]
             values = arcs.setdefault(key, [[], []])
-            for slot, text in ((0, match.group(3)), (1, match.group(4))):
+            for slot, text in ((0, match.group(3)), (1, match.group(4) or match.group(3))):
                 value = triple(text, pick)
                 if value is not None:
                     values[slot].append(value)
@@ -163,6 +165,8 @@ def main():
     parser.add_argument("--out-netlist", required=True)
     parser.add_argument("--out-sdf")
     options = parser.parse_args()
+    if options.sdf and not (options.corner and options.out_sdf):
+        fail("--sdf needs --corner and --out-sdf")
 
     try:
         text = Path(options.netlist).read_text()
