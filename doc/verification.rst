@@ -210,8 +210,9 @@ These are open and listed so they are not lost.
   (88 at the top, 71 in the partition, all a few picoseconds), and Icarus gives the SRAM's read
   path one delay for all bits, so the bench uses one per macro (the largest bit at the slow
   corner, the smallest at the fast).
-* Only 4 of the 40 fault cases run with delays (two at each corner), to keep the target under an
-  hour on 3 threads. The others run without delays on the same netlists.
+* Only 4 of the 40 fault cases run with delays (three at the slow corner, one at the fast), to
+  keep the target under an hour on 3 threads. The others run without delays on the same
+  netlists.
 * Each fault sits in one cell near the middle of the macro. Faults in the first or last word or
   bit, where a neighbour is missing, are not injected, and the fault models work on the SRAM
   model's array, not on the macro's layout. Because the macros' internal topology is not

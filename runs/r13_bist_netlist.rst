@@ -5,9 +5,14 @@ We ran ``make bist-netlist`` on the final netlists of r10 (``fiber``) and r11 (`
 top with four copies of the partition, in Icarus Verilog 13.0 with the kit's cell and SRAM
 models. The SDF of each level came from OpenSTA in OpenROAD, from ``final.odb`` and
 ``final.spef`` under the BIST constraints, at the slow corner (1.08 V, 125 C) and the fast corner
-(1.32 V, -40 C). The 43 cases of ``tests/cases/bist/cases.tsv`` ran on 3 threads in 38 minutes
-of wall time. A case with delays took about 9 minutes (4 of them for the SDF annotation), one
-without delays about 2 minutes.
+(1.32 V, -40 C). The simulation copies of the slow corner came out as::
+
+    bist: build/bist/net/slow/fiber.v: 18955 instances, 17465 physical-only cells dropped, 41564 wire delays, 71 wire delays to ports or whole buses left out
+    bist: build/bist/net/slow/demod.v: 27486 instances, 58420 physical-only cells dropped, 58213 wire delays, 88 wire delays to ports or whole buses left out
+
+The 43 cases of ``tests/cases/bist/cases.tsv`` ran on 3 threads in 41 minutes of wall time. A
+case with delays took about 9 minutes (4 of them for the SDF annotation), one without delays
+about 2 minutes.
 
 ::
 
