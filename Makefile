@@ -8,6 +8,7 @@ FUNCTION_CORES ?= 12
 include flow/flow.mk
 include flow/ci.mk
 include scripts/signoff/own.mk
+include scripts/bist/bist.mk
 
 .PHONY: signoff restamp ci function bench mutants coverage xcheck early floorplan-check floorplan-check-fiber floorplan-check-demod
 

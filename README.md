@@ -146,7 +146,9 @@ rebuilds both levels from RTL to GDS with their ECO stages and the partition's v
 the own checks of scripts/signoff. It takes about three hours on 8 threads (estimated from the
 stage times of r10 and r11), most of it in the top's detailed routing. Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
-placed levels), `make own-clock`, `make own-power`, `make activity` (SAIF of both levels). `build/` is scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
+placed levels), `make own-clock`, `make own-power`, `make activity` (SAIF of both levels) and
+`make bist-netlist` (the memory BIST on the final netlists through the TAP, doc/verification.rst).
+`build/` is scratch space. When a new checkout meets a kept `build/`, `make restamp` first dates every
 unmodified file by its last commit, so only stages whose inputs changed are redone.
 
     make views
