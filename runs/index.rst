@@ -159,12 +159,19 @@ in the files named in the first column.
      - n/a
      - n/a
      - 5af17f9
-   * - r14_ci_subset.rst
-     - fiber, demod
-     - global placement in CI, the top on views of the placed partition
    * - r13_bist_netlist.rst
      - both
      - BIST through the TAP on the final netlists, slow and fast SDF, 43 cases pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0ab48c5
+   * - r14_ci_subset.rst
+     - fiber, demod
+     - global placement in CI, the top on views of the placed partition
      - n/a
      - n/a
      - n/a
@@ -182,5 +189,3 @@ in the files named in the first column.
      - n/a
      - fiber 16.05 / 14.55 / 27.66 mW, demod 110.25 / 103.88 / 113.62 mW
      - 7ae4073
-     - n/a
-     - 0ab48c5
