@@ -71,41 +71,6 @@ estimate_parasitics -placement
 # The top aims 0.3 ns above the period at placement, since its tree and routing cost more
 set setup_margin [expr {$level eq "demod" ? 0.3 : 0.05}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-# Strings of rebuffer cells
-# The top's second placement of the third pass came out at -0.29 ns, with 17 buf_1 rebuffers in
-# a row on the decimator's cycle-6 path, each driving only the next. Such a string keeps only its
-# first cell, slew is repaired on the wire that it then drives, and setup is repaired again by
-# sizing alone. Removing every rebuffer that touched another took the tree-shaped ones too and
-# left -3.86 ns.
-set block [ord::get_db_block]
-proc single_load {inst} {
-  set loads {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-}
-set strung {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]] || [single_load $inst] eq ""} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set previous [$driver getInst]
-  if {[string match rebuffer* [$previous getName]] && [single_load $previous] eq $inst} {
-    lappend strung [$inst getName]
-  }
-}
-puts "flow: [llength $strung] rebuffers inside strings removed"
-if {[llength $strung]} {
-  remove_buffers [get_cells $strung]
-  estimate_parasitics -placement
-  repair_design
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
-}
 global_connect
 detailed_placement
 optimize_mirroring
