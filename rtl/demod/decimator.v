@@ -118,8 +118,11 @@ module decimator (
   // only picks between the two arms at the flops.
   wire [5:0]  kept_anchor = at_dump ? dump_word[23:18] : anchor;
 
-  // Upper part of d against the new anchor
+  // d against the new anchor, and e = d - rem
   wire [5:0]  contribution_upper = result_phase[23:18] - kept_anchor;
+  wire [23:0] kept_contribution = {contribution_upper, result_phase[17:0]};
+  wire [27:0] kept_error = {{4{contribution_upper[5]}}, kept_contribution} -
+                           {result_remainder[26], result_remainder};
 
   // Re-base of the carried sum to the new anchor: (anchor_old - anchor_new) x 528 x 2^18
   wire [5:0]  anchor_shift = anchor - dump_word[23:18];
@@ -129,34 +132,22 @@ module decimator (
   wire [33:0] kept_window = at_dump ? rebased_carry : window_sum;
   wire [32:0] kept_carry = at_dump ? 33'd0 : stage6_carry;
 
+  // Start-over arm: the anchor is the result's own, so d has no upper part and rem is 0
+  wire [23:0] fresh_contribution = {6'd0, result_phase[17:0]};
+  wire [27:0] fresh_error = {10'd0, result_phase[17:0]};
+
   wire [5:0]  new_anchor = restart ? result_phase[23:18] : kept_anchor;
+  wire [23:0] contribution = restart ? fresh_contribution : kept_contribution;
+  wire [27:0] error = restart ? fresh_error : kept_error;
   wire [33:0] base_window = restart ? 34'd0 : kept_window;
   wire [32:0] base_carry = restart ? 33'd0 : kept_carry;
-
-  // Weighted terms ahead of the write-back
-  // With e = e0 + u x 2^18, where e0 = y[17:0] - rem needs nothing from the memories and u is the
-  // upper part of d, the new sums below are C' = base_C + (y[17:0] + i e0) + (1 + i) u 2^18 and
-  // B' = base_B + (32 e0 - i e0 - y[17:0]) + (31 - i) u 2^18. The products of e0 are formed here
-  // from flops, so cycle 7 keeps only a 6-bit product and two adds ahead of the write.
-  wire [27:0] early_error = {10'd0, result_phase[17:0]} - {result_remainder[26], result_remainder};
-  wire signed [33:0] early_weighted = $signed({1'b0, stage6_index}) * $signed(early_error);
-  wire [33:0] phase_low = {16'd0, result_phase[17:0]};
-  wire [33:0] kept_carry_terms = phase_low + early_weighted;
-  wire [33:0] kept_window_terms = {early_error[27], early_error, 5'd0} - early_weighted - phase_low;
-
-  // A start over has i = 0, u = 0 and e = d = y[17:0]
-  wire [33:0] fresh_window_terms = {phase_low[28:0], 5'd0} - phase_low;
-  wire [32:0] carry_terms = restart ? phase_low[32:0] : kept_carry_terms[32:0];
-  wire [33:0] window_terms = restart ? fresh_window_terms : kept_window_terms;
-  wire [5:0]  upper = restart ? 6'd0 : contribution_upper;
 
   reg         stage7_emit;
   reg         stage7_primed;
   reg  [5:0]  stage7_anchor;
   reg  [23:0] stage7_word;
-  reg  [5:0]  stage7_upper;
-  reg  [32:0] stage7_carry_terms;
-  reg  [33:0] stage7_window_terms;
+  reg  [23:0] stage7_contribution;
+  reg  [27:0] stage7_error;
   reg  [33:0] stage7_window;
   reg  [32:0] stage7_carry;
   reg  [4:0]  stage7_index;
@@ -167,9 +158,8 @@ module decimator (
       stage7_primed <= 1'b0;
       stage7_anchor <= 6'd0;
       stage7_word <= 24'd0;
-      stage7_upper <= 6'd0;
-      stage7_carry_terms <= 33'd0;
-      stage7_window_terms <= 34'd0;
+      stage7_contribution <= 24'd0;
+      stage7_error <= 28'd0;
       stage7_window <= 34'd0;
       stage7_carry <= 33'd0;
       stage7_index <= 5'd0;
@@ -178,9 +168,8 @@ module decimator (
       stage7_primed <= ~restart & (dump | primed);
       stage7_anchor <= new_anchor;
       stage7_word <= dump_word;
-      stage7_upper <= upper;
-      stage7_carry_terms <= carry_terms;
-      stage7_window_terms <= window_terms;
+      stage7_contribution <= contribution;
+      stage7_error <= error;
       stage7_window <= base_window;
       stage7_carry <= base_carry;
       stage7_index <= restart ? 5'd0 : stage6_index;
@@ -193,15 +182,12 @@ module decimator (
   // New sums (cycle 7)
   // With e = d - rem, and i = 0 after a start over or at a dump, B' = base_B + 32 e - d - i e and
   // C' = base_C + d + i e cover all three cases. At a dump base_B is C plus the re-base, and
-  // 32 e - d = 31 d - 32 rem brings in the remainder. Only the u terms are left for this cycle.
-  wire [5:0]  carry_factor = {1'b0, stage7_index} + 6'd1;
-  wire [4:0]  window_factor = 5'd31 - stage7_index;
-  wire signed [12:0] carry_upper = $signed({1'b0, carry_factor}) * $signed(stage7_upper);
-  wire signed [11:0] window_upper = $signed({1'b0, window_factor}) * $signed(stage7_upper);
-  wire [32:0] next_carry = stage7_carry + stage7_carry_terms +
-                           {{2{carry_upper[12]}}, carry_upper, 18'd0};
-  wire [33:0] next_window = stage7_window + stage7_window_terms +
-                            {{4{window_upper[11]}}, window_upper, 18'd0};
+  // 32 e - d = 31 d - 32 rem brings in the remainder.
+  wire signed [33:0] weighted = $signed({1'b0, stage7_index}) * $signed(stage7_error);
+  wire [33:0] contribution_extended = {{10{stage7_contribution[23]}}, stage7_contribution};
+  wire [33:0] error_scaled = {stage7_error[27], stage7_error, 5'd0};
+  wire [33:0] next_window = stage7_window + error_scaled - contribution_extended - weighted;
+  wire [32:0] next_carry = stage7_carry + contribution_extended[32:0] + weighted[32:0];
   wire [4:0]  next_index = stage7_index + 5'd1;
 
   // Memory ports: reads on even cycles, write-back on odd ones
