@@ -185,6 +185,28 @@ puts "flow: $buffer_count SRAM outputs buffered"
 if {$level eq "demod"} {
   source flow/demod/sram_clock_shift.tcl
 }
+
+# Flops on failing paths that drive a heavy net get a buf_8 beside them. The top's decimator
+# write data start at stage7_index, whose sdfrbpq_2 drove 175 fF at 0.57 ns of slew (0.76 ns
+# clock to output) into the multiplier, and repair_timing could not buffer it (RSZ-0075).
+set flop_buffers 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set pin [sta::find_pin [$inst getName]/Q]
+  if {$pin eq "NULL"} continue
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= 0.0} continue
+  set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
+  if {$load < 100.0} continue
+  lassign [$output getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [[$output getNet] getName] \
+    -location [list [um $x] [um $y]] -buffer_name eco_flop_buffer_$flop_buffers \
+    -net_name eco_flop_net_$flop_buffers
+  puts [format "flow: %s drives %.1f fF at %.3f ns of slack" [$inst getName] $load $slack]
+  incr flop_buffers
+}
+puts "flow: $flop_buffers flop outputs buffered"
 repair_design -slew_margin 20 -cap_margin 20
 # Nets that the repairs change lose their extracted wires and are timed with none (EST-0027),
 # so the top's ECO read setup 0.23 to 0.36 ns better than the extraction after it. Placement
