@@ -270,3 +270,14 @@ and with a depth of 12 the first one gives a counterexample from reset at cycle 
      - Update the comment, and the pending rows after the next run of the top.
      - The next full run of the top
      - open
+
+The decimator's write-back restructure
+--------------------------------------
+
+Commit 3fd5d36 formed the products of e0 = y[17:0] - rem in cycle 6 so that the write-back kept
+a 6 x 6 product. A reading of its widths, signs, start-over and dump arms found nothing wrong,
+and a sequential miter against the decimator before b8ad944 passed by 2-induction, but the
+arithmetic lemma under it (the new cycle-7 sums equal to the old ones) did not finish in 15
+minutes with z3 or abc pdr, so no proof of it stands. Timing then ruled it out: the new cycle 6
+read -1.515 ns at global route (runs/r15_third_pass.rst), and the change was reverted in
+8821028. The decimator is at b8ad944 again, which the proof in tests/equiv covers.

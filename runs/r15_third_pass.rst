@@ -137,3 +137,111 @@ The own checks on round 1's layout (runs on copies of its databases)::
     LAYOUT GDS PASS: keep-out clear below TopMetal2 and TM2.bR met
 
 So the keep-out and the skew are closed by the floorplan and by taking the useful skew out.
+
+Top, round 2 (RTL 3fd5d36, reverted)
+------------------------------------
+
+3fd5d36 formed the products of e0 = y[17:0] - rem in cycle 6, so that the write-back kept only a
+6 x 6 product. Placement read -0.29 ns where round 1 had read +0.31 ns, with a string of 17 buf_1
+rebuffers on the new cycle-6 path, and global route read -1.515 ns against round 1's -0.975::
+
+    Startpoint: u_result_path.u_canceller.result_remainder[7]$_DFF_PN0_
+    Endpoint: u_result_path.u_decimator.stage7_window_terms[30]$_DFF_PN0_
+       2.875 clock network delay (launch)      2.250 clock network delay (capture)
+      10.912 data arrival time                 9.396 data required time   -1.515 slack
+
+Cycle 6 now held the 28-bit subtract, the 5 x 28 product and two adds from the canceller's
+output flops, which the tree clocks 0.6 ns after the decimator's. Two tries at taking the
+rebuffer strings out at placement made it worse (all strings: -3.86 ns; single-load strings:
+-1.78 ns), so both were dropped, the run was stopped at detailed routing and the decimator went
+back to b8ad944 (commit 8821028). A proof of the restructure was started but is moot.
+
+Top, ECO rounds on round 1's routed database
+--------------------------------------------
+
+With the decimator back at b8ad944, synthesis gives round 1's netlist again (every synthesized
+cell of round 1's final netlist is in it under the same name), so the ECO stage ran again on
+round 1's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ECO
+     - Sign-off setup, slow (ns)
+     - Electrical
+   * - 1
+     - as in round 1 (b8651b6)
+     - -0.308, 21 endpoints
+     - A_MEN 0.627 ns, A_DOUT 67.6 fF
+   * - 1b
+     - SRAM outputs over 56 fF buffered (4 on dec_a), gates on SRAM pins one size up (b4e5b9d)
+     - -0.288, 22 endpoints, dec_b A_DIN[29]
+     - clean
+   * - 1c
+     - as 1b, dec_b's clock allowed to move 0.9 ns (it found a leaf 0.58 ns later)
+     - -0.360, 20 endpoints, dec_a A_DIN[26]
+     - clean
+   * - 1d
+     - as 1b, a buf_8 beside each flop that drives over 100 fF on a failing path (273b68c):
+       stage7_index[0,1,3,4], stage7_error[5], change_ratio[3,4]
+     - -0.214, 10 endpoints, -1.55 ns in all
+     - clean
+
+Round 1c was not kept. In every round the failing paths start at ``stage7_index``, whose
+sdfrbpq_2 drives 175 fF at 0.57 ns of slew into the write-back multiplier::
+
+     6  175.0085    0.5696    0.7559    3.2486 ^ u_result_path.u_decimator.stage7_index[1]$_DFF_PN0_/Q
+
+Round 1d is the committed state. The partition's ECO took the same rule and buffered
+``u_mixer.i_sum[24]`` (300 fF); the partition signs off again (attempt 5: setup +0.145 ns, hold
++0.054 ns, 31 checks).
+
+Sign-off of round 1d (``signoff run signoff/demod.toml``)::
+
+    OPEN  slack        setup/func/slow_1p08V_125C: -0.21436 ns, u_result_path.u_dec_b.u_collar.
+                       read_word[10]$_DFFE_PN0P_/Q to u_result_path.u_decimator.
+                       stage7_window[29]$_DFF_PN0_/D; 10 of 4980 endpoints miss, by 1.551 ns in all
+    OPEN  record       no passing run of the top to record yet
+    SIGNOFF OPEN demod (not signed off): 30 passed; open: slack, record
+    figures: power_mw=112.05 setup_slack_ns=-0.21436 hold_slack_ns=0.021856 ir 0.596%
+
+The ten failing endpoints::
+
+    -0.2144  u_dec_b.u_collar.read_word[10]  to  u_decimator.stage7_window[29]   (cycle 6)
+    -0.1992  u_decimator.stage7_index[2]     to  u_dec_a.u_macro A_DIN        (write-back)
+    -0.1644  u_dec_b.u_collar.read_word[10]  to  u_decimator.stage7_window[30]
+    -0.1619  u_decimator.stage7_index[2]     to  u_dec_a.u_macro A_DIN
+    -0.1562  u_decimator.stage7_index[2]     to  u_dec_b.u_macro A_DIN
+
+What is left is the decimator's own arithmetic. Cycle 6 forms the dump word (a 24-bit add on
+dec_b's read data), the anchor shift and the 34-bit re-base of the carried sum; cycle 7 feeds
+the 5 x 28 product and a four-operand sum straight to the SRAM inputs. Moving the product into
+cycle 6 overloaded that cycle (round 2). The next step is an extra stage that registers the new
+sums and writes them a cycle later, two cycles behind the reads, with the restart-entry hazard
+widened to match; that is a schedule change and needs its own review, so it was not started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r11
+     - r15 (round 1d)
+   * - setup, slow corner
+     - -0.216 ns, 17 endpoints
+     - -0.214 ns, 10 endpoints
+   * - hold, worst
+     - +0.014 ns
+     - +0.022 ns
+   * - electrical
+     - 9 slew and 4 load pins over
+     - clean
+   * - crossings
+     - pass
+     - pass
+   * - IR at the BIST run
+     - 0.58% at 108.6 mW
+     - 0.596% at 112.05 mW (partitions at 15.2 mW each)
+   * - partition setup / hold
+     - +0.160 / +0.069 ns (r10)
+     - +0.145 / +0.054 ns
