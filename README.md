@@ -14,40 +14,39 @@ The routed partition is in runs/images/fiber_route.png, the IR maps of both leve
 runs/images/ir_*.png.
 
 The design is **not signed off**. The partition `fiber` is signed off: `signoff run
-signoff/fiber.toml` gives SIGNOFF PASS on its 53% floorplan (r10, recorded in
-runs/signoff.csv). The top `demod` is routed with a GDS, and its full sign-off run (r11) passes
-every check but three: setup misses by 0.216 ns at the slow corner on 17 endpoints, two
-configuration nets and some SRAM inputs are over their slew or load limits, and the record
-can only be written by a passing run.
-Each is listed in signoff/pending with its figure.
+signoff/fiber.toml` gives SIGNOFF PASS (r15, recorded in runs/signoff.csv). The top `demod` is
+routed with a GDS, and its full sign-off run gives SIGNOFF OPEN: 30 checks pass, setup misses by
+0.214 ns at the slow corner on 10 decimator endpoints, and the record can only be written by a
+passing run. Both stand in signoff/pending with their figures and causes.
 
 ## Targets and results
 
-Figures of the partition are from r10 and of the top from r11, both on commit 3d0264e and the
-flow committed with it; r02 and r03 are at 758d983 and 90e8d6f.
+Figures are from r15 on commit 273b68c (the partition's fifth ECO attempt and the top's ECO
+round 1d), unless the run column names another; r02 and r03 are at 758d983 and 90e8d6f.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r10 (bench) |
-| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r10 (bench) |
-| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r11 (bench) |
-| Partition size | about 16,000 cells | 15,864 logic cells after synthesis | r02 |
-| Top size, own cells | about 13,000 (ceiling 26,000) | 20,634 logic cells after synthesis | r11 |
-| Partition starting utilization | 53% | 53.0% at the floorplan, 52.9% by the own layout check | r10 |
-| Outline | 3:2 | 2491.65 x 1661.10 um | r11 |
-| Channels | at most 30 um | 29.82 um | r11 |
-| Partition setup / hold, every mode and corner | met | +0.160 ns / +0.069 ns | r10 |
-| Top setup, slow corner | met | -0.216 ns (17 endpoints) | r11 |
-| Top hold, every mode and corner | met | +0.014 ns worst (fast corner) | r11 |
-| Clock insertion through the hierarchy | at most 5.1 ns | 2.80 ns slow, 1.20 ns fast (0.90 ns to the partition pins, 1.54 ns inside at slow) | r11 databases, own clock check (r12) |
-| Clock skew over all registers of all levels | at most 0.7 ns | 0.799 ns slow (0.33 ns of it the ECO's useful skew), 0.323 ns fast; open | r11 databases, own clock check (r12) |
-| Port-register skew, core_clk | 0.5 ns (sign-off) | 0.24 ns slow | r11 |
-| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.086% at its BIST run, top 0.58% per rail (sign-off, fed at the five taps per rail); own map 0.91% VSS | r16, r11 |
-| Power, top with four partitions | compared over three runs | see below | r11 (own power check) |
-| DRC, LVS, antenna, routing | clean | clean at both levels | r10, r11 |
-| Electrical (slew, load, fanout) | clean | partition clean; top 9 slew and 4 load pins over (a buf_1 on a 558 fF net, SRAM data inputs at 0.70 ns against 0.595) | r10, r11 |
-| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.7% / 99.6% | r10, r11 |
-| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r10, r11 |
+| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r15 (bench) |
+| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r15 (bench) |
+| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r15 (bench) |
+| Partition size | about 16,000 cells | 16,983 cells after synthesis (sign-off count) | r15 |
+| Top size, own cells | about 13,000 (ceiling 26,000) | 21,242 cells after synthesis (sign-off count) | r15 |
+| Partition starting utilization | 53% | 53.0% at the floorplan | r15 |
+| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r15 |
+| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r15 |
+| Channels | at most 30 um | 29.82 um | r15 |
+| Partition setup / hold, every mode and corner | met | +0.145 ns / +0.054 ns | r15 |
+| Top setup, slow corner | met | -0.214 ns (10 endpoints, -1.55 ns in all); open | r15 |
+| Top hold, every mode and corner | met | +0.022 ns worst | r15 |
+| Clock insertion through the hierarchy | at most 5.1 ns | 2.61 ns slow, 1.16 ns fast (0.91 ns to the partition pins, 1.55 ns inside at slow) | r15 (own clock check) |
+| Clock skew over all registers of all levels | at most 0.7 ns | 0.583 ns slow, 0.238 ns fast | r15 (own clock check) |
+| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.066% at its BIST window (28.15 mW), top 0.596% at the BIST run (112.05 mW, partitions at 15.2 mW each); both fed as in sign-off | r15 |
+| DRC, LVS, antenna, routing | clean | clean at both levels | r15 |
+| Electrical (slew, load, fanout) | clean | clean at both levels | r15 |
+| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r15 |
+| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.7% / 99.6% | r15 |
+| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r15 |
+| CI time | about 20 minutes | 672 s from a clean clone of 7aafe32, 4 threads, machine loaded | r15 |
 
 ### Power of the three bench runs
 
