@@ -88,21 +88,36 @@ The SAIF files are kept xz-compressed in runs/activity/.
 
 ## What is closed and what is open
 
-Closed: the partition's full sign-off (SIGNOFF PASS, r10) and, at the top, every sign-off check
-but slack, electrical and record: DRC, LVS, antenna, routing, crossings, clocks, equivalence,
-RTL match, gate-level simulation, coverage, mutants, power and IR fed from the five taps per
-rail at the parallel BIST run. The own checks (flat timing and clocks through the hierarchy,
-keep-out, TopMetal2 spacing, channels and utilization, scan shift through every chain, power
-of the three bench runs with IR maps) each fail on a planted fault listed under `[[fault]]`.
-The RTL was frozen at a709fde; one change followed, the TAP's busy flop, for the crossing check
-of r08.
+Closed at the partition: its full sign-off (SIGNOFF PASS, r15). Closed at the top: every
+sign-off check but slack and record, that is DRC, LVS, antenna, routing, electrical limits,
+crossings, clocks, equivalence, RTL match, gate-level simulation, coverage, mutants, goals,
+power and IR fed from the five taps per rail at the parallel BIST run. Of the own checks, the
+clock check (insertion and skew over all levels), the layout checks (keep-out in the database
+and the GDS, TopMetal2 spacing, channels, utilization) and the scan shift through every chain
+pass on r15's layouts.
 
-Open, with its figure in signoff/pending: the top's setup slack and electrical limits, and its
-record. Of the own checks, the scan shift passes at both levels and the power check passes; the clock
-check fails on skew (0.799 ns against 0.7) and the GDS layout check on N-well of the cells along
-the keep-out's west edge, 0.14 um inside the quarter; flat timing reads the same -0.216 ns of setup at the slow
-corner as sign-off and meets hold (runs/r12). Mutant survivors, reset-window hazards found by reading and other known
-weaknesses are in doc/verification.rst.
+Open, each in signoff/pending with its figure and cause:
+
+* `demod:slack`: setup -0.214 ns at the slow corner on 10 decimator endpoints, in its cycle 6
+  (the re-base of the carried sum from dec_b's read data) and in the write-back into dec_a and
+  dec_b (the 5 x 28 product and four-operand sum). Three tries are in runs/r15_third_pass.rst.
+  The next step is a schedule change of the decimator, which was not started.
+* `demod:record`: written only by a passing run.
+* `flat`: the own flat timing reads the same -0.214 ns as sign-off.
+
+The RTL was frozen at a709fde. Two changes followed with their report lines in the commits:
+the TAP's busy flop (f8a8d2d, for r08's crossing check) and the decimator and canceller
+retiming (b8ad944, for r11's setup misses). A third (3fd5d36) was reverted after global route.
+`make signoff` has not run end to end from a clean checkout. The figures above come from the
+stages run one by one on commit 273b68c; the top's routed database is that of the ECO rounds'
+starting point, which the committed flow rebuilds from its RTL.
+
+Runs on earlier netlists, not yet repeated on r15's: the BIST through the TAP on the final
+netlists with SRAM fault models (runs/r13_bist_netlist.rst, `make bist-netlist`), the activity
+of both levels (runs/r16_virus_activity.rst, `make activity`) and the hand-off views
+(`make views`, doc/integration.rst), all on r11's netlists. The IR hot-spot work and the grid
+changes that the requirements ask for, and release 1.0, are not started. Mutant survivors,
+reset-window hazards found by reading and other known weaknesses are in doc/verification.rst.
 
 ## Building and testing
 
