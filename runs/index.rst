@@ -189,3 +189,33 @@ in the files named in the first column.
      - n/a
      - fiber 16.05 / 14.55 / 27.66 mW, demod 110.25 / 103.88 / 113.62 mW
      - 7ae4073
+   * - r15_third_pass.rst
+     - fiber
+     - sign-off, fifth ECO attempt (SIGNOFF PASS)
+     - +0.145
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 600,385 um2 die
+     - 273b68c
+   * - r15_third_pass.rst
+     - demod
+     - round 2 (3fd5d36), global route, stopped
+     - -1.515
+     - -83.81
+     - +0.181
+     - 0
+     - n/a
+     - 4.14 mm2 die
+     - 3fd5d36
+   * - r15_third_pass.rst
+     - demod
+     - sign-off, ECO round 1d (SIGNOFF OPEN, 30 pass)
+     - -0.214
+     - -1.55
+     - +0.022
+     - 0
+     - 0
+     - 4.14 mm2 die, 21,242 cells after synthesis
+     - 273b68c
