@@ -11,7 +11,7 @@ interferometer, decimates each sensor by 32 with a triangular window and streams
 ![demod routed: four partitions stacked on the west, the top column east, keep-out north-east](runs/images/demod_route.png)
 
 The routed partition is in runs/images/fiber_route.png, the IR maps of both levels in
-runs/images/ir_*.png.
+runs/images/ir_*.png, all from r15's final layouts.
 
 The design is **not signed off**. The partition `fiber` is signed off: `signoff run
 signoff/fiber.toml` gives SIGNOFF PASS (r15, recorded in runs/signoff.csv). The top `demod` is
@@ -50,20 +50,21 @@ round 1d), unless the run column names another; r02 and r03 are at 758d983 and 9
 
 ### Power of the three bench runs
 
-Flat in OpenSTA at the typical corner, with the final netlists and their extraction, over each
-run's own window (own power check, r11). The parallel BIST run draws most, so the top's sign-off
-takes its power and IR from that run.
+Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r15's final netlists
+and their extraction, over each run's own window (own power check, r15). The parallel BIST run
+draws most, so the top's sign-off takes its power and IR from that run, with each partition at
+15.2 mW. The partitions draw most in the virus run.
 
-| Run | Window | Total | Top | Each partition | Top SRAMs | Worst IR, top (VDD / VSS) |
-|---|---|---|---|---|---|---|
-| virus | 181.9 to 689.1 us | 112.0 mW | 47.1 mW | 16.2 mW | 18.0 mW | 0.81% / 0.87% |
-| sustained workload | 181.9 to 934.9 us | 105.4 mW | 43.0 mW | 15.6 mW | 17.8 mW | 0.56% / 0.83% |
-| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 114.7 mW | 54.1 mW | 15.2 mW | 36.2 mW | 0.84% / 0.91% |
+| Run | Window | Total | Top | Each partition | Top SRAMs | IR, top (VDD / VSS) | IR, partition (VDD / VSS) |
+|---|---|---|---|---|---|---|---|
+| virus | 181.9 to 689.1 us | 107.2 mW | 43.3 mW | 16.0 mW | 18.0 mW | 0.455% / 0.557% | 0.103% / 0.208% |
+| sustained workload | 181.9 to 934.9 us | 101.9 mW | 40.4 mW | 15.4 mW | 17.8 mW | 0.439% / 0.517% | 0.099% / 0.198% |
+| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 111.4 mW | 51.1 mW | 15.1 mW | 36.2 mW | 0.576% / 0.571% | 0.086% / 0.197% |
 
-The partition alone drops at most 0.21% (VDD, virus). Both levels together drop 1.05% (VDD) and
-1.03% (VSS) at their worst runs, 1.31% and 1.29% at 1.25 times, against 2%. Sign-off's own
-power of the top at the BIST run is 108.6 mW, because it counts each partition at its own
-bench's 13.75 mW.
+Both levels together drop 0.679% (VDD) and 0.779% (VSS) at their worst runs, and 0.848% and
+0.974% at 1.25 times, against 2%. Sign-off's own figures are 0.596% for the top at the BIST run
+(112.05 mW) and 0.066% for the partition at its own bench's BIST window (28.15 mW). The maps
+are in runs/images/ir_*.png.
 
 ### Activity of both levels
 
