@@ -245,3 +245,26 @@ widened to match; that is a schedule change and needs its own review, so it was 
    * - partition setup / hold
      - +0.160 / +0.069 ns (r10)
      - +0.145 / +0.054 ns
+
+Own checks on round 1d's layouts (``make own``)::
+
+    CLOCK PASS: 6 mode and corner sessions, insertion, skew and clock-tree slew within limits
+      core_clk slow: insertion 2.608 ns, skew 0.583 ns; fast: 1.155 ns, 0.238 ns
+    flat timing: func slow: setup WNS -0.214 ns, TNS -1.551 ns, 10 endpoints   (FAIL, as sign-off)
+    LAYOUT PASS: fiber database, demod database
+    LAYOUT GDS PASS: build/demod/final.gds, keep-out clear below TopMetal2 and TM2.bR met
+    SCAN PASS: fiber, 4 chains; demod, 20 chains
+    POWER PASS: the bist run draws most; every level within its IR share in every run,
+                and within 2.0% together at 1.25 times
+      demod bist 111.37 mW, VDD 0.576%, VSS 0.571%; both levels 0.679% / 0.779%,
+      0.848% / 0.974% at 1.25 times
+
+The flat session now reads the same slack as sign-off on every path that fails, since it times
+the cells on the same Liberty (r12).
+
+Not run on these layouts: ``make bist-netlist``, ``make activity`` and ``make views`` (their
+records are on r11's netlists), the stricter antenna deck, and ``make signoff`` end to end. The
+top's stage files before the routed database were rebuilt after the ECO rounds by the committed
+flow, which gives round 1's routed database again; that rebuild was not carried past the clock
+tree, so the identity of the routed database rests on the unchanged flow and netlist, not on a
+comparison.
