@@ -391,9 +391,10 @@ shows only the taps, and the IR figures below assume that the chip feeds the blo
 alone.
 
 The keep-out for the chip's process monitor and its quiet supply covers the north-east quarter
-of the outline, from (1,868.64, 1,243.62) um to the corner at (2,491.65, 1,661.10) um, which is
-623.01 x 417.48 um. Its south-west corner lies on the block's row and site grid, so it is a little
-larger than a quarter of the width and height. The block puts nothing below TopMetal2 in it, so
+of the outline, from (1,868.74, 1,245.825) um to the corner at (2,491.65, 1,661.10) um, which is
+622.91 x 415.275 um, a quarter of the width and height taken up to the 5 nm grid. The block's
+rows end 0.58 um west of it and 2.20 um south of it, farther than any cell's N-well reaches past
+its outline (0.30 and 0.39 um in the kit's cells). The block puts nothing below TopMetal2 in it, so
 the chip can place the monitor there and reach it from the block's north and east edges on
 Metal1 to TopMetal1. The block's TopMetal2 straps do cross it. Where the chip's TopMetal2 runs
 beside the block's for more than 50 um and either line is wider than 5 um, the two must be 5 um
@@ -401,9 +402,12 @@ apart (the kit's rule TM2.bR).
 
 The block's static IR drop at virus power, counted from the taps, is at most 0.5% inside a
 partition and 1.1% in the top, 1.6% in all, which is 2% at 1.25 times virus power. The chip's
-drop up to the taps comes on top of this. On the r11 netlists at the typical corner, the block
-draws 110.3 mW in the virus run, 103.9 mW in the sustained workload and 113.6 mW in the
-parallel BIST run (runs/r16_virus_activity.rst).
+drop up to the taps comes on top of this. On the final netlists of r15 at the typical corner,
+the block draws 107.2 mW in the virus run, 101.9 mW in the sustained workload and 111.4 mW in
+the parallel BIST run (own power check). The top then drops 0.455% / 0.557% (VDD / VSS) at the
+virus run and 0.576% / 0.571% at the BIST run, a partition 0.103% / 0.208% at the virus run,
+and both levels together 0.848% / 0.974% at 1.25 times their worst runs
+(runs/r15_third_pass.rst).
 
 Views
 -----
