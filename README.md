@@ -46,7 +46,7 @@ round 1d), unless the run column names another; r02 and r03 are at 758d983 and 9
 | Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r15 |
 | Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.7% / 99.6% | r15 |
 | Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r15 |
-| CI time | about 20 minutes | 672 s from a clean clone of 7aafe32, 4 threads, machine loaded | r15 |
+| CI time | about 20 minutes | 502 s from a clean clone of 9f6d831 (8 cores for the function checks, 4 flow threads, machine loaded) | r15 |
 
 ### Power of the three bench runs
 
@@ -153,6 +153,8 @@ From a fresh clone of commit 7a0bd0f, with an empty HOME and 4 threads for every
 while other runs kept the machine's load average between 7 and 10 (r14). The top's mutants take
 288 s of that, and the flow of both levels with its checks 182 s. The default thread counts (12
 cores for the function checks, 8 threads for the flow) were not timed.
+At commit 9f6d831, with 8 cores for the function checks and 4 flow threads, a fresh clone passed
+in 502 s while the BIST netlist simulation ran beside it.
 
     make signoff
 
