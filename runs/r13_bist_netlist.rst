@@ -158,3 +158,6 @@ Not run
 * Faults in the first or last word or bit of a macro, and in the macros not named above.
 * The netlists are the r10 and r11 final netlists. ``make bist-netlist`` must be run again when
   the flow writes new ones to ``build/demod/final.v`` and ``build/fiber/final.v``.
+
+Rerun on the final netlists of r15 (commit 273b68c's layouts, same cases and make target):
+``BIST PASS: 43 cases, bist_en high for 10568 core cycles``.

@@ -262,8 +262,12 @@ Own checks on round 1d's layouts (``make own``)::
 The flat session now reads the same slack as sign-off on every path that fails, since it times
 the cells on the same Liberty (r12).
 
-Not run on these layouts: ``make bist-netlist``, ``make activity`` and ``make views`` (their
-records are on r11's netlists), the stricter antenna deck, and ``make signoff`` end to end. The
+``make bist-netlist`` on these netlists (4 threads, about 45 minutes)::
+
+    BIST PASS: 43 cases, bist_en high for 10568 core cycles
+
+Not run on these layouts: ``make activity`` and ``make views`` (their records are on r11's
+netlists), the stricter antenna deck, and ``make signoff`` end to end. The
 top's stage files before the routed database were rebuilt after the ECO rounds by the committed
 flow, which gives round 1's routed database again; that rebuild was not carried past the clock
 tree, so the identity of the routed database rests on the unchanged flow and netlist, not on a

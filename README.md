@@ -113,10 +113,11 @@ retiming (b8ad944, for r11's setup misses). A third (3fd5d36) was reverted after
 stages run one by one on commit 273b68c; the top's routed database is that of the ECO rounds'
 starting point, which the committed flow rebuilds from its RTL.
 
-Runs on earlier netlists, not yet repeated on r15's: the BIST through the TAP on the final
-netlists with SRAM fault models (runs/r13_bist_netlist.rst, `make bist-netlist`), the activity
-of both levels (runs/r16_virus_activity.rst, `make activity`) and the hand-off views
-(`make views`, doc/integration.rst), all on r11's netlists. The IR hot-spot work and the grid
+The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
+slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passes all 43 cases on r15's
+netlists as on r11's, with `bist_en` high for 10,568 core cycles. Not yet repeated on r15's
+netlists: the activity of both levels (runs/r16_virus_activity.rst, `make activity`) and the
+hand-off views (`make views`, doc/integration.rst), both on r11's netlists. The IR hot-spot work and the grid
 changes that the requirements ask for, and release 1.0, are not started. Mutant survivors,
 reset-window hazards found by reading and other known weaknesses are in doc/verification.rst.
 
