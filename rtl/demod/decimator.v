@@ -2,10 +2,10 @@
 //
 // Every result is a read-modify-write of its sensor's dec_a and dec_b words: dec_a is read in
 // cycle 2 (the canceller needs t_prev in cycle 4), dec_b in cycle 4, and both are written in
-// cycle 7. Results enter on one parity of cycles, so reads fall on even and writes on odd cycles.
-// Cycle 6 chooses between start over, dump and a plain update, and cycle 7 forms the new sums
-// with a single product. A restart entry from a configuration write takes the same path and
-// writes pending = 0.
+// cycle 9. Results enter on one parity of cycles, so reads fall on even and writes on odd cycles.
+// Cycle 6 chooses between start over, dump and a plain update, cycle 7 forms the product and the
+// partial sums, and cycle 8 the new sums, which go to the macros from flops. A restart entry from
+// a configuration write takes the same path and writes pending = 0.
 module decimator (
   input  wire        clk,
   input  wire        rst_n,
@@ -34,25 +34,26 @@ module decimator (
 );
 
   // Result lines, stage k in the k-th slice
-  reg  [7:1]  stage_valid;
-  reg  [7:1]  restart_line;
-  reg  [55:0] sensor_line;
-  reg  [41:0] generation_line;
-  reg  [69:0] time_line;
+  reg  [9:1]  stage_valid;
+  reg  [9:1]  restart_line;
+  reg  [71:0] sensor_line;
+  reg  [53:0] generation_line;
+  reg  [89:0] time_line;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 7'd0;
-      restart_line <= 7'd0;
-      sensor_line <= 56'd0;
-      generation_line <= 42'd0;
-      time_line <= 70'd0;
+      stage_valid <= 9'd0;
+      restart_line <= 9'd0;
+      sensor_line <= 72'd0;
+      generation_line <= 54'd0;
+      time_line <= 90'd0;
     end else begin
-      stage_valid <= {stage_valid[6:1], lookup_valid} & {7{~clear}};
-      restart_line <= {restart_line[6:1], lookup_restart};
-      sensor_line <= {sensor_line[47:0], lookup_sensor};
-      generation_line <= {generation_line[35:0], lookup_generation};
-      time_line <= {time_line[59:0], lookup_time};
+      // A result that has reached cycle 7 is written back even when clear comes after it
+      stage_valid <= {stage_valid[8:7], stage_valid[6:1] & {6{~clear}}, lookup_valid & ~clear};
+      restart_line <= {restart_line[8:1], lookup_restart};
+      sensor_line <= {sensor_line[63:0], lookup_sensor};
+      generation_line <= {generation_line[47:0], lookup_generation};
+      time_line <= {time_line[79:0], lookup_time};
     end
   end
 
@@ -60,15 +61,16 @@ module decimator (
   wire [7:0] stage4_sensor = sensor_line[31:24];
   wire [7:0] stage6_sensor = sensor_line[47:40];
   wire [7:0] stage7_sensor = sensor_line[55:48];
-  wire [5:0] stage6_generation = generation_line[35:30];
-  wire [5:0] stage7_generation = generation_line[41:36];
-  wire [9:0] stage7_time = time_line[69:60];
-  wire       restart_entry = stage_valid[7] & restart_line[7];
+  wire [7:0] stage9_sensor = sensor_line[71:64];
+  wire [5:0] stage9_generation = generation_line[53:48];
+  wire [9:0] stage9_time = time_line[89:80];
+  wire       restart_entry7 = stage_valid[7] & restart_line[7];
+  wire       restart_entry9 = stage_valid[9] & restart_line[9];
 
-  // Restart entry just written
-  // A result two cycles behind a restart entry of its sensor read dec_b one cycle before the
-  // entry's write, so it starts over here instead. We compare in cycle 5 against the entry in
-  // cycle 7 and carry the flag, which keeps the compare off the cycle 6 select.
+  // Restart entry not yet written
+  // A result two or four cycles behind a restart entry of its sensor read dec_b before the
+  // entry's write, so it starts over here instead. We compare in cycle 5 against the entries in
+  // cycles 7 and 9 and carry the flag, which keeps the compare off the cycle 6 select.
   wire [7:0] stage5_sensor = sensor_line[39:32];
   wire [5:0] stage5_generation = generation_line[29:24];
 
@@ -80,7 +82,9 @@ module decimator (
       stage6_forced <= 1'b0;
       stage6_expected <= 6'd0;
     end else begin
-      stage6_forced <= restart_line[5] | (restart_entry & ~clear & (stage7_sensor == stage5_sensor));
+      stage6_forced <= restart_line[5] |
+                       (restart_entry7 & ~clear & (stage7_sensor == stage5_sensor)) |
+                       (restart_entry9 & ~clear & (stage9_sensor == stage5_sensor));
       stage6_expected <= stage5_generation - 6'd1;
     end
   end
@@ -113,10 +117,16 @@ module decimator (
   wire        dump = ~restart & at_dump;
   wire [23:0] dump_word = {anchor, 18'd0} + window_sum[33:10] + {23'd0, window_sum[9]};
 
+  // Upper six bits of the dump word without the 24-bit carry chain
+  // The rounding add carries into bit 18 only when window_sum[27:9] is all ones.
+  wire        round_carry = &window_sum[27:9];
+  wire [5:0]  window_turns = window_sum[33:28] + {5'd0, round_carry};
+  wire [5:0]  dump_anchor = anchor + window_turns;
+
   // Continuing arm, with dump or plain update
   // A start over needs nothing from the memories, so its values are fixed ahead and restart
   // only picks between the two arms at the flops.
-  wire [5:0]  kept_anchor = at_dump ? dump_word[23:18] : anchor;
+  wire [5:0]  kept_anchor = at_dump ? dump_anchor : anchor;
 
   // d against the new anchor, and e = d - rem
   wire [5:0]  contribution_upper = result_phase[23:18] - kept_anchor;
@@ -125,7 +135,8 @@ module decimator (
                            {result_remainder[26], result_remainder};
 
   // Re-base of the carried sum to the new anchor: (anchor_old - anchor_new) x 528 x 2^18
-  wire [5:0]  anchor_shift = anchor - dump_word[23:18];
+  // The old anchor cancels, so the shift is -window_turns and waits for no add on the anchor.
+  wire [5:0]  anchor_shift = 6'd0 - window_turns;
   wire [15:0] rebase = {anchor_shift[5], anchor_shift, 9'd0} +
                        {{6{anchor_shift[5]}}, anchor_shift, 4'd0};
   wire [33:0] rebased_carry = {stage6_carry[32], stage6_carry} + {rebase, 18'd0};
@@ -179,30 +190,75 @@ module decimator (
   assign word_valid = stage7_emit;
   assign word = {stage7_sensor, stage7_word};
 
-  // New sums (cycle 7)
+  // Product and partial sums (cycle 7)
   // With e = d - rem, and i = 0 after a start over or at a dump, B' = base_B + 32 e - d - i e and
   // C' = base_C + d + i e cover all three cases. At a dump base_B is C plus the re-base, and
   // 32 e - d = 31 d - 32 rem brings in the remainder.
   wire signed [33:0] weighted = $signed({1'b0, stage7_index}) * $signed(stage7_error);
   wire [33:0] contribution_extended = {{10{stage7_contribution[23]}}, stage7_contribution};
   wire [33:0] error_scaled = {stage7_error[27], stage7_error, 5'd0};
-  wire [33:0] next_window = stage7_window + error_scaled - contribution_extended - weighted;
-  wire [32:0] next_carry = stage7_carry + contribution_extended[32:0] + weighted[32:0];
-  wire [4:0]  next_index = stage7_index + 5'd1;
+
+  reg         stage8_primed;
+  reg  [5:0]  stage8_anchor;
+  reg  [4:0]  stage8_index;
+  reg  [33:0] stage8_weighted;
+  reg  [33:0] stage8_window;
+  reg  [32:0] stage8_carry;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage8_primed <= 1'b0;
+      stage8_anchor <= 6'd0;
+      stage8_index <= 5'd0;
+      stage8_weighted <= 34'd0;
+      stage8_window <= 34'd0;
+      stage8_carry <= 33'd0;
+    end else begin
+      stage8_primed <= stage7_primed;
+      stage8_anchor <= stage7_anchor;
+      stage8_index <= stage7_index + 5'd1;
+      stage8_weighted <= weighted;
+      stage8_window <= stage7_window + error_scaled - contribution_extended;
+      stage8_carry <= stage7_carry + contribution_extended[32:0];
+    end
+  end
+
+  // New sums (cycle 8)
+  reg         stage9_primed;
+  reg  [5:0]  stage9_anchor;
+  reg  [4:0]  stage9_index;
+  reg  [33:0] stage9_window;
+  reg  [32:0] stage9_carry;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage9_primed <= 1'b0;
+      stage9_anchor <= 6'd0;
+      stage9_index <= 5'd0;
+      stage9_window <= 34'd0;
+      stage9_carry <= 33'd0;
+    end else begin
+      stage9_primed <= stage8_primed;
+      stage9_anchor <= stage8_anchor;
+      stage9_index <= stage8_index;
+      stage9_window <= stage8_window - stage8_weighted;
+      stage9_carry <= stage8_carry + stage8_weighted[32:0];
+    end
+  end
 
   // Memory ports: reads on even cycles, write-back on odd ones
-  // The write data go to the macros straight from the logic above. A restart entry writes only
-  // dec_b, because pending = 0 makes the next result ignore both words.
-  assign dec_a_request = stage_valid[2] | (stage_valid[7] & ~restart_line[7]);
-  assign dec_a_write = stage_valid[7] & ~restart_line[7];
-  assign dec_a_address = stage_valid[7] ? stage7_sensor : stage2_sensor;
-  assign dec_a_write_data = {next_index, stage7_time, next_carry};
+  // A restart entry writes only dec_b, because pending = 0 makes the next result ignore both
+  // words.
+  assign dec_a_request = stage_valid[2] | (stage_valid[9] & ~restart_line[9]);
+  assign dec_a_write = stage_valid[9] & ~restart_line[9];
+  assign dec_a_address = stage_valid[9] ? stage9_sensor : stage2_sensor;
+  assign dec_a_write_data = {stage9_index, stage9_time, stage9_carry};
 
-  assign dec_b_request = stage_valid[4] | stage_valid[7];
-  assign dec_b_write = stage_valid[7];
-  assign dec_b_address = stage_valid[7] ? stage7_sensor : stage4_sensor;
-  assign dec_b_write_data = {stage7_primed, ~restart_line[7], stage7_generation, stage7_anchor,
-                             next_window};
+  assign dec_b_request = stage_valid[4] | stage_valid[9];
+  assign dec_b_write = stage_valid[9];
+  assign dec_b_address = stage_valid[9] ? stage9_sensor : stage4_sensor;
+  assign dec_b_write_data = {stage9_primed, ~restart_line[9], stage9_generation, stage9_anchor,
+                             stage9_window};
 
   assign busy = |stage_valid;
 
