@@ -137,6 +137,14 @@ if {$y > $keepout_y0} {
 }
 set lower_band [expr {$lower_band + $sram_height}]
 
+# No cells between dec_b and dec_a
+# Neither macro has pins on that side, and the gap opens only to the west, so a cell placed
+# in it reaches both bands around the macros. With the write-back at cycle 9 the placer put
+# part of the canceller's remainder adder there (-2.39 ns at global route).
+set gap_box [$dec_b getBBox]
+create_blockage -region [list [um [$gap_box xMin]] [um [$gap_box yMax]] \
+  [um [$gap_box xMax]] [um [[$dec_a getBBox] yMin]]]
+
 # Rows clear of the macros
 # Rows keep 2 um from the SRAMs above and below, since the kit wants 1.8 um of P-well between a
 # row's N-well and the macro's (NW.b1).
