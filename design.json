@@ -83,7 +83,8 @@
       "+test=ratios",
       "+test=ref_wrap",
       "+test=interpolation",
-      "+test=registers"
+      "+test=registers",
+      "+test=restart_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,11 @@ PARAMETERS = [
 WINDOW = 120
 MARGIN = 8
 
+# A result reaches the canceller's holding register this many cycles after its slot opens, and a
+# high-half write issued this many cycles before that has its restart entry granted close to it
+RESULT_LATENCY = 34
+RACE_LEAD = 28
+
 # Rounding of the canceller, the remainder and the dump stay below this many units
 INTERPOLATION_TOLERANCE = 3
 
@@ -212,9 +217,10 @@ class Segment:
         self.model_cycles = model_cycles
         self.words = []
         self.top = None
+        self.simulate_top = RecordingTop
 
     def simulate(self):
-        top = RecordingTop()
+        top = self.simulate_top()
         setup = []
         for op, address, data in self.setup:
             if op == OP_WRITE:
@@ -631,6 +637,76 @@ def restart_segment():
     return segment
 
 
+class TimedTop(RecordingTop):
+    """The model's top, noting the cycle of every word."""
+
+    def __init__(self):
+        super().__init__()
+        self.word_cycles = []
+
+    def emit(self, sensor, phase):
+        super().emit(sensor, phase)
+        self.word_cycles.append(self.cycle)
+
+
+def run_restart_race():
+    """Configuration rewrites whose restart entry reaches the decimator just ahead of the sensor's
+    own result. Fibers 2 and 3 lag by 8 cycles, so the canceller has free serve slots 4 and 6
+    cycles after each pair of results, and the high half of each rewrite is issued at one of 16
+    phases of the slot grid. Which of the two frames at the race starts over is not specified, so
+    the bench checks the words of a rewritten sensor for their timing alone, and the model lists
+    every other word."""
+    period = 128
+    rewritten = range(1, 7)
+    lags = dict(lag2=8, lag3=8)
+    recipe, setup = short_frames(91, period=period, slots=8, frames=162, **lags)
+    offsets = [16 * s for s in range(8)]
+
+    # Rewrites from frame 66, after each sensor's first word at frame 64, in the first frame that
+    # leaves room for the previous one
+    timed = []
+    rewrites = {}
+    cursor = 66 * period
+    for k in range(24):
+        fiber = k % 4
+        slot = rewritten[(k // 4 + k) % 6]
+        word = config_word(offsets[slot], 1, recipe["carrier"], start_phase(recipe["carrier"], offsets[slot]), 1, 3)
+        frame = cursor // period
+        while True:
+            start = recipe[f"lag{fiber}"] + frame * period
+            issue = start + offsets[slot] + RESULT_LATENCY - RACE_LEAD + (5 * k) % 16
+            if issue - 64 >= cursor:
+                break
+            frame += 1
+        cursor = issue + 48
+        timed.append((issue - 64, OP_WRITE, partition_address(fiber, slot, 0), word & 0xFFFFFFFF))
+        timed.append((issue, OP_WRITE, partition_address(fiber, slot, 1), word >> 32))
+        rewrites[64 * fiber + slot] = issue
+    if len(rewrites) != 24:
+        raise SystemExit("restart_race: a sensor is rewritten twice")
+    issues = [c for c, *_ in timed]
+    if min(b - a for a, b in zip(issues, issues[1:])) < 44:
+        raise SystemExit("restart_race: rewrites closer than one register access")
+
+    segment = Segment(recipe, setup, timed, window=64)
+    segment.simulate_top = TimedTop
+    segment.simulate()
+    kept = []
+    for (sensor, phase), cycle in zip(segment.top.words, segment.top.word_cycles):
+        issue = rewrites.get(sensor)
+        if issue is not None and cycle > issue - period:
+            if cycle < issue + 2 * period:
+                raise SystemExit(f"restart_race: sensor {sensor} gives a word at cycle {cycle}, near its rewrite")
+            continue
+        kept.append((sensor << 24) | phase)
+    last = max(rewrites.values())
+    if last + 65 * period + period // 2 > recipe["cycles"] or last + 95 * period < recipe["cycles"]:
+        raise SystemExit("restart_race: traffic must hold exactly one word of each rewritten sensor")
+    segment.words = kept
+    print(f"restart_race: {len(rewrites)} rewrites, {len(kept)} words listed")
+    write_case("restart_race", [segment])
+
+
 RUNS = {
     "workload": run_workload,
     "virus": run_virus,
@@ -640,6 +716,7 @@ RUNS = {
     "ref_wrap": run_ref_wrap,
     "interpolation": run_interpolation,
     "registers": run_registers,
+    "restart_race": run_restart_race,
 }
 
 

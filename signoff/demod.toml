@@ -194,3 +194,9 @@ name = "view_sdc_sources"
 patch = "tests/cases/faults/view_sdc_sources.patch"
 command = "scripts/check_view_sdc.sh tests/cases/faults/view_sdc_case/demod_func.sdc"
 says = "VIEW SDC FAIL: tests/cases/faults/view_sdc_case/demod_func.sdc reads or names files outside itself"
+
+# Bench run that the fault must fail
+[[fault]]
+name = "decimator_race_k4"
+patch = "tests/cases/faults/decimator_race_k4.patch"
+fails = "bench"

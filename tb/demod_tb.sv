@@ -582,6 +582,50 @@ module demod_tb;
     got++;
   endtask
 
+  // Rewritten sensors in the restart_race run
+  // Their first word after the rewrite must wait for a whole new window. Whether the start over
+  // takes the result that races the write or the next one is not specified, so a word is due 64 or
+  // 65 frames after the acknowledge, within half a frame.
+  logic        restart_watch = 1'b0;
+  longint      rewrite_issue [256];
+  longint      rewrite_ack [256];
+  int          rewrite_words [256];
+  int          rewrite_count = 0;
+
+  initial begin
+    for (int n = 0; n < 256; n++) begin
+      rewrite_issue[n] = -1;
+      rewrite_ack[n] = -1;
+      rewrite_words[n] = 0;
+    end
+  end
+
+  task automatic rewrite_word(input logic [31:0] word);
+    int     sensor;
+    longint gap;
+    longint period;
+    sensor = word[31:24];
+    period = longint'(prm[PRM_PERIOD]);
+    gap = core_cycle - rewrite_ack[sensor];
+    if (rewrite_ack[sensor] < 0)
+      fail($sformatf("sensor %0d: word %08x before its rewrite was acknowledged", sensor, word));
+    else if (rewrite_words[sensor] == 0 && (gap < 64 * period - period / 2 || gap > 65 * period + period / 2))
+      fail($sformatf("sensor %0d: first word %0d cycles after its rewrite, a start over gives 64 or 65 frames of %0d",
+                     sensor, gap, period));
+    rewrite_words[sensor]++;
+  endtask
+
+  task automatic check_rewrites();
+    for (int n = 0; n < 256; n++) begin
+      if (rewrite_issue[n] >= 0 && rewrite_words[n] != 1)
+        fail($sformatf("sensor %0d: %0d words after its rewrite, the traffic holds exactly one window", n,
+                       rewrite_words[n]));
+    end
+    $display("note: %0d rewritten sensors checked for a start over", rewrite_count);
+    if (rewrite_count == 0)
+      fail("no configuration rewrite was acknowledged");
+  endtask
+
   // A reset held from time zero acts only at the first edge of its clock, so ports are judged from
   // the edge after that
   logic core_reset_acted = 1'b0;
@@ -618,7 +662,9 @@ module demod_tb;
           fail($sformatf("phase_data changed from %08x to %08x before the word moved", last_data, phase_data));
       end
       if (phase_valid && phase_ready) begin
-        if (monitor_on)
+        if (monitor_on && restart_watch && rewrite_issue[phase_data[31:24]] >= 0)
+          rewrite_word(phase_data);
+        else if (monitor_on)
           accept_word(phase_data);
         else
           fail($sformatf("word %08x moved while no traffic was expected", phase_data));
@@ -638,6 +684,7 @@ module demod_tb;
   logic        last_core_rst_n = 1'b1;
   logic [31:0] last_rdata = 32'd0;
   longint      ack_cycle = 0;
+  longint      ack_core_cycle = 0;
   real         ack_time = 0.0;
   int          access_cycles = 0;
   int          handshake_cycles = 0;
@@ -671,6 +718,7 @@ module demod_tb;
     end
     rdata = reg_rdata;
     ack_cycle = traffic_cycle;
+    ack_core_cycle = core_cycle;
     // seen at this edge, so it rose at the one before
     ack_time = $realtime - reg_period;
     access_cycles = waited + 1;
@@ -758,13 +806,23 @@ module demod_tb;
   task automatic run_timed();
     logic [31:0] value;
     logic        ok;
+    logic        rewrite;
+    logic [7:0]  sensor;
     for (int i = 0; i < timed_count; i++) begin
       while (traffic_cycle < timed_cycle[i])
         @(negedge core_clk);
       wait (!reg_busy);
       reg_busy = 1'b1;
+      rewrite = timed_op[i] == OP_WRITE && timed_addr[i] >= 12'h200 && timed_addr[i][2:0] == 3'd1;
+      sensor = {timed_addr[i][10:9] - 2'd1, timed_addr[i][8:3]};
+      if (rewrite)
+        rewrite_issue[sensor] = traffic_cycle;
       reg_access(timed_op[i] == OP_WRITE, timed_addr[i], timed_data[i], value, ok);
       reg_busy = 1'b0;
+      if (rewrite && ok) begin
+        rewrite_ack[sensor] = ack_core_cycle;
+        rewrite_count++;
+      end
       if (!ok) begin
         fail($sformatf("timed access %0d to %03x was not done", i, timed_addr[i]));
       end else begin
@@ -1605,6 +1663,13 @@ module demod_tb;
     check_status(32'h00000000, 32'h00000006, "no overflow and no discard with rewrites");
   endtask
 
+  task automatic run_restart_race();
+    restart_watch = 1'b1;
+    run_segment(0);
+    check_rewrites();
+    check_status(32'h00000000, 32'h00000006, "no overflow and no discard with racing rewrites");
+  endtask
+
   task automatic run_plain();
     for (int s = 0; s < segment_count; s++)
       run_segment(s);
@@ -1638,6 +1703,7 @@ module demod_tb;
         "bist": run_bist();
         "resets": run_resets();
         "registers": run_registers();
+        "restart_race": run_restart_race();
         "ratios", "ref_wrap", "interpolation": run_plain();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
