@@ -74,6 +74,55 @@ protocols, register contents and the TAP. It prints ``FIGURE block_cycles``.
    * - registers
      - register map, whole-word rules, a sensor disabled and re-enabled (R12), ``strobe_drop``,
        output buffer overflow
+   * - restart_race
+     - configuration rewrites whose restart entry reaches the decimator 2, 4, 6 or 12 cycles
+       ahead of the sensor's own result, or just behind it
+
+Restart entries racing a result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decimator reads ``dec_b`` in cycle 4 and writes it back in cycle 9, so a result of the same
+sensor 2 or 4 cycles behind a restart entry reads the word before the entry has written
+``pending`` = 0. The decimator forces such a result to start over. The restart_race run makes
+that happen through the pins. Fibers 2 and 3 run 8 cycles behind fibers 0 and 1, which leaves
+free serve slots 2 and 4 cycles ahead of a result of every fiber, and 24 sensors get their
+configuration word again once each, with the high half issued at 16 different phases of the slot
+grid. The specification leaves open whether the racing result or the next one starts over, so
+the bench checks the words of a rewritten sensor for their timing. Its first word after the
+write must come 64 or 65 frames after the acknowledge (within half a frame), and exactly one word
+must follow the write before the traffic ends. A lost restart gives a word within 32 frames. All
+other words are compared with the model.
+
+``tests/race/run.sh`` runs the same bench with a probe (``tests/race/restart_probe.sv``) that
+watches the decimator's lookup port and counts how far each restart entry runs ahead of its
+sensor's next result. The probe only counts, because the bench itself may not look inside the
+design, and the script fails when no entry lands 2 or 4 cycles ahead. On the RTL of this change
+it prints:
+
+.. code-block:: text
+
+   RACE restart entries 2 cycles ahead of their sensor's result: 2
+   RACE restart entries 4 cycles ahead of their sensor's result: 7
+   RACE restart entries 6 cycles ahead of their sensor's result: 6
+   RACE restart entries 12 cycles ahead of their sensor's result: 2
+
+The remaining seven land just after their sensor's result and restart it one frame later.
+``tests/race/run.sh decimator_race_k4`` applies ``tests/cases/faults/decimator_race_k4.patch``,
+which drops the compare with the entry in cycle 9, to a copy of ``rtl/`` and must see the run
+fail. The same patch is a ``[[fault]]`` of ``signoff/demod.toml``. The placement of the entries
+rests on the register crossing's latency in this bench (``RACE_LEAD`` in
+``model/gen_demod_cases.py``), so a change to the crossing can move them, and the script's count
+then shows it.
+
+Decimator re-base proof
+-----------------------
+
+Commit 3c26532 computes the decimator's re-base shift as ``0 - window_turns`` and the anchor after
+a dump as ``anchor + window_turns``, without the 24-bit dump add. ``tests/equiv/rebase.sh`` takes
+the lines of both versions from ``decimator.v`` and proves with SymbiYosys (smtbmc, z3) that the
+shift and the kept anchor are equal for every ``anchor``, ``window_sum`` and ``at_dump``.
+``tests/equiv/rebase.sh round_carry`` plants ``&window_sum[27:10]`` for the rounding carry and
+must see the proof fail.
 
 BIST on the final netlists
 --------------------------
@@ -164,7 +213,9 @@ Results
 -------
 
 From ``signoff run --only lock,design,bench,coverage,mutants`` at both levels (the partition's
-figures repeat in its full run, runs/r07):
+figures repeat in its full run, runs/r07). The top's row is from the run after the restart_race
+run was added, on the RTL of commit 3c26532. Its draw holds two decimator mutants, and the bench
+catches both.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +231,8 @@ figures repeat in its full run, runs/r07):
      - 30/30
      - 19/20
    * - demod
-     - 99.7% (1261/1265)
-     - 99.6% (672/675)
+     - 99.7% (1286/1290)
+     - 99.6% (682/685)
      - 28/30
      - 17/20
 
@@ -200,6 +251,13 @@ These are open and listed so they are not lost.
   by the configuration rewrites in the registers run and the run-length bound in the bist run.
 * Uncovered at the top: the BIST collar's mismatch branch, which needs a faulty macro, and a few
   ``mbist_ctrl`` and ``slot_registers`` branches.
+* The restart_race run checks the words of a rewritten sensor for their timing, not their value,
+  because the frame at which a racing rewrite starts the sensor over is not specified. A start
+  over that lands on the right frame with wrong sums would pass this run.
+* ``tests/equiv/run.sh`` compares every memory access of the decimator with that of b8ad944's
+  parent cycle by cycle, so it cannot hold after commit 3c26532 moved the write-back to cycle 9,
+  and its planted fault ``equiv_forced_stage.patch`` no longer applies to ``decimator.v``. The new schedule has no
+  sequential proof; the re-base rewrite has its own combinational one.
 * Verilator is two-state, so unknown values are checked only by the Icarus reset check
   (``tb/xcheck_tb.v``), which watches the control outputs for 4,000 cycles after reset.
 * The N = 18 build of the partition stops inside ABC (r02); N = 12 is built.

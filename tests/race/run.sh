@@ -50,7 +50,7 @@ grep -E "^(RACE restart|BENCH|note:)" "$work/run.log" | head -n 30
 counts=$(grep -o "RACE COUNT k2=[0-9]* k4=[0-9]*" "$work/run.log" | tail -n 1)
 k2=$(sed -n 's/.*k2=\([0-9]*\).*/\1/p' <<< "$counts")
 k4=$(sed -n 's/.*k4=\([0-9]*\).*/\1/p' <<< "$counts")
-verdict=$(tail -n 1 "$work/run.log")
+verdict=$(grep -E "^BENCH (PASS|FAIL)" "$work/run.log" | tail -n 1)
 if [[ -z $counts ]]; then
   echo "RACE FAIL no count from the probe ($work/run.log)"
   exit 1
