@@ -254,10 +254,13 @@ These are open and listed so they are not lost.
 * The restart_race run checks the words of a rewritten sensor for their timing, not their value,
   because the frame at which a racing rewrite starts the sensor over is not specified. A start
   over that lands on the right frame with wrong sums would pass this run.
-* ``tests/equiv/run.sh`` compares every memory access of the decimator with that of b8ad944's
-  parent cycle by cycle, so it cannot hold after commit 3c26532 moved the write-back to cycle 9,
-  and its planted fault ``equiv_forced_stage.patch`` no longer applies to ``decimator.v``. The new schedule has no
-  sequential proof; the re-base rewrite has its own combinational one.
+* ``tests/equiv/run.sh`` proves the retiming of b8ad944 against its parent, both read from the
+  history, so it covers the canceller as it stands (unchanged since) but not the decimator's new
+  schedule. Commit 3c26532 moved the write-back to cycle 9, which no cycle-by-cycle miter against
+  the old schedule can hold, so the new schedule has no sequential proof. Its cycle-6 rewrite has
+  a combinational one (``tests/equiv/rebase.sh``), and the schedule rests on the bench, the
+  restart_race run and the review in doc/design_review.rst. With ``equiv_forced_stage.patch`` the
+  induction step fails (verdict UNKNOWN), which the script counts as the fault being caught.
 * Verilator is two-state, so unknown values are checked only by the Icarus reset check
   (``tb/xcheck_tb.v``), which watches the control outputs for 4,000 cycles after reset.
 * The N = 18 build of the partition stops inside ABC (r02); N = 12 is built.

@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
 # Equivalence of the canceller and decimator across the cycle-6 and change-product retiming.
-#   tests/equiv/run.sh                 the lemma and the proof on the RTL, both must pass
+#   tests/equiv/run.sh                 the lemma and the proof at b8ad944, both must pass
 #   tests/equiv/run.sh FAULT TASK...   the same tasks with tests/cases/faults/equiv_FAULT.patch
-#                                      applied to the new RTL, none may pass
+#                                      applied to the retimed RTL, none may pass
+# Both sides come from the history: 3c26532 moved the decimator's write-back two cycles later,
+# which no cycle-by-cycle miter against the old schedule can hold. The canceller is unchanged
+# since b8ad944; tests/equiv/rebase.sh covers 3c26532's cycle-6 rewrite.
 set -uo pipefail
 
 before=b8ad944^
+after=b8ad944
 fault=${1:-}
 if [[ -n $fault ]]; then
   shift
@@ -36,8 +40,13 @@ for module in decimator ref_canceller; do
   fi
 done
 
-cp rtl/demod/decimator.v rtl/demod/ref_canceller.v tests/equiv/retiming_miter.sv tests/equiv/change_product.sv \
-  tests/equiv/retiming.sby "$work/src/"
+for module in decimator ref_canceller; do
+  if ! git show "$after:rtl/demod/$module.v" > "$work/src/$module.v"; then
+    echo "EQUIV FAIL cannot read $module.v at $after"
+    exit 1
+  fi
+done
+cp tests/equiv/retiming_miter.sv tests/equiv/change_product.sv tests/equiv/retiming.sby "$work/src/"
 
 if [[ -n $fault ]]; then
   if ! patch -s -d "$work/src" -p1 < "tests/cases/faults/equiv_$fault.patch"; then
