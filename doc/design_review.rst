@@ -281,3 +281,165 @@ arithmetic lemma under it (the new cycle-7 sums equal to the old ones) did not f
 minutes with z3 or abc pdr, so no proof of it stands. Timing then ruled it out: the new cycle 6
 read -1.515 ns at global route (runs/r15_third_pass.rst), and the change was reverted in
 8821028. The decimator is at b8ad944 again, which the proof in tests/equiv covers.
+
+Review of the decimator's write-back at cycle 9
+-----------------------------------------------
+
+Commit 3c26532 moves the write-back of ``dec_a`` and ``dec_b`` from cycle 7 to cycle 9, splits
+the new sums over cycles 7 and 8 so that the write data come from flops, adds a compare of the
+result in cycle 5 against a restart entry in cycle 9, and forms the cycle-6 re-base shift as
+``-window_turns`` instead of ``anchor - dump_word[23:18]``. We read it against the Result path,
+Reference canceller, Decimator and Memory BIST sections of the specification and against
+``result_path``, ``ref_canceller``, ``mbist_ctrl`` and the SRAM wrappers, and worked the cases
+below cycle by cycle. Cycles count from the canceller's select (cycle 0) as in ``decimator``, so
+a result reads ``dec_a`` in cycle 2 and ``dec_b`` in cycle 4 and writes both in cycle 9, and a
+read requested in cycle c sees every write sampled at the end of an earlier cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Schedule
+     - Outcome
+   * - Results X and Z of one sensor 10 cycles apart, the closest that the canceller gives
+       (N7)
+     - X writes in cycle 9. Z reads ``dec_a`` in 12 and ``dec_b`` in 14.
+     - correct
+   * - Restart entry R 2 cycles ahead of a result Z of its sensor
+     - Z reads ``dec_b`` in 6, before R writes ``pending`` = 0 in 9. Z's cycle 5 (cycle 7)
+       finds R in cycle 7, so Z starts over.
+     - correct
+   * - R 4 cycles ahead of Z
+     - Z reads ``dec_b`` in 8, one cycle before R's write. Z's cycle 5 (cycle 9) finds R in
+       cycle 9, so Z starts over.
+     - correct
+   * - R 6 cycles ahead of Z
+     - Z reads ``dec_b`` in 10 and sees ``pending`` = 0. Its ``dec_a`` read in 8 is early, but
+       R writes no ``dec_a`` and a start over uses nothing from it.
+     - correct
+   * - R 2, 4 or 6 cycles behind a result X of its sensor
+     - Both write in their own cycle 9, so R's ``pending`` = 0 lands 2, 4 or 6 cycles after
+       X's write and the next result starts over.
+     - correct
+   * - ``clear`` while results are in cycles 6 to 9
+     - A result in cycle 6 is dropped and sends no word. Results in cycles 7 and 8 write two
+       and one cycles later, and one in cycle 9 writes in that cycle. That is the set written
+       before the commit (every result past cycle 6).
+     - correct
+   * - ``clear`` in the top
+     - ``result_clear`` is high only from the sweep to the end of the run, after the drain has
+       seen ``result_idle`` with ``hold`` high, so no result is in flight and the wrappers drop
+       requests while ``bist_en`` is high. ``clear`` falls five cycles after ``bist_en``, so the
+       first result after it meets neither ``bist_en`` nor the two cycles of ``bist_recent``.
+     - correct
+   * - BIST start with writes pending
+     - ``busy`` covers cycles 1 to 9. The last write in cycle W gives ``result_idle`` in W + 1
+       and ``bist_en`` in W + 2, when the wrappers start to drop requests.
+     - correct
+   * - Read and write on one macro in one cycle
+     - Results enter cycle 1 on one parity of ``serve_slot``. Cycle 9 is 7 cycles after the
+       ``dec_a`` read and 5 after the ``dec_b`` read, both odd, so they never meet.
+     - correct
+   * - Word against the write that follows it
+     - The word leaves in cycle 7 only if ``clear`` was low in cycle 6, and every result past
+       cycle 6 is written in cycle 9, so a sent word always has its state written.
+     - correct
+   * - Re-base at the rounding carry
+     - B = 0x0FFFFFE00 gives (B + 512) >>> 10 = 2^18, ``round_carry`` = 1 and a shift of -1,
+       as ``anchor - dump_word[23:18]`` does. B = -512 gives ``window_turns`` = 63 + 1 = 0 and
+       no shift. B = 0x0FFFFFC00 (bit 9 clear) gives no carry and no shift.
+     - correct
+
+The following runs back the table. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - SAT proof (Yosys ``sat -prove``) that ``dump_anchor`` equals ``dump_word[23:18]`` and
+       the new ``anchor_shift`` the old one, for every ``window_sum`` and ``anchor``
+     - proved. With the carry taken from bits 27:10 it fails at ``window_sum`` = 0x1FFFFFC00.
+   * - Two-copy simulation (Icarus) of the decimator before and after the commit, each with a
+       behavioral 256x48 wrapper. Results of one to three sensors at least 8 or 10 cycles apart,
+       restart entries at any distance, ``clear`` never, when idle or at any time. Words are
+       compared in every cycle, the old writes against the new ones two cycles later, and the
+       memories at the end.
+     - 11 runs of 20,000 to 300,000 cycles pass. Each run with frequent restart entries has
+       over 100 of them at each distance of 2, 4, 6 and 8 cycles ahead of and behind a result
+       of their sensor, and the longest runs send up to 1,402 words. Results 6 cycles apart fail (N7), and so does the decimator with the
+       cycle-9 compare removed.
+   * - Canceller alone (Icarus), four fibers each retiring one result at least 16 cycles apart,
+       all on one slot, at random phases
+     - about 97,000 results in each of three seeds, closest two of one sensor 10 cycles apart
+   * - Top bench, the eight ``demod_tb`` runs on the RTL (Verilator, with behavioral stand-ins
+       for the kit's clock gate and mux cells)
+     - 8 of 8 pass. They also pass with either restart-entry compare removed (N6).
+   * - ``scripts/xcheck.sh``
+     - pass
+   * - ``tests/equiv/run.sh``
+     - lemma passes, prove fails (N5)
+
+We found no fault in the schedule or the arithmetic. The findings are about the checks and the
+text around the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - N5
+     - note
+     - ``tests/equiv/run.sh`` fails on 3c26532: "EQUIV FAIL prove: UNKNOWN", with the induction
+       failing at the line correspondences (``retiming_miter.sv`` lines 360 to 362), because the
+       lines are now nine stages long and the writes come two cycles later. N2's "proved" and
+       the statement above that the proof covers the decimator hold only up to 3c26532^.
+     - A miter between 3c26532^ and 3c26532 that compares the old writes, ``busy`` and the
+       stage lines against the new ones two cycles later, with the cycle-6 and cycle-7 flops
+       in correspondence. Until then run.sh stays listed as failing.
+     - ``tests/equiv/run.sh``
+     - open
+   * - N6
+     - note
+     - No top bench run has a restart entry within 14 cycles of a result of its own sensor
+       (the ``registers`` run keeps its high-half writes clear of the sensor's result), and the
+       closest two results of one sensor are 16 cycles apart (``ref_wrap``). With the cycle-9
+       compare removed all eight runs still pass, yet R 4 cycles ahead of Z then goes wrong:
+       R selected in cycle 0 writes ``pending`` = 0 in 9, Z selected in 4 reads the old
+       ``dec_b`` in 8, continues the old sums in 10 and writes ``pending`` = 1 in 13, which
+       undoes the restart and mixes old sums as in R12. The commit's "13 of 13" does not
+       cover the change, and a mutant removing either compare would survive the bench.
+     - A decimator test with restart entries 2, 4, 6 and 8 cycles ahead of and behind results
+       of their sensor, checked against the model or against the decimator before the commit.
+       The two-copy simulation above can serve.
+     - the new test
+     - open
+   * - N7
+     - note
+     - Results of one sensor must now be at least 8 cycles apart (read in cycle 2 after the
+       write in 9), where 6 was enough before. The canceller gives at least 10: a partition
+       retires one slot every 16 cycles or more, a holding register waits 0 to 7 cycles, and
+       selects fall on even cycles. So the margin is 2 cycles. At 6 cycles apart, Z reads
+       ``dec_a`` in 8, one cycle before X writes, and takes X's old index, carry and t_prev.
+       Neither the specification nor any assertion states the rule.
+     - State the 8-cycle rule in the Decimator section and assert it in ``demod_tb`` on the
+       decimator's lookups other than restart entries.
+     - the new assertion
+     - open
+   * - N8
+     - note
+     - Text left behind. The README says the schedule change of the decimator was not
+       started, and the README and ``signoff/pending`` still name the write-back product into
+       the macros, which the commit removes. The specification lists one RTL change since the
+       freeze and the README two, neither naming 3c26532. No flow run has measured the timing
+       that the commit aims at.
+     - Update the text, and the pending rows after the next run of the top.
+     - the next full run of the top
+     - open
