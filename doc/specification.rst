@@ -629,6 +629,14 @@ disables and enables again never mixes old sums, even when the gap is a multiple
 and the generations would match. The phase must stay within ±112 turns (±7,340,032 units) of the
 anchor over a window, so that B and C fit their widths.
 
+Each update is a read-modify-write of the sensor's two words. ``dec_a`` is read in the second
+cycle after the canceller selects the result, ``dec_b`` in the fourth, and both are written in the
+ninth, so two results of one sensor must be selected at least 8 cycles apart. The canceller gives
+at least 10: a slot's results are 16 cycles or more apart at its partition, a holding register
+waits up to 7 cycles, and selects fall on alternate cycles. The restart entry of a configuration
+write is not held to this. A result selected 2 or 4 cycles after its sensor's restart entry has
+read ``dec_b`` before the entry's write, so it starts over.
+
 Output buffer and stream
 ------------------------
 

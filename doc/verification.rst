@@ -109,7 +109,15 @@ it prints:
 The remaining seven land just after their sensor's result and restart it one frame later.
 ``tests/race/run.sh decimator_race_k4`` applies ``tests/cases/faults/decimator_race_k4.patch``,
 which drops the compare with the entry in cycle 9, to a copy of ``rtl/`` and must see the run
-fail. The same patch is a ``[[fault]]`` of ``signoff/demod.toml``. The placement of the entries
+fail. The same patch is a ``[[fault]]`` of ``signoff/demod.toml``.
+
+The probe also measures the closest two results of one sensor, which the decimator needs at
+least 8 cycles apart, and the script fails below ``RACE_MIN_SPACING`` (8). ``RACE_TEST`` selects
+another run of the bench. The closest seen are 16 cycles in ref_wrap, 128 in restart_race and
+1,024 in workload. With ``RACE_MIN_SPACING=200`` the script fails on restart_race ("RACE FAIL
+results of one sensor 128 cycles apart, under 200"). No run of the bench brings a sensor's
+results closer than the slot period, so the 10-cycle case that the canceller allows is not
+simulated at the top. The placement of the entries
 rests on the register crossing's latency in this bench (``RACE_LEAD`` in
 ``model/gen_demod_cases.py``), so a change to the crossing can move them, and the script's count
 then shows it.

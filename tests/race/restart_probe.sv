@@ -1,4 +1,5 @@
-// Counts how far each restart entry runs ahead of its sensor's next result at the decimator
+// Counts how far each restart entry runs ahead of its sensor's next result at the decimator, and
+// the closest two results of one sensor
 module restart_probe;
 
   demod_tb bench ();
@@ -10,15 +11,24 @@ module restart_probe;
   longint entry_cycle [256];
   int     ahead [0:16];
   int     later = 0;
+  longint result_cycle [256];
+  longint closest = 1 << 30;
 
   initial begin
-    for (int n = 0; n < 256; n++)
+    for (int n = 0; n < 256; n++) begin
       entry_cycle[n] = -1;
+      result_cycle[n] = -1;
+    end
     for (int k = 0; k <= 16; k++)
       ahead[k] = 0;
   end
 
   always @(posedge bench.core_clk) begin
+    if (lookup_valid && !lookup_restart) begin
+      if (result_cycle[lookup_sensor] >= 0 && bench.core_cycle - result_cycle[lookup_sensor] < closest)
+        closest = bench.core_cycle - result_cycle[lookup_sensor];
+      result_cycle[lookup_sensor] = bench.core_cycle;
+    end
     if (lookup_valid && lookup_restart) begin
       entry_cycle[lookup_sensor] = bench.core_cycle;
     end else if (lookup_valid && entry_cycle[lookup_sensor] >= 0) begin
@@ -39,6 +49,7 @@ module restart_probe;
     end
     $display("RACE restart entries more than 16 cycles ahead: %0d", later);
     $display("RACE COUNT k2=%0d k4=%0d", ahead[2], ahead[4]);
+    $display("RACE SPACING %0d", closest);
   end
 
 endmodule

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # The restart_race run of tb/demod_tb.sv with a probe that counts how far each restart entry runs
-# ahead of its sensor's result at the decimator.
+# ahead of its sensor's result at the decimator, and the closest two results of one sensor, which
+# must be at least RACE_MIN_SPACING (8) cycles apart: the decimator reads dec_a in cycle 2 and
+# writes it back in cycle 9.
 #   tests/race/run.sh          on the RTL: the run must pass with entries 2 and 4 cycles ahead
+#   RACE_TEST=NAME             another run of the bench, checked for its verdict and spacing only
 #   tests/race/run.sh FAULT    with tests/cases/faults/FAULT.patch applied to a copy of rtl/: the
 #                              run must fail
 set -uo pipefail
@@ -45,7 +48,8 @@ if [[ ! -x $work/obj/probe ]]; then
   exit 1
 fi
 
-timeout 600 "$work/obj/probe" +test=restart_race +period_ns=7.5 > "$work/run.log" 2>&1
+test=${RACE_TEST:-restart_race}
+timeout 600 "$work/obj/probe" +test=$test +period_ns=7.5 > "$work/run.log" 2>&1
 grep -E "^(RACE restart|BENCH|note:)" "$work/run.log" | head -n 30
 counts=$(grep -o "RACE COUNT k2=[0-9]* k4=[0-9]*" "$work/run.log" | tail -n 1)
 k2=$(sed -n 's/.*k2=\([0-9]*\).*/\1/p' <<< "$counts")
@@ -55,17 +59,28 @@ if [[ -z $counts ]]; then
   echo "RACE FAIL no count from the probe ($work/run.log)"
   exit 1
 fi
-if [[ $k2 -eq 0 || $k4 -eq 0 ]]; then
+spacing=$(sed -n 's/^RACE SPACING \([0-9]*\)$/\1/p' "$work/run.log" | tail -n 1)
+min_spacing=${RACE_MIN_SPACING:-8}
+if [[ -z $spacing ]]; then
+  echo "RACE FAIL no spacing from the probe ($work/run.log)"
+  exit 1
+fi
+echo "RACE closest results of one sensor: $spacing cycles apart"
+if [[ $spacing -lt $min_spacing ]]; then
+  echo "RACE FAIL results of one sensor $spacing cycles apart, under $min_spacing"
+  exit 1
+fi
+if [[ $test == restart_race ]] && [[ $k2 -eq 0 || $k4 -eq 0 ]]; then
   echo "RACE FAIL restart entries 2 and 4 cycles ahead: $k2 and $k4, both are needed"
   exit 1
 fi
 if [[ -z $fault && $verdict == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$work/run.log"; then
-  echo "RACE PASS restart_race, entries 2 cycles ahead: $k2, 4 cycles ahead: $k4"
+  echo "RACE PASS $test, entries 2 cycles ahead: $k2, 4 cycles ahead: $k4"
   exit 0
 fi
 if [[ -n $fault ]] && grep -q "BENCH FAIL" "$work/run.log"; then
-  echo "RACE PASS restart_race fails with fault $fault, entries 2 cycles ahead: $k2, 4 cycles ahead: $k4"
+  echo "RACE PASS $test fails with fault $fault, entries 2 cycles ahead: $k2, 4 cycles ahead: $k4"
   exit 0
 fi
-echo "RACE FAIL restart_race${fault:+ with fault $fault}: $verdict ($work/run.log)"
+echo "RACE FAIL $test${fault:+ with fault $fault}: $verdict ($work/run.log)"
 exit 1
