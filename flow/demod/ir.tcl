@@ -35,3 +35,27 @@ foreach net {VDD VSS} {
   puts $report $line
 }
 close $report
+
+# Die, macros and supply pins for the map (scripts/signoff/ir_map.py)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set table [open $build/reports/ir_map.tsv w]
+puts $table [format "die\t%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $table [format "macro\t%s %.3f %.3f %.3f %.3f" [$inst getName] \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $table [format "tap\t%s %.3f %.3f %.3f %.3f" $net \
+          [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+}
+close $table
