@@ -179,6 +179,26 @@ in the files named in the first column.
      - n/a
      - 1588.32 x 378.00 um (55.4%), 2491.65 x 1661.10 um
      - 7a0bd0f
+   * - r17_ir_hot_spots.rst
+     - fiber
+     - sign-off with the denser grid and the ECO's SRAM-input upsizing (SIGNOFF PASS)
+     - +0.015
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 600,385 um2 die, IR 0.067% (VDD), 0.057% (VSS)
+     - 3444e2c
+   * - r17_ir_hot_spots.rst
+     - demod
+     - placement and early IR with the denser column grid
+     - +0.252
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - early IR 0.165% (VDD), 0.167% (VSS) at 304 mW
+     - 7bb7a0d
    * - r16_virus_activity.rst
      - fiber, demod
      - virus, workload and BIST activity on the r11 final netlists, own power at the typical corner
