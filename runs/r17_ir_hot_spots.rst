@@ -249,3 +249,15 @@ Not run, and open
 * The 1.25 times figures are scaled, not solved.
 * The own power check (``make own-power``) and the flat checks were not run on the new
   databases.
+
+What the flow keeps
+-------------------
+
+Only the top's grid (``flow/demod/grid.tcl``) and the map table of ``flow/demod/ir.tcl`` were
+taken into the main line, in 75b2dee. The top's hot spot was a drop of 0.55% against its 1.1%
+share, cured at placement without a cost there, while the partition's was 0.21% against its
+0.5% (0.066% at sign-off) and its cure cost 0.13 ns of the partition's setup slack. The
+requirements allow no loss of timing for the hot-spot work, so the partition's grid, the
+wider clock-buffer padding and the ECO's upsizing at the partition stay on their branch
+(08ae45a, 3444e2c) and the partition is built as in r15. The top's routed result with the new
+column straps is in the run record of the next full run.
