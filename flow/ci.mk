@@ -35,7 +35,11 @@ ci-early: fiber-ci ci-top
 	  --out build/signoff/demod_early -j $(SIGNOFF_CORES)
 
 # Floorplan and scan targets on the same databases
+# The top's cells are made legal first, because global placement lets a cell straddle the
+# keep-out's edge (a canceller flop did at 26c6a65), which detailed placement moves out.
 ci-floorplan-check: fiber-ci ci-top
 	@$(MAKE) --no-print-directory floorplan-check-fiber CHECK_FIBER_DB=build/fiber/5_global_place.odb
-	@$(MAKE) --no-print-directory floorplan-check-demod CHECK_DEMOD_DB=$(CI_TOP)/build/demod/5_global_place.odb \
+	cd $(CI_TOP) && FLOW_LEVEL=demod $(OPENROAD) flow/ci_legalize.tcl > build/demod/logs/5_legal.log 2>&1 \
+	  || { tail -n 20 $(CI_TOP)/build/demod/logs/5_legal.log; echo "== demod: 5_legal failed"; exit 1; }
+	@$(MAKE) --no-print-directory floorplan-check-demod CHECK_DEMOD_DB=$(CI_TOP)/build/demod/5_legal.odb \
 	  CHECK_FIBER_LEF=$(CI_VIEWS)/fiber.lef
