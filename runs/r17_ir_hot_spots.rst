@@ -253,11 +253,18 @@ Not run, and open
 What the flow keeps
 -------------------
 
-Only the top's grid (``flow/demod/grid.tcl``) and the map table of ``flow/demod/ir.tcl`` were
-taken into the main line, in 75b2dee. The top's hot spot was a drop of 0.55% against its 1.1%
-share, cured at placement without a cost there, while the partition's was 0.21% against its
-0.5% (0.066% at sign-off) and its cure cost 0.13 ns of the partition's setup slack. The
-requirements allow no loss of timing for the hot-spot work, so the partition's grid, the
-wider clock-buffer padding and the ECO's upsizing at the partition stay on their branch
-(08ae45a, 3444e2c) and the partition is built as in r15. The top's routed result with the new
-column straps is in the run record of the next full run.
+Nothing of the grid work stays in the flow. The partition's grid, the wider clock-buffer
+padding and the ECO's upsizing at the partition were not taken into the main line: the
+partition's hot spot was 0.21% against its 0.5% share (0.066% at sign-off), and its cure cost
+0.13 ns of the partition's setup slack, where the requirements allow no loss of timing. The
+top's grid was taken in (75b2dee) and run from a clean checkout with the rest of r18. Its
+detailed routing stopped in the 6th iteration (a guides-tiles pass at 95 violations) with one
+worker in the maze router for over 80 minutes on a single thread::
+
+    [INFO DRT-0195] Start 6th guides tiles iteration.
+        Completing 30% with 95 violations.
+
+The same RTL and floorplan on the old column straps passed that point in minutes, so the run
+was stopped and the top's grid went back to 50 um (3d25ace). Only the map table of
+``flow/demod/ir.tcl`` remains. The hot spots of both levels therefore stand as in r15, within
+their limits, and clearing them without a timing or routing cost is open.
