@@ -447,5 +447,6 @@ text around the change.
        freeze and the README two, neither naming 3c26532. No flow run has measured the timing
        that the commit aims at.
      - Update the text, and the pending rows after the next run of the top.
-     - the next full run of the top
-     - open
+     - The README, ``signoff/pending`` and runs/r18_fourth_pass.rst after the top's
+       next full run, which measured the timing of 3c26532
+     - closed

@@ -11,8 +11,10 @@ cycles. The process is IHP SG13G2 with its single-port SRAMs.
 This document is the contract for the RTL, the reference model in ``model/`` and the testbenches.
 The RTL is frozen at commit a709fde: both testbenches pass, coverage is above 90% of lines and
 branches at both levels, and every later RTL change needs a reason from a report, a review or a
-failing test, named in its commit. One change followed: the TAP's busy bit from a flop (the
-crossing check of the top's first full sign-off, r08).
+failing test, named in its commit. Three changes followed: the TAP's busy bit from a flop (the
+crossing check of the top's first full sign-off, r08, f8a8d2d), the retiming of the decimator's
+cycle 6 and of the canceller's change product (the setup misses of r11, b8ad944), and the
+decimator's write-back at cycle 9 (the setup misses of r15, 3c26532).
 Widths are in bits. ``wrapN(x)`` is ``x`` reduced modulo 2^N into the two's complement range.
 ``>>>`` is an arithmetic (floor) shift. All arithmetic wraps at the stated width unless said
 otherwise.
