@@ -1,0 +1,46 @@
+r18: fourth pass, the decimator's write-back at cycle 9
+=======================================================
+
+r15 left the top 0.214 ns short at the slow corner on ten decimator endpoints. This pass
+changes the decimator's schedule, keeps cells out of the gap between its two SRAMs, takes the
+top's denser column grid from r17, and runs ``make signoff`` from a clean checkout. Commits
+3c26532 to 9b41a0d; the run is a fresh clone of 9b41a0d with an empty ``build/`` and 8 threads.
+
+Cause and fix
+-------------
+
+r15's sign-off (ECO round 1d) ended on two decimator paths::
+
+    -0.2144  u_dec_b.u_collar.read_word[10]  to  u_decimator.stage7_window[29]   (cycle 6)
+    -0.1992  u_decimator.stage7_index[2]     to  u_dec_a.u_macro A_DIN        (write-back)
+
+Both were logic depth. In cycle 6 the re-base of the carried sum waited for the 24-bit add that
+forms the dump word, although the old anchor cancels out of the shift: anchor_old - anchor_new
+is minus the top six bits of the rounded window sum, whose carry in is an AND of bits 27 to 9.
+In cycle 7 the 5 x 28 product and a four-operand sum fed the SRAM data inputs, with the macros'
+0.76 ns setup time on top. Commit 3c26532 forms the shift from the window sum alone, registers
+the product and the partial sums in cycle 7, the new sums in cycle 8, and writes both words in
+cycle 9 from flops. Reads stay at cycles 2 and 4, so writes still fall on odd cycles. A result
+that is 4 cycles behind a restart entry of its sensor now also reads ``dec_b`` before the
+entry's write, and is forced to start over like the one 2 cycles behind. Two results of one
+sensor must now be selected 8 cycles apart, where the canceller gives 10 at least.
+
+The change was checked as follows:
+
+* the re-base rewrite is proved equal to the old expression (``tests/equiv/rebase.sh``, sby
+  k-induction), and fails with the planted rounding-carry fault;
+* the top bench passes 14 of 14 runs, among them the new ``restart_race`` run, in which
+  restart entries land 2 cycles (twice) and 4 cycles (7 times) ahead of their sensor's
+  result; with the cycle-9 compare removed it fails on exactly those 7 sensors;
+* coverage 99.69% of lines and 99.56% of branches, mutants 28 of 30 and 17 of 20 in control,
+  with both decimator mutants of the draw caught;
+* a review of the changed part worked 7 groups of cases cycle by cycle and found no fault in
+  the schedule; its four notes (N5 to N8 in doc/design_review.rst) were about the stale
+  retiming proof, the bench's missing race cases, the unstated spacing rule and stale text,
+  and are closed.
+
+The first placement of the new RTL put part of the canceller's remainder adder in the 20 um
+gap between ``dec_b`` and ``dec_a``, which has no pins and opens only to the west, and global
+route read -2.392 ns there (a ``nor2_1`` driving 0.140 pF across the stack). A placement
+blockage over the gap (26c6a65) gave -0.532 ns at global route, against -0.975 ns for r15's
+round 1 at the same stage.

@@ -99,27 +99,39 @@ pass on r15's layouts.
 
 Open, each in signoff/pending with its figure and cause:
 
-* `demod:slack`: setup -0.214 ns at the slow corner on 10 decimator endpoints, in its cycle 6
-  (the re-base of the carried sum from dec_b's read data) and in the write-back into dec_a and
-  dec_b (the 5 x 28 product and four-operand sum). Three tries are in runs/r15_third_pass.rst.
-  The next step is a schedule change of the decimator, which was not started.
+* `demod:slack`: setup -0.214 ns at the slow corner on 10 decimator endpoints in r15, in its
+  cycle 6 (the re-base of the carried sum from dec_b's read data) and in the write-back into
+  dec_a and dec_b (the 5 x 28 product and four-operand sum). The fourth try is a schedule change
+  of the decimator (3c26532): the re-base no longer waits for the dump word's add, and both words
+  are written at cycle 9 from flops. Bench (14 of 14 runs, with a new race run), coverage,
+  mutants and a review of the change pass (runs/r18_fourth_pass.rst, doc/design_review.rst N5 to
+  N8). Its first layout read -0.532 ns at global route, against -0.975 ns for r15 at that stage;
+  the top's detailed routing, ECO and sign-off on this RTL are running, so the row stands.
 * `demod:record`: written only by a passing run.
 * `flat`: the own flat timing reads the same -0.214 ns as sign-off.
 
-The RTL was frozen at a709fde. Two changes followed with their report lines in the commits:
-the TAP's busy flop (f8a8d2d, for r08's crossing check) and the decimator and canceller
-retiming (b8ad944, for r11's setup misses). A third (3fd5d36) was reverted after global route.
-`make signoff` has not run end to end from a clean checkout. The figures above come from the
-stages run one by one on commit 273b68c; the top's routed database is that of the ECO rounds'
-starting point, which the committed flow rebuilds from its RTL.
+The RTL was frozen at a709fde. Three changes followed with their report lines in the commits:
+the TAP's busy flop (f8a8d2d, for r08's crossing check), the decimator and canceller retiming
+(b8ad944, for r11's setup misses) and the decimator's write-back at cycle 9 (3c26532, for r15's
+setup misses). Another (3fd5d36) was reverted after global route.
+
+`make signoff` ran from a clean clone of 9b41a0d with an empty `build/` (r18). Its partition
+part passed: the rebuilt partition has the same netlist as r15's, and its sign-off gave SIGNOFF
+PASS with the record check. The top, built on that commit's denser column grid, stalled in its
+detailed routing (one worker in the maze router for over 80 minutes) and was stopped. The grid
+went back to r15's (3d25ace), and the top is being rebuilt by the stages on that flow.
 
 The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
 slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passes all 43 cases on r15's
-netlists as on r11's, with `bist_en` high for 10,568 core cycles. Not yet repeated on r15's
-netlists: the activity of both levels (runs/r16_virus_activity.rst, `make activity`) and the
-hand-off views (`make views`, doc/integration.rst), both on r11's netlists. The IR hot-spot work and the grid
-changes that the requirements ask for, and release 1.0, are not started. Mutant survivors,
-reset-window hazards found by reading and other known weaknesses are in doc/verification.rst.
+netlists as on r11's, with `bist_en` high for 10,568 core cycles. The partition's activity
+was taken again on its final netlist (r18: virus 16.06 mW, workload 14.57 mW, BIST 27.67 mW);
+the top's activity and the hand-off views are still those of r11's netlists
+(runs/r16_virus_activity.rst, doc/integration.rst). The IR hot-spot work of both levels
+(runs/r17_ir_hot_spots.rst) cleared the hot spots in trial runs, but the partition's grid cost
+0.13 ns of its setup slack and the top's stalled its detailed routing, so neither is in the
+flow and the hot spots stand as in r15, within their limits. Release 1.0 is not made. Mutant
+survivors, reset-window hazards found by reading and other known weaknesses are in
+doc/verification.rst.
 
 ## Building and testing
 
@@ -149,6 +161,8 @@ The partition's checks of an unconstrained endpoint, a constraint that matches n
 macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
 keep-out check on the CI database (runs/r14_ci_subset.rst).
 
+From a fresh clone of aa66491, with an empty HOME, 8 cores for the function checks and 4 flow
+threads, `.ci/run` passed in 633 s while the top's detailed routing ran beside it (r18).
 From a fresh clone of commit 7a0bd0f, with an empty HOME and 4 threads for every step
 (`FUNCTION_CORES=4 FLOW_THREADS=4 SIGNOFF_CORES=4`), `.ci/run` passed in 532 s (8.9 minutes)
 while other runs kept the machine's load average between 7 and 10 (r14). The top's mutants take
