@@ -46,7 +46,7 @@ round 1d), unless the run column names another; r02 and r03 are at 758d983 and 9
 | Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r15 |
 | Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.7% / 99.6% | r15 |
 | Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r15 |
-| CI time | about 20 minutes | 502 s from a clean clone of 9f6d831 (8 cores for the function checks, 4 flow threads, machine loaded) | r15 |
+| CI time | about 20 minutes | 633 s from a clean clone of aa66491 (8 cores for the function checks, 4 flow threads, machine loaded) | r18 |
 
 ### Power of the three bench runs
 
