@@ -44,3 +44,30 @@ gap between ``dec_b`` and ``dec_a``, which has no pins and opens only to the wes
 route read -2.392 ns there (a ``nor2_1`` driving 0.140 pF across the stack). A placement
 blockage over the gap (26c6a65) gave -0.532 ns at global route, against -0.975 ns for r15's
 round 1 at the same stage.
+
+Partition, from a clean checkout
+--------------------------------
+
+``make signoff`` ran on a fresh clone of 9b41a0d with an empty ``build/`` and its default 8
+flow threads. The partition came out with the same netlist as r15's (``final.v`` identical), so
+the run repeats at a fixed thread count, and its sign-off passed with the record check::
+
+    PASS  slack        63 of 63 items passed
+    PASS  record       18 of 18 items passed
+    figures: ... power_mw=28.15 ... setup_slack_ns=0.14494 hold_slack_ns=0.054353 ...
+    SIGNOFF PASS fiber: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its activity was taken on this final netlist too (``scripts/signoff/activity.py --level
+fiber``): virus 16.06 mW, workload 14.57 mW, BIST over the second memory test 27.67 mW, with
+the mixer at 38% and the NCO at 30% of nets toggling a cycle in the virus run.
+
+The same run built the top on the denser column grid of r17 (75b2dee). Global route read
+-0.892 ns (an ``xnor2_1`` driving 0.153 pF into ``result_remainder[23]``), and detailed
+routing then stopped in its 6th iteration with one worker in the maze router for over 80
+minutes on a single thread::
+
+    [INFO DRT-0195] Start 6th guides tiles iteration.
+        Completing 30% with 95 violations.
+
+The run was stopped, the grid went back to r15's (3d25ace), and the top below was built by the
+stages on that flow (the database of the placement with the gap blocked).
