@@ -71,3 +71,21 @@ minutes on a single thread::
 
 The run was stopped, the grid went back to r15's (3d25ace), and the top below was built by the
 stages on that flow (the database of the placement with the gap blocked).
+
+Top, on r15's grid
+------------------
+
+The top was rebuilt from the database placed with the gap blocked (global route -0.532 ns,
+no overflow). Its first detailed routing pass ran 29 iterations, the last ones with one worker
+busy on a single thread for about 10 minutes each, and ended clean. The antenna check then
+found 66 violations, and the second pass after the repair stalled in its 7th iteration, a
+guides-tiles pass at 94 violations, with one worker in the maze router::
+
+    [INFO DRT-0195] Start 7th guides tiles iteration.
+        Completing 20% with 94 violations.
+
+So the stall of the clean run is not the denser grid's, as first read, but this layout's: one
+of a few violations left after an early pass draws a worker whose search runs for over half an
+hour. r15's top, with the old decimator and no blockage in the gap, routed both passes in 25
+to 40 minutes. Which net or region draws the worker was not found; the router names none
+while it runs.

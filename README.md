@@ -105,8 +105,8 @@ Open, each in signoff/pending with its figure and cause:
   of the decimator (3c26532): the re-base no longer waits for the dump word's add, and both words
   are written at cycle 9 from flops. Bench (14 of 14 runs, with a new race run), coverage,
   mutants and a review of the change pass (runs/r18_fourth_pass.rst, doc/design_review.rst N5 to
-  N8). Its first layout read -0.532 ns at global route, against -0.975 ns for r15 at that stage;
-  the top's detailed routing, ECO and sign-off on this RTL are running, so the row stands.
+  N8). Its first layout read -0.532 ns at global route, against -0.975 ns for r15 at that stage,
+  but its detailed routing stalls (below), so no routed figure stands and the row stays.
 * `demod:record`: written only by a passing run.
 * `flat`: the own flat timing reads the same -0.214 ns as sign-off.
 
@@ -119,7 +119,10 @@ setup misses). Another (3fd5d36) was reverted after global route.
 part passed: the rebuilt partition has the same netlist as r15's, and its sign-off gave SIGNOFF
 PASS with the record check. The top, built on that commit's denser column grid, stalled in its
 detailed routing (one worker in the maze router for over 80 minutes) and was stopped. The grid
-went back to r15's (3d25ace), and the top is being rebuilt by the stages on that flow.
+went back to r15's (3d25ace), and the top was rebuilt by the stages on that flow. That run's
+first routing pass finished, but its second pass, after the antenna repair, stalled the same
+way, so the stall is not the grid's. The top's detailed routing on the new RTL is therefore not
+finished, and the top has no sign-off run on 3c26532.
 
 The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
 slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passes all 43 cases on r15's
