@@ -17,7 +17,10 @@ The design is **not signed off**. The partition `fiber` is signed off: `signoff 
 signoff/fiber.toml` gives SIGNOFF PASS (r15, recorded in runs/signoff.csv). The top `demod` is
 routed with a GDS, and its full sign-off run gives SIGNOFF OPEN: 30 checks pass, setup misses by
 0.214 ns at the slow corner on 10 decimator endpoints, and the record can only be written by a
-passing run. Both stand in signoff/pending with their figures and causes.
+passing run. Both stand in signoff/pending with their figures and causes. That layout is of
+the RTL before 3c26532, the decimator's new write-back schedule. On the current RTL the top is
+placed and globally routed (r18, -0.532 ns at global route), but its detailed routing did not
+finish in this pass, so the top has no routed layout or sign-off run on the current commit.
 
 ## Targets and results
 
