@@ -179,6 +179,26 @@ in the files named in the first column.
      - n/a
      - 1588.32 x 378.00 um (55.4%), 2491.65 x 1661.10 um
      - 7a0bd0f
+   * - r18_fourth_pass.rst
+     - demod
+     - global route of 3c26532 with the dec_b/dec_a gap blocked; detailed routing stalled in its second pass
+     - -0.532
+     - -27.8
+     - +0.156
+     - 0
+     - n/a
+     - 74% core utilization at global route
+     - 26c6a65
+   * - r18_fourth_pass.rst
+     - fiber
+     - make signoff from a clean clone (SIGNOFF PASS, same netlist as r15)
+     - +0.145
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 600,380 um2 die, 28.15 mW, IR 0.066%
+     - 9b41a0d
    * - r17_ir_hot_spots.rst
      - fiber
      - sign-off with the denser grid and the ECO's SRAM-input upsizing (SIGNOFF PASS)
