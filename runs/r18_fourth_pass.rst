@@ -89,3 +89,15 @@ of a few violations left after an early pass draws a worker whose search runs fo
 hour. r15's top, with the old decimator and no blockage in the gap, routed both passes in 25
 to 40 minutes. Which net or region draws the worker was not found; the router names none
 while it runs.
+
+The placement of this run, with the gap between the decimator SRAMs empty (drawn by
+``flow/image.tcl`` and ``flow/image.py`` from ``build/demod/6_place.odb``):
+
+.. image:: images/demod_place_r18.png
+
+Not run
+-------
+
+The top's ECO, final timing, GDS, sign-off, own checks, activity, BIST netlist simulation and
+views on 3c26532, because its routing did not finish. The partition's views were written again
+from its final database in the clean run; they equal r15's, since the database is the same.
