@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 read_constraints flow
 set_routing_layers -signal $signal_layers($level)
 
+# A violation report every 5 iterations shows where a slow pass works (r18: one worker held a
+# single thread for over half an hour, and the router names no region while it runs)
 set route_options [list -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/maze.log \
-  -verbose 1]
+  -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
 
 # Antennas left by the router's detours get diodes and one more routing pass

@@ -101,3 +101,11 @@ Not run
 The top's ECO, final timing, GDS, sign-off, own checks, activity, BIST netlist simulation and
 views on 3c26532, because its routing did not finish. The partition's views were written again
 from its final database in the clean run; they equal r15's, since the database is the same.
+
+Next step
+---------
+
+The detailed routing stage now writes its violation report every 5 iterations
+(``-drc_report_iter_step 5``, seen to write ``route_drc.rpt-1.rpt`` on a trial route of the
+partition), so that the next run of the top shows where the slow iterations work. From there
+the net or region can be fixed in the floorplan, the antenna step or the placement.
