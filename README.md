@@ -49,7 +49,7 @@ round 1d), unless the run column names another; r02 and r03 are at 758d983 and 9
 | Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r15 |
 | Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.7% / 99.6% | r15 |
 | Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r15 |
-| CI time | about 20 minutes | 633 s from a clean clone of aa66491 (8 cores for the function checks, 4 flow threads, machine loaded) | r18 |
+| CI time | about 20 minutes | 707 s from a clean clone of 96f26c7 (8 cores for the function checks, 4 flow threads, the top routing beside it) | r18 |
 
 ### Power of the three bench runs
 
@@ -167,8 +167,9 @@ The partition's checks of an unconstrained endpoint, a constraint that matches n
 macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
 keep-out check on the CI database (runs/r14_ci_subset.rst).
 
-From a fresh clone of aa66491, with an empty HOME, 8 cores for the function checks and 4 flow
-threads, `.ci/run` passed in 633 s while the top's detailed routing ran beside it (r18).
+From a fresh clone of 96f26c7, with an empty HOME, 8 cores for the function checks and 4 flow
+threads, `.ci/run` passed in 707 s while the top's detailed routing ran beside it (r18; 633 s at
+aa66491).
 From a fresh clone of commit 7a0bd0f, with an empty HOME and 4 threads for every step
 (`FUNCTION_CORES=4 FLOW_THREADS=4 SIGNOFF_CORES=4`), `.ci/run` passed in 532 s (8.9 minutes)
 while other runs kept the machine's load average between 7 and 10 (r14). The top's mutants take
