@@ -76,19 +76,33 @@ Top, on r15's grid
 ------------------
 
 The top was rebuilt from the database placed with the gap blocked (global route -0.532 ns,
-no overflow). Its first detailed routing pass ran 29 iterations, the last ones with one worker
-busy on a single thread for about 10 minutes each, and ended clean. The antenna check then
-found 66 violations, and the second pass after the repair stalled in its 7th iteration, a
-guides-tiles pass at 94 violations, with one worker in the maze router::
+no overflow). Its first detailed routing pass ran 29 iterations in 96 minutes, the later ones
+with one worker busy on a single thread for about 10 minutes each, and ended clean. The
+antenna check then found 66 violations, and the second pass after the repair spent about 40
+minutes in its 7th iteration, a guides-tiles pass at 94 violations, with one worker in the
+maze router::
 
     [INFO DRT-0195] Start 7th guides tiles iteration.
         Completing 20% with 94 violations.
+    [INFO DRT-0199]   Number of violations = 51.
 
-So the stall of the clean run is not the denser grid's, as first read, but this layout's: one
-of a few violations left after an early pass draws a worker whose search runs for over half an
-hour. r15's top, with the old decimator and no blockage in the gap, routed both passes in 25
-to 40 minutes. Which net or region draws the worker was not found; the router names none
-while it runs.
+It then went on and ended clean after 32 iterations, 87 minutes in all::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 1496628 um.
+
+The stage still failed before it saved the database, because ``flow/detail_route.tcl`` was
+edited (96f26c7) while the session was reading it, and the interpreter read on at a shifted
+offset::
+
+    Error: detail_route.tcl, 31 invalid command name "}"
+
+So the top has no routed database on 3c26532. The clean run's stall was most likely the same
+slow iteration, not a stall of the denser grid, as first read: r15's top, with the old decimator
+and no blockage in the gap, routed both passes in 25 to 40 minutes, while this layout takes
+about three hours. Which net or region draws the slow worker was not found; the router names
+none while it runs.
 
 The placement of this run, with the gap between the decimator SRAMs empty (drawn by
 ``flow/image.tcl`` and ``flow/image.py`` from ``build/demod/6_place.odb``):
@@ -99,7 +113,7 @@ Not run
 -------
 
 The top's ECO, final timing, GDS, sign-off, own checks, activity, BIST netlist simulation and
-views on 3c26532, because its routing did not finish. The partition's views were written again
+views on 3c26532, because its routed database was not saved. The partition's views were written again
 from its final database in the clean run; they equal r15's, since the database is the same.
 
 Next step
