@@ -265,9 +265,9 @@ worker in the maze router for over 80 minutes on a single thread::
         Completing 30% with 95 violations.
 
 The same RTL and floorplan on the old column straps passed that point in minutes, so the run
-was stopped and the top's grid went back to 50 um (3d25ace). That reading was wrong: the run on
-the old straps stalled the same way later, in its second routing pass (r18), so the stall is
-not the grid's. The grid was not put back, because no top run on it remained possible in the
+was stopped and the top's grid went back to 50 um (3d25ace). That reading was most likely wrong: the run on
+the old straps spent about 40 minutes in one iteration of its second routing pass before it
+ended clean (r18), so the clean run may only have been slow. The grid was not put back, because no top run on it remained possible in the
 session. Only the map table of
 ``flow/demod/ir.tcl`` remains. The hot spots of both levels therefore stand as in r15, within
 their limits, and clearing them without a timing or routing cost is open.

@@ -19,8 +19,9 @@ routed with a GDS, and its full sign-off run gives SIGNOFF OPEN: 30 checks pass,
 0.214 ns at the slow corner on 10 decimator endpoints, and the record can only be written by a
 passing run. Both stand in signoff/pending with their figures and causes. That layout is of
 the RTL before 3c26532, the decimator's new write-back schedule. On the current RTL the top is
-placed and globally routed (r18, -0.532 ns at global route), but its detailed routing did not
-finish in this pass, so the top has no routed layout or sign-off run on the current commit.
+placed and globally routed (r18, -0.532 ns at global route). Its detailed routing ended clean
+after about three hours, but the database was not saved (r18), so the top has no routed layout
+or sign-off run on the current commit.
 
 ## Targets and results
 
@@ -109,7 +110,7 @@ Open, each in signoff/pending with its figure and cause:
   are written at cycle 9 from flops. Bench (14 of 14 runs, with a new race run), coverage,
   mutants and a review of the change pass (runs/r18_fourth_pass.rst, doc/design_review.rst N5 to
   N8). Its first layout read -0.532 ns at global route, against -0.975 ns for r15 at that stage,
-  but its detailed routing stalls (below), so no routed figure stands and the row stays.
+  but its routed database was lost (below), so no routed figure stands and the row stays.
 * `demod:record`: written only by a passing run.
 * `flat`: the own flat timing reads the same -0.214 ns as sign-off.
 
@@ -122,10 +123,12 @@ setup misses). Another (3fd5d36) was reverted after global route.
 part passed: the rebuilt partition has the same netlist as r15's, and its sign-off gave SIGNOFF
 PASS with the record check. The top, built on that commit's denser column grid, stalled in its
 detailed routing (one worker in the maze router for over 80 minutes) and was stopped. The grid
-went back to r15's (3d25ace), and the top was rebuilt by the stages on that flow. That run's
-first routing pass finished, but its second pass, after the antenna repair, stalled the same
-way, so the stall is not the grid's. The top's detailed routing on the new RTL is therefore not
-finished, and the top has no sign-off run on 3c26532.
+went back to r15's (3d25ace), and the top was rebuilt by the stages on that flow. Both of that
+run's routing passes ended clean (96 and 87 minutes, with a slow iteration of about 40 minutes
+like the one that had been read as a stall), so the clean run's stop was most likely not the
+grid's. The routed database was then lost: the stage script was edited while the session read
+it, and the stage failed before saving. The top has no routed layout or sign-off run on
+3c26532 (runs/r18_fourth_pass.rst).
 
 The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
 slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passes all 43 cases on r15's
