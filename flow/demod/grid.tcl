@@ -27,15 +27,32 @@ set west_channel [expr {[um [$fiber_box xMin]] - $core_x0}]
 set east_channel [expr {[um [$fiber_box xMax]] - $core_x0}]
 set channel_width 29.76
 set column_x0 [expr {[um [$fiber_box xMax]] + $channel_width}]
-set column_straps [expr {int(([um [$core xMax]] - $column_x0) / 50.0)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -spacing 4.0 -pitch 40.0 -number_of_straps 1 \
   -offset [expr {$west_channel - $channel_width / 2 - 6.0}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -spacing 4.0 -pitch 40.0 -number_of_straps 1 \
   -offset [expr {$east_channel + $channel_width / 2 - 6.0}]
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.0 -number_of_straps $column_straps \
-  -offset [expr {$column_x0 - $core_x0 + 12.5}]
+
+# Over the SRAMs the column straps come at half the pitch. The rows beside an SRAM end at its
+# halo, so their rails are fed from one side only, and a strap that meets them only at their
+# last 0.3 um gets no vias. At 50 um the placed decimator and output buffer cells sat on such
+# rail ends, 34 to 49 um from the last via, at up to 10 mV. The straps are phased on the
+# decimator SRAMs' west edge, with a VSS strap 4 um short of the halo.
+set decimator_x0 [um [[[find_macro RM_IHPSG13_1P_256x48_c2_bm_bist *u_dec_b*] getBBox] xMin]]
+set dense_x0 [expr {$decimator_x0 - 5.0}]
+set sparse_straps [expr {int(($dense_x0 - $column_x0) / 50.0)}]
+set dense_straps [expr {int(([um [$core xMax]] - 23.6 - $dense_x0 - 12.5) / 25.0) + 1}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.0 -number_of_straps $sparse_straps \
+  -offset [expr {$dense_x0 - 50.0 * $sparse_straps - $core_x0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 25.0 -number_of_straps $dense_straps \
+  -offset [expr {$dense_x0 - $core_x0}]
+
+# One more pair at the core's east edge, east of the SRAMs. Without it the cells between the
+# output buffer and the decimator SRAMs hung 65 um off the nearest VSS strap and made the
+# top's worst drop. The pair stays off the SRAM halo, where the rows' Metal1 rails end.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 10.3 -pitch 50.0 -number_of_straps 1 \
+  -offset [expr {[um [$core xMax]] - $core_x0 - 17.5}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 40.0 -offset 32.22 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
