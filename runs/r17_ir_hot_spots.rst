@@ -253,7 +253,7 @@ Not run, and open
 What the flow keeps
 -------------------
 
-Nothing of the grid work stays in the flow. The partition's grid, the wider clock-buffer
+Of the grid work only the top's column straps stay in the flow. The partition's grid, the wider clock-buffer
 padding and the ECO's upsizing at the partition were not taken into the main line: the
 partition's hot spot was 0.21% against its 0.5% share (0.066% at sign-off), and its cure cost
 0.13 ns of the partition's setup slack, where the requirements allow no loss of timing. The
@@ -267,7 +267,7 @@ worker in the maze router for over 80 minutes on a single thread::
 The same RTL and floorplan on the old column straps passed that point in minutes, so the run
 was stopped and the top's grid went back to 50 um (3d25ace). That reading was most likely wrong: the run on
 the old straps spent about 40 minutes in one iteration of its second routing pass before it
-ended clean (r18), so the clean run may only have been slow. The grid was not put back, because no top run on it remained possible in the
-session. Only the map table of
-``flow/demod/ir.tcl`` remains. The hot spots of both levels therefore stand as in r15, within
-their limits, and clearing them without a timing or routing cost is open.
+ended clean (r18), so the clean run may only have been slow. The top's grid was put back in the flow, so that the next run of the top routes
+on it; its routed result is not yet measured. The hot spots of both
+levels' layouts therefore stand as in r15, within their limits, and clearing them without a
+timing or routing cost is open.

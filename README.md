@@ -136,9 +136,10 @@ netlists as on r11's, with `bist_en` high for 10,568 core cycles. The partition'
 was taken again on its final netlist (r18: virus 16.06 mW, workload 14.57 mW, BIST 27.67 mW);
 the top's activity and the hand-off views are still those of r11's netlists
 (runs/r16_virus_activity.rst, doc/integration.rst). The IR hot-spot work of both levels
-(runs/r17_ir_hot_spots.rst) cleared the hot spots in trial runs, but the partition's grid cost
-0.13 ns of its setup slack and the top's stalled its detailed routing, so neither is in the
-flow and the hot spots stand as in r15, within their limits. Release 1.0 is not made. Mutant
+(runs/r17_ir_hot_spots.rst) cleared the hot spots in trial runs. The partition's grid cost
+0.13 ns of its setup slack and is not in the flow. The top's denser column straps are in the
+flow again (after a revert on a wrong reading of a slow routing pass), but no routed top has
+them yet, so the hot spots of the layouts stand as in r15, within their limits. Release 1.0 is not made. Mutant
 survivors, reset-window hazards found by reading and other known weaknesses are in
 doc/verification.rst.
 
