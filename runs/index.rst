@@ -181,7 +181,7 @@ in the files named in the first column.
      - 7a0bd0f
    * - r18_fourth_pass.rst
      - demod
-     - global route of 3c26532 with the dec_b/dec_a gap blocked; detailed routing stalled in its second pass
+     - global route of 3c26532 with the dec_b/dec_a gap blocked; detailed routing ended clean after about three hours, database lost before saving
      - -0.532
      - -27.8
      - +0.156

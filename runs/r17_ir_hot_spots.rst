@@ -253,8 +253,8 @@ Not run, and open
 What the flow keeps
 -------------------
 
-Of the grid work only the top's column straps stay in the flow. The partition's grid, the wider clock-buffer
-padding and the ECO's upsizing at the partition were not taken into the main line: the
+Of the grid work only the top's column straps stay in the flow. The partition's grid, the
+wider clock-buffer padding and the ECO's upsizing at the partition were not taken into the main line: the
 partition's hot spot was 0.21% against its 0.5% share (0.066% at sign-off), and its cure cost
 0.13 ns of the partition's setup slack, where the requirements allow no loss of timing. The
 top's grid was taken in (75b2dee) and run from a clean checkout with the rest of r18. Its
