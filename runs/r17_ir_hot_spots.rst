@@ -254,20 +254,22 @@ What the flow keeps
 -------------------
 
 Of the grid work only the top's column straps stay in the flow. The partition's grid, the
-wider clock-buffer padding and the ECO's upsizing at the partition were not taken into the main line: the
-partition's hot spot was 0.21% against its 0.5% share (0.066% at sign-off), and its cure cost
-0.13 ns of the partition's setup slack, where the requirements allow no loss of timing. The
-top's grid was taken in (75b2dee) and run from a clean checkout with the rest of r18. Its
-detailed routing stopped in the 6th iteration (a guides-tiles pass at 95 violations) with one
-worker in the maze router for over 80 minutes on a single thread::
+wider clock-buffer padding and the ECO's upsizing at the partition were not taken into the
+main line: the partition's hot spot was 0.21% against its 0.5% share (0.066% at sign-off), and
+its cure cost 0.13 ns of the partition's setup slack, where the requirements allow no loss of
+timing.
+
+The top's grid was taken in (75b2dee) and run from a clean checkout with the rest of r18. Its
+detailed routing spent over 80 minutes on one thread in its 6th iteration (a guides-tiles pass
+at 95 violations)::
 
     [INFO DRT-0195] Start 6th guides tiles iteration.
         Completing 30% with 95 violations.
 
-The same RTL and floorplan on the old column straps passed that point in minutes, so the run
-was stopped and the top's grid went back to 50 um (3d25ace). That reading was most likely wrong: the run on
-the old straps spent about 40 minutes in one iteration of its second routing pass before it
-ended clean (r18), so the clean run may only have been slow. The top's grid was put back in the flow, so that the next run of the top routes
-on it; its routed result is not yet measured. The hot spots of both
-levels' layouts therefore stand as in r15, within their limits, and clearing them without a
-timing or routing cost is open.
+The same RTL and floorplan on the old column straps had passed that point in minutes, so the
+run was stopped and the top's grid went back to 50 um (3d25ace). That reading was most likely
+wrong: the run on the old straps later spent about 40 minutes in one iteration of its second
+routing pass and still ended clean (r18), so the clean run may only have been slow. The grid
+was put back (63743e3), so that the next run of the top routes on it; its routed result is not
+yet measured. The hot spots of both levels' layouts therefore stand as in r15, within their
+limits, and clearing them without a timing or routing cost is open.
