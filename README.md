@@ -139,9 +139,9 @@ the top's activity and the hand-off views are still those of r11's netlists
 (runs/r17_ir_hot_spots.rst) cleared the hot spots in trial runs. The partition's grid cost
 0.13 ns of its setup slack and is not in the flow. The top's denser column straps are in the
 flow again (after a revert on a wrong reading of a slow routing pass), but no routed top has
-them yet, so the hot spots of the layouts stand as in r15, within their limits. Release 1.0 is not made. Mutant
-survivors, reset-window hazards found by reading and other known weaknesses are in
-doc/verification.rst.
+them yet, so the hot spots of the layouts stand as in r15, within their limits. Release 1.0 is
+not made. Mutant survivors, reset-window hazards found by reading and other known weaknesses
+are in doc/verification.rst.
 
 ## Building and testing
 
@@ -186,8 +186,9 @@ in 502 s while the BIST netlist simulation ran beside it.
 
 rebuilds both levels from RTL to GDS with their ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks of scripts/signoff. It takes about three hours on 8 threads (estimated from the
-stage times of r10 and r11), most of it in the top's detailed routing. Other targets: `make bench`,
+the own checks of scripts/signoff. On the current RTL it takes about five hours on 8 threads,
+most of it in the top's detailed routing, which took about three hours in r18 (25 to 40 minutes
+in r15). Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
 placed levels), `make own-clock`, `make own-power`, `make activity` (SAIF of both levels) and
 `make bist-netlist` (the memory BIST on the final netlists through the TAP, doc/verification.rst).
