@@ -120,6 +120,22 @@ Next step
 ---------
 
 The detailed routing stage now writes its violation report every 5 iterations
-(``-drc_report_iter_step 5``, seen to write ``route_drc.rpt-1.rpt`` on a trial route of the
-partition), so that the next run of the top shows where the slow iterations work. From there
-the net or region can be fixed in the floorplan, the antenna step or the placement.
+(``-drc_report_iter_step 5``). A diagnostic route of the clean run's top (9_antenna of the clean
+build, dense column grid, flow of 3190a93) was started with it at the end of the session. Its
+5th iteration left 95 violations, the count at which the slow iteration began before, and 84 of
+them lie in one 100 x 50 um box, x = 1600 to 1700 um, y = 800 to 850 um::
+
+    violations 95: Short 60, Metal Spacing 35; Metal2 66, Metal4 13, Metal3 11, Metal5 5
+    50 um bins: (1650, 800) 46, (1600, 800) 38, (1600, 400) 3, others 1 or 2
+    violation type: Short
+        srcs: net:_06557_ net:VSS
+        bbox = (1629.9800, 835.2350) - (1630.1800, 835.5250) on Layer Metal2
+
+That is where the channel between fiber 2 and fiber 1 (y = 815.6 to 845.5 um) meets the east
+channel (x = 1618.1 to 1647.8 um) and the column's west edge: fiber 1's south-edge nets turn
+there into the column, beside the east channel's wide TopMetal1 strap pair and its via stacks
+down to Metal1, and many violations are shorts of signal nets to VDD and VSS on Metal2. The
+report (build/demod/reports/route_drc.rpt-5.rpt of that build) was read, the route was not
+finished. The next run should take load off that corner, for example by keeping the canceller's
+holding registers and their logic out of the channel mouth with a partial blockage there, or by
+leaving the Metal2 tracks over the east channel's strap stacks free near the mouth.
