@@ -134,7 +134,7 @@ them lie in one 100 x 50 um box, x = 1600 to 1700 um, y = 800 to 850 um::
 That is where the channel between fiber 2 and fiber 1 (y = 815.6 to 845.5 um) meets the east
 channel (x = 1618.1 to 1647.8 um) and the column's west edge: fiber 1's south-edge nets turn
 there into the column, beside the east channel's wide TopMetal1 strap pair and its via stacks
-down to Metal1, and many violations are shorts of signal nets to VDD and VSS on Metal2. The
+down to Metal1, and 24 of the 95 violations involve VDD or VSS (14 of them shorts). The
 report (build/demod/reports/route_drc.rpt-5.rpt of that build) was read, the route was not
 finished. The next run should take load off that corner, for example by keeping the canceller's
 holding registers and their logic out of the channel mouth with a partial blockage there, or by
