@@ -16,13 +16,19 @@ set first_round [expr {$eco_from eq "routed"}]
 set tag [expr {$first_round ? "eco" : "eco2"}]
 load_stage $eco_from
 set ::clock_tree_built 1
-read_constraints flow
 set_routing_layers -signal $signal_layers($level)
 # The kit's extraction rules are nominal, and sign-off scales their capacitance by 1.12 at the
 # slow corner and 0.88 at the fast one. The ECO reads the same, since the partition's third pass
 # read 0.31 ns of setup here on a buf_1 chain that sign-off put at 0.01 ns.
+# The constraints come after the extraction, as in sign-off: their port delays count from the
+# register nearest the mean clock arrival, which the top's ECO had picked from unwired delays
+# (r20), and the extraction is read again after them, for their loads.
 foreach {corner factor} {slow 1.12 fast 0.88} {
   exec python3 flow/scale_spef.py $build/$eco_from.spef $build/${eco_from}_$corner.spef $factor
+  read_spef -corner $corner $build/${eco_from}_$corner.spef
+}
+read_constraints flow
+foreach corner {slow fast} {
   read_spef -corner $corner $build/${eco_from}_$corner.spef
 }
 report_worst_slack -max -digits 3
@@ -267,9 +273,11 @@ set setup_options [list -setup_margin [expr {$level eq "demod" ? 0.3 : 0.15}] -r
 # In the second round the resizer's buffering stopped the stage on a net whose global route
 # reached only one of its two pins after the first round's reroute (RSZ-0074, r19), and in
 # the first round it had failed on every net it tried (RSZ-0075), so the second round only
-# sizes and swaps pins.
+# sizes and swaps pins. Removing a buffer builds the same tree, and stopped the stage there
+# too, on a gate buffer of the first round ("found route to 1 pins, expected 8", RSZ-0074,
+# r20), so the second round keeps every buffer.
 if {!$first_round} {
-  lappend setup_options -skip_buffering -skip_gate_cloning
+  lappend setup_options -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -setup {*}$setup_options
 eco_repair_design
@@ -348,6 +356,9 @@ if {$level eq "demod"} {
   set_case_analysis 0 [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
   report_worst_slack -min -digits 3
+  if {!$first_round} {
+    source flow/demod/port_hold.tcl
+  }
 }
 
 # Only new and resized cells move, so the other cells keep their wires

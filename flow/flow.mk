@@ -170,7 +170,8 @@ build/%/place.png: build/%/6_place.odb flow/image.tcl flow/image.py
 .PRECIOUS: build/%/7_cts.odb build/%/8_global_route.odb build/%/9_antenna.odb build/%/10_detail_route.odb
 .PRECIOUS: build/%/11_fill.odb build/%/routed.odb build/%/12_eco.odb build/%/final.odb
 
-build/demod/7_cts.odb: $(FIBER_VIEWS) flow/demod/clock_sinks.tcl flow/demod/clock_branches.tcl
+build/demod/7_cts.odb: $(FIBER_VIEWS) flow/demod/clock_sinks.tcl flow/demod/clock_branches.tcl \
+  flow/demod/register_latency.tcl
 build/demod/8_global_route.odb: flow/demod/diodes.tcl
 build/demod/12_eco.odb: flow/demod/sram_clock_shift.tcl
 
@@ -202,7 +203,7 @@ build/%/final.odb: build/%/12_eco.odb flow/finish.tcl
 build/demod/eco1.odb: build/demod/12_eco.odb flow/finish.tcl
 	$(call stage,demod,flow/finish.tcl,eco1,FLOW_FINISH_FROM=12_eco FLOW_FINISH_NAME=eco1)
 
-build/demod/13_eco.odb: build/demod/eco1.odb flow/eco.tcl flow/scale_spef.py
+build/demod/13_eco.odb: build/demod/eco1.odb flow/eco.tcl flow/scale_spef.py flow/demod/port_hold.tcl
 	$(call stage,demod,flow/eco.tcl,13_eco,FLOW_ECO_FROM=eco1 FLOW_ECO_NAME=13_eco)
 
 build/demod/final.odb: build/demod/13_eco.odb flow/finish.tcl

@@ -1,0 +1,165 @@
+# Top demod: the register tree's delay chain trimmed so that the top's registers meet the
+# partitions' registers
+#
+# The tree builder balances the register tree against the partitions' clock pins with the
+# partition view's clock-tree path (Liberty max_clock_tree_path, 1.31 to 1.39 ns at the slow
+# corner) and puts a chain of delay buffers in front of the register tree's root. In r19 the
+# own clock check then read the top's registers at a mean of 2.573 ns and the partitions'
+# at 2.168 to 2.264 ns (pins 0.77 to 0.91 ns, 1.21 to 1.52 ns inside), so that the core_clk
+# skew over all registers was 0.706 ns (against 0.7), with every top register late.
+#
+# Here the chain loses buffers, one at a time, until the top's mean register arrival lies
+# at the partitions' mean register arrival plus an offset, both read at the slow corner from
+# placement estimates right after the tree is built. A partition's registers count at its pin
+# arrival plus the middle of its view's min and max clock-tree paths (rise).
+#
+# The offset: in r19, the same estimate read the top 0.225 ns behind the partitions and the
+# routed layout (own check, flat) 0.353 ns, so routing adds 0.128 ns to the difference. Routed,
+# the top's registers (ADC capture aside, which has a subtree of its own) span -0.36 to +0.16 ns
+# about their mean and the partitions' -0.19 to +0.16 ns about theirs; with the top 0.0 to
+# 0.15 ns behind the partitions, the skew is the top's own span. The goal is the middle of
+# that, 0.07 ns routed, so -0.06 ns in the estimate.
+set latency_offset -0.06
+set block [ord::get_db_block]
+
+proc latency_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "no pin $name"
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at $name"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {![string match *core_clk_regs* [[$iterm getNet] getName]]} continue
+    set sum [expr {$sum + [latency_arrival [$inst getName]/CLK]}]
+    incr count
+  }
+  if {$count < 1000} {
+    error "only $count registers on the register tree"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The partition view's clock-tree paths at the slow corner
+set file [open build/fiber/fiber_slow.lib]
+set view [read $file]
+close $file
+set start [string first {pin("core_clk")} $view]
+if {$start < 0} {
+  error "build/fiber/fiber_slow.lib: no core_clk pin"
+}
+set pin_text [string range $view $start [expr {$start + 2000}]]
+foreach kind {min max} {
+  set at [string first "timing_type : ${kind}_clock_tree_path;" $pin_text]
+  set values [string first "values(\"" $pin_text $at]
+  if {$at < 0 || $values < 0} {
+    error "build/fiber/fiber_slow.lib: no ${kind}_clock_tree_path on core_clk"
+  }
+  set number [string range $pin_text [expr {$values + 8}] [expr {$values + 20}]]
+  if {![regexp {^([0-9]+[.][0-9]+)"} $number -> tree_path($kind)]} {
+    error "build/fiber/fiber_slow.lib: unread ${kind}_clock_tree_path value $number"
+  }
+}
+set inside [expr {($tree_path(min) + $tree_path(max)) / 2.0}]
+
+report_worst_slack -max -digits 3
+set partition_sum 0.0
+set partitions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fiber"} continue
+  set partition_sum [expr {$partition_sum + [latency_arrival [$inst getName]/core_clk] + $inside}]
+  incr partitions
+}
+if {$partitions != 4} {
+  error "expected 4 partitions, found $partitions"
+}
+set partition_mean [expr {$partition_sum / $partitions}]
+set goal [expr {$partition_mean + $latency_offset}]
+
+# The chain: delay buffers, each with one load, ahead of the register tree's root buffer
+set root [$block findInst clkbuf_regs_0_core_clk]
+if {$root eq "NULL"} {
+  error "no register tree root clkbuf_regs_0_core_clk"
+}
+set chain {}
+set driver [[[$root findITerm A] getNet] getFirstOutput]
+while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+  set inst [$driver getInst]
+  if {[llength [[$driver getNet] getITerms]] != 2} break
+  lappend chain $inst
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+}
+puts [format "flow: register tree behind %d delay buffers; partitions' registers %.3f ns (view \
+  inside %.3f ns), goal %.3f ns" [llength $chain] $partition_mean $inside $goal]
+
+proc pin_point {iterm_or_bterm} {
+  if {[string match *dbBTerm* $iterm_or_bterm]} {
+    set box [[lindex [$iterm_or_bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$iterm_or_bterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+set removed 0
+while {1} {
+  set top_mean [top_register_mean]
+  set excess [expr {$top_mean - $goal}]
+  if {[llength $chain] == 0} break
+  # The buffer whose removal leaves the shortest wire
+  set best ""
+  foreach inst $chain {
+    set in_net [[$inst findITerm A] getNet]
+    set source [$in_net getFirstOutput]
+    if {$source eq "NULL"} {
+      set source [lindex [$in_net getBTerms] 0]
+    }
+    set load ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set load $iterm
+      }
+    }
+    lassign [pin_point $source] sx sy
+    lassign [pin_point $load] lx ly
+    set span [expr {abs($sx - $lx) + abs($sy - $ly)}]
+    if {$best eq "" || $span < $best_span} {
+      set best $inst
+      set best_span $span
+    }
+  }
+  set step [expr {[latency_arrival [$best getName]/X] - [latency_arrival [$best getName]/A]}]
+  if {$excess < $step / 2.0} break
+  set in_net [[$best findITerm A] getNet]
+  set out_net [[$best findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $best} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  puts [format "flow: %s out of the register tree (%.3f ns, %.0f um left), top mean %.3f ns" \
+    [$best getName] $step [um $best_span] $top_mean]
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $out_net
+  set chain [lsearch -all -inline -not -exact $chain $best]
+  incr removed
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+}
+puts [format "flow: %d delay buffers removed; top registers at %.3f ns, partitions' at %.3f ns" \
+  $removed $top_mean $partition_mean]
