@@ -14,7 +14,15 @@
 # whichever is earlier, and a delay cell goes in front of each register input that would keep
 # less than the margin.
 set port_hold_margin 0.03
-set port_hold_cell sg13g2_dlygate4sd3_1
+# Delay cells, lightest first, with their delay at the first three loads of the platform's
+# Liberty (cell_rise): least at the fast corner, most at the slow one. Each input takes the
+# lightest that covers its hold and leaves 0.1 ns of its setup; where none covers the hold,
+# the heaviest that the setup allows.
+set port_hold_cells {
+  sg13g2_dlygate4sd1_1 0.079 0.353
+  sg13g2_dlygate4sd2_1 0.116 0.432
+  sg13g2_dlygate4sd3_1 0.240 0.734
+}
 set block [ord::get_db_block]
 
 report_worst_slack -min -digits 3
@@ -137,20 +145,26 @@ dict for {endpoint entry} $fixes {
   if {$iterm eq "NULL"} {
     error "no pin $endpoint in the database"
   }
-  # A delay cell takes up to 0.7 ns at the slow corner
   set setup_paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
   set setup_slack [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e3}]
-  if {$setup_slack < 1.0} {
-    puts [format "flow: %s at %.3f ns of hold against sign-off's reference left as it is: only %.3f ns \
+  set need [expr {$port_hold_margin - $slack}]
+  set cell ""
+  foreach {candidate fast_delay slow_delay} $port_hold_cells {
+    if {$setup_slack < $slow_delay + 0.1} break
+    set cell $candidate
+    if {$fast_delay >= $need} break
+  }
+  if {$cell eq ""} {
+    puts [format "flow: %s at %.3f ns of hold against sign-off's reference left as it is: only %.3f ns\
       of setup" $endpoint $slack $setup_slack]
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] \
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -location [list [um $x] [um $y]] -buffer_name ${tag}_port_hold_$index \
     -net_name ${tag}_port_hold_net_$index
-  puts [format "flow: %s at %.3f ns of hold against sign-off's reference, behind a %s" $endpoint \
-    $slack $port_hold_cell]
+  puts [format "flow: %s at %.3f ns of hold against sign-off's reference, %.3f ns of setup,\
+    behind a %s" $endpoint $slack $setup_slack $cell]
   incr index
 }
 puts "flow: $index register inputs delayed for hold against sign-off's reference"
