@@ -287,6 +287,7 @@ if {$level eq "demod"} {
   # its slew or load limit, or an SRAM input, becomes a buf_8
   tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -violators}
   set weak_loads [regexp -all -inline -line {^\S+/\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\))} $limits]
+  set violators [lsort -unique $weak_loads]
   foreach sram [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
     foreach iterm [$sram getITerms] {
@@ -295,9 +296,16 @@ if {$level eq "demod"} {
       }
     }
   }
+  set buffered_nets [dict create]
   set upsized 0
+  set gate_nets {}
   foreach pin_name [lsort -unique $weak_loads] {
-    set iterm [$block findITerm $pin_name]
+    # odb's findITerm misses a register's pin, whose name holds brackets (r20): the timer finds it
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+      error "no pin $pin_name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -313,9 +321,26 @@ if {$level eq "demod"} {
       # a21oi_1 came out at 0.627 ns against 0.595 in the third pass) takes the next size
       replace_cell [$inst getName] ${function}_2
       incr upsized
+    } elseif {[lsearch -exact $violators $pin_name] >= 0 && ![regexp {^sg13g2_buf_} $master]} {
+      # A gate with no larger size that drives a pin over its limit gets a buf_8 at its output:
+      # the canceller's xor2_1 _32596_ drove 330 um of wire to result_remainder[16] at 2.75 ns
+      # of slew against 2.51 in the clean run of 712e373
+      lappend gate_nets [[$iterm getNet] getName] $driver
     }
   }
   puts "flow: $upsized weak drivers upsized"
+  set slew_buffers 0
+  foreach {net_name driver} $gate_nets {
+    if {[dict exists $buffered_nets $net_name]} continue
+    dict set buffered_nets $net_name 1
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list [um $x] [um $y]] \
+      -buffer_name ${tag}_slew_buffer_$slew_buffers -net_name ${tag}_slew_net_$slew_buffers
+    puts "flow: [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) drives $net_name\
+      over a limit, now through a buf_8"
+    incr slew_buffers
+  }
+  puts "flow: $slew_buffers gates over a limit buffered"
 
   # A buffer that the repairs add drives a net with no extracted wire yet, so no limit sees
   # its load. The second round's repair_design split the configuration bus of fiber 3 with a
