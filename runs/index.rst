@@ -319,3 +319,14 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die
      - 95e61dd
+   * - r20_clock_skew.rst
+     - both
+     - clock tree trimmed to the partitions; clean build of 5513e0e, top redone from its ECO at
+       4dd3395 (SIGNOFF PASS and --release at both levels; every own check passes, skew 0.562 ns)
+     - +0.175
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 4.14 mm2 die, 23,080 cells after synthesis
+     - 6c7cd67

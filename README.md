@@ -10,28 +10,29 @@ interferometer, decimates each sensor by 32 with a triangular window and streams
 
 ![demod routed: four partitions stacked on the west, the top column east, keep-out north-east](runs/images/demod_route.png)
 
-The routed top above is r19's final layout (the clean run of 95e61dd), and so are the top's IR
-maps runs/images/ir_demod_*.png (own power check, BIST run). The routed partition
-(runs/images/fiber_route.png) and its IR maps are from r15's layout, which r19 rebuilt unchanged.
+The routed top above is r20's final layout (the build of 4dd3395: the clean build of 5513e0e,
+the top redone from its ECO), and so are the top's IR maps runs/images/ir_demod_*.png (own power
+check, BIST run); the routed partition (runs/images/fiber_route.png) and its IR maps are from the
+same build.
 
-Both levels **sign off**: `signoff run signoff/fiber.toml` gives SIGNOFF PASS (r15) and
-`signoff run signoff/demod.toml` gives SIGNOFF PASS (r19: setup +0.070 ns, hold +0.057 ns),
-each recorded in runs/signoff.csv. `make signoff` from a clean clone of 95e61dd, whose flow
-is the current one, rebuilt both levels from RTL in 2 hours with SIGNOFF PASS at both and the
-top's figures equal to its record (r19). Of the own checks all pass but one: the clock skew over
-all registers is 0.706 ns in func and bist and 0.790 ns in shift at the slow corner, against the
-requirements' 0.7 ns, and stands in signoff/pending. Release 1.0 is not made. Both sign-off
-runs were repeated at 6971d82 on that build: SIGNOFF PASS fiber (31 checks) and demod (32, with
-the record check). The partition's release run (`signoff run signoff/fiber.toml --release`)
-passes; the top's waits for the open row. doc/release_notes.rst gives what a release 1.0 would
-start from.
+Both levels **sign off**, and every own check passes. On r20's build, `signoff run
+signoff/fiber.toml` gives SIGNOFF PASS (31 checks, setup +0.146 ns, hold +0.054 ns) and `signoff
+run signoff/demod.toml` gives SIGNOFF PASS (31 checks and the record check, setup +0.175 ns, hold
++0.055 ns, 114.42 mW at the parallel BIST run), each recorded in runs/signoff.csv; the release
+runs pass at both levels (`signoff run signoff/fiber.toml --release` at 4dd3395, `signoff run
+signoff/demod.toml --release` at 6c7cd67). The own clock check, open since r11, passes: the
+core_clk skew over all registers of both levels is 0.562 ns at the slow corner (limit 0.7 ns),
+since the clock-tree stage no longer lets the tree builder delay the top's registers 0.35 ns past
+the partitions' (runs/r20_clock_skew.rst). signoff/pending is empty. Release 1.0 is not
+declared: the requirements' one `make signoff` from a clean checkout at the release commit was
+not run in one piece, since r20's top was redone from its ECO on the clean build of 5513e0e after
+two ECO commits ("What is closed and what is open" below, doc/release_notes.rst).
 
 ## Targets and results
 
-Partition figures are from r15 on commit 273b68c (its fifth ECO attempt; the clean runs of r18
-and r19 rebuilt the same netlist), top figures from r19 (the clean run of 95e61dd, whose layout
-equals the one recorded there), unless the run column names another; r02 and r03 are at 758d983
-and 90e8d6f.
+Figures marked r20 are from the build of 4dd3395 (the clean build of 5513e0e, the top redone
+from its first ECO round; sign-off record at 6c7cd67); r15 figures are from commit 273b68c, whose
+netlist the later clean runs rebuilt; r02 and r03 are at 758d983 and 90e8d6f.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -39,41 +40,43 @@ and 90e8d6f.
 | Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r15 (bench) |
 | Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r15 (bench) |
 | Partition size | about 16,000 cells | 16,983 cells after synthesis (sign-off count) | r15 |
-| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off count) | r19 |
+| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off count) | r20 |
 | Partition starting utilization | 53% | 53.0% at the floorplan | r15 |
 | Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r19 |
 | Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r15 |
 | Channels | at most 30 um | 29.82 um | r15 |
-| Partition setup / hold, every mode and corner | met | +0.145 ns / +0.054 ns | r15 |
-| Top setup, slow corner | met | +0.0696 ns (func and bist; canceller change_ratio to estimate_product) | r19 |
-| Top hold, every mode and corner | met | +0.057 ns worst (fast corner, ratio BIST address to outbuf) | r19 |
-| Clock insertion through the hierarchy | at most 5.1 ns | 2.732 ns slow (2.815 ns in shift), 1.231 ns fast (0.91 ns to the partition pins, 1.52 ns inside at slow) | r19 (own clock check) |
-| Clock skew over all registers of all levels | at most 0.7 ns | **0.706 ns** func and bist, **0.790 ns** shift at slow; 0.316 / 0.351 ns fast; open | r19 (own clock check) |
-| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.066% at its BIST window (28.15 mW, r15), top 0.563% VDD and 0.512% VSS at the BIST run (114.49 mW, partitions at 15.2 mW each, r19); both fed as in sign-off | r15, r19 |
-| DRC, LVS, antenna, routing | clean | clean at both levels | r15, r19 |
-| Electrical (slew, load, fanout) | clean | clean at both levels | r15, r19 |
-| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r19 |
-| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r15, r19 |
-| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r15, r19 |
+| Partition setup / hold, every mode and corner | met | +0.146 ns / +0.054 ns | r20 |
+| Top setup, slow corner | met | +0.175 ns (func and bist; canceller change_ratio[8] to estimate_product[36]) | r20 |
+| Top hold, every mode and corner | met | +0.055 ns worst (fast corner, decimator sensor_line to the outbuf SRAM's A_DIN) | r20 |
+| Clock insertion through the hierarchy | at most 5.1 ns | 2.562 ns slow (the same in shift), 1.232 ns fast (0.903 ns to the partition pins, 1.512 ns inside at slow) | r20 (own clock check) |
+| Clock skew over all registers of all levels | at most 0.7 ns | 0.562 ns slow in func, shift and bist; 0.346 ns fast (r19: 0.706 / 0.790 ns) | r20 (own clock check) |
+| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.066% at its BIST window (28.15 mW), top 0.563% VDD and 0.522% VSS at the BIST run (114.42 mW, partitions at 15.1 mW each); both fed as in sign-off | r20 |
+| DRC, LVS, antenna, routing | clean | clean at both levels | r20 |
+| Electrical (slew, load, fanout) | clean | clean at both levels | r20 |
+| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r20 |
+| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r15, r20 |
+| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r15, r20 |
 | CI time | about 20 minutes | 775 s from a clean clone of de98b11 (4 cores for the function checks, 4 flow threads, the BIST netlist simulation beside it); 578 s at 35be050 with 6 cores | r19 |
 
 ### Power of the three bench runs
 
-Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r19's final netlists
-(the clean run of 95e61dd) and their extraction, over each run's own window (own power check,
-r19). The parallel BIST run draws most, so the top's sign-off takes its power and IR from that
-run, with each partition at 15.2 mW. The partitions draw most in the virus run.
+Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r20's final netlists
+and their extraction, over each run's own window (own power check, r20). The parallel BIST run
+draws most, so the top's sign-off takes its power and IR from that run, with each partition at
+15.2 mW (signoff/demod.toml, from r11's own check; r20 reads 15.06 mW). The partitions draw most
+in the virus run.
 
 | Run | Window | Total | Top | Each partition | Top SRAMs | IR, top (VDD / VSS) | IR, partition (VDD / VSS) |
 |---|---|---|---|---|---|---|---|
-| virus | 181.9 to 689.1 us | 110.1 mW | 46.2 mW | 16.0 mW | 18.0 mW | 0.667% / 0.365% | 0.103% / 0.215% |
-| sustained workload | 181.9 to 934.9 us | 104.5 mW | 42.9 mW | 15.4 mW | 17.8 mW | 0.645% / 0.345% | 0.099% / 0.198% |
-| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 113.7 mW | 53.5 mW | 15.1 mW | 36.2 mW | 0.689% / 0.370% | 0.085% / 0.199% |
+| virus | 181.9 to 689.1 us | 110.0 mW | 46.1 mW | 16.0 mW | 18.0 mW | 0.508% / 0.352% | 0.103% / 0.215% |
+| sustained workload | 181.9 to 934.9 us | 104.3 mW | 42.8 mW | 15.4 mW | 17.8 mW | 0.491% / 0.342% | 0.099% / 0.198% |
+| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 113.6 mW | 53.4 mW | 15.1 mW | 36.2 mW | 0.498% / 0.361% | 0.085% / 0.199% |
 
-Both levels together drop 0.792% (VDD) and 0.585% (VSS) at their worst runs, and 0.990% and
-0.731% at 1.25 times, against 2%. Sign-off's own figures are 0.563% (VDD) and 0.512% (VSS) for
-the top at the BIST run (114.49 mW, r19) and 0.066% for the partition at its own bench's BIST
-window (28.15 mW, r15). The maps are in runs/images/ir_*.png.
+Both levels together drop 0.610% (VDD) and 0.576% (VSS) at their worst runs, and 0.763% and
+0.720% at 1.25 times, against 2%. Sign-off's own figures are 0.563% (VDD) and 0.522% (VSS) for
+the top at the BIST run (114.42 mW, r20; worst at clkbuf_6_37__f_core_clk_regs beside dec_b) and
+0.066% for the partition at its own bench's BIST window (28.15 mW, r20). The maps are in
+runs/images/ir_*.png.
 
 ### Activity of both levels
 
@@ -96,32 +99,40 @@ The virus draws more than the sustained workload at both levels. Each level sign
 run that draws most. The top takes the parallel BIST run (signoff/demod.toml). The partition
 takes its own bench's BIST run over the second memory test, where all three macros take one
 access a cycle (signoff/fiber.toml: 28.11 mW and 0.086% static drop in sign-off's own run).
-The SAIF files are kept xz-compressed in runs/activity/.
+The SAIF files are kept xz-compressed in runs/activity/. They were not taken again on r20's
+netlists, whose top differs by its clock tree and ECO cells; the own power check above ran the
+same benches on r20's netlists.
 
 ## What is closed and what is open
 
-Closed: the full sign-off of both levels (SIGNOFF PASS, fiber r15, demod r19), with their
-records, from a clean checkout (r19, 95e61dd, whose flow is the current one). Of the own checks
-on that layout, flat timing through the hierarchy (+0.070 ns setup as at sign-off; +0.046 ns
-hold, against sign-off's +0.057 ns), power and IR of both levels in all three bench runs, the layout checks (keep-out in
-the database and the GDS, TopMetal2 spacing, channels, utilization) and the scan shift through
-every chain pass (runs/r19_top_closure.rst).
+Closed: the full sign-off of both levels (SIGNOFF PASS, fiber and demod, r20), with their
+records and release runs, and every own check on that layout: the clock check (core_clk skew
+0.562 ns slow, 0.346 ns fast, against 0.7 ns; insertion 2.562 ns against 5.1 ns), flat
+timing through the hierarchy (setup +0.145 ns, hold +0.048 ns), power and IR of both levels in all three bench runs
+(largest top drop 0.508% VDD at the virus run, 0.610% through both levels), the layout checks (keep-out in the database and the GDS, TopMetal2 spacing,
+channels, utilization) and the scan shift through every chain (runs/r20_clock_skew.rst).
+
+How r20's build was made: `make signoff` ran from a clean clone of 5513e0e with an empty
+`build/` and built both levels. Its partition signed off; its top's run was stopped after the
+own flat check's reference was found to need one more hold cell (712e373). `make signoff` at
+712e373 on the same build then redid the top from its last ECO round (SIGNOFF PASS fiber; the
+top failed sign-off's electrical check on one canceller gate and the record's endpoint count,
+below). 4dd3395 changed the top's block of the ECO only; on the same build, with the partition's
+stages kept (their inputs unchanged for the partition, and eco.tcl dated back so that make would
+not redo them), the top was redone from its first ECO round, signed off with `--record`
+(6c7cd67), checked with `make own`, and signed off again with `--release`. So the final top was not built from an empty
+`build/` in one run; its stages before the ECO are those of the clean run of 5513e0e, whose flow
+up to there is that of 4dd3395.
 
 Open:
 
-* `clock` (signoff/pending): the own clock check gives a core_clk skew of 0.706 ns in func and
-  bist and 0.790 ns in shift at the slow corner, against 0.7 ns. The tree reaches the
-  partitions' clock pins near its root, so their earliest registers (2.026 ns) come about
-  0.64 ns ahead of the bulk of the top's (2.66 to 2.68 ns); the output buffer's pointers come
-  at 2.732 ns, and in shift the register port's flops at 2.815 ns behind the register clock
-  mux, whose core_clk input came out 0.18 ns after its aim. r15's layout had 0.583 ns. An ECO
-  fix (buf_16 stages before the partition clock pins and an earlier mux branch, 7c6bebe) gave
-  0.652 ns and SIGNOFF PASS, but its stages sit on the channel rows under the partitions and
-  the own power check then read the top's drop at 3.95% against 1.1%; at the column's edge the
-  stages failed sign-off's port skew by 4 ps. Both were reverted (8c0204b); the cure belongs in
-  the clock-tree plan.
+* Release 1.0: one `make signoff` of the release commit from an empty `build/` (about two hours
+  and a half) was not run.
 * The partition's hot-spot grid is not in the flow (it cost 0.13 ns of setup, r17).
-* Release 1.0 is not made.
+* doc/integration.rst quotes the figures of r11's views; the views themselves were written
+  from r20's final databases (`make views`: VIEW SDC PASS).
+* The activity (SAIF) in runs/activity/ is from r19's and r18's netlists; the stricter antenna
+  deck of 'signoff help closing' was not run.
 
 The RTL was frozen at a709fde. Three changes followed with their report lines in the commits:
 the TAP's busy flop (f8a8d2d, for r08's crossing check), the decimator and canceller retiming
@@ -140,18 +151,12 @@ without the gate buffers, +0.229 ns in the flow's timing and +0.0696 ns at sign-
 (runs/r19_top_closure.rst). r18's record of a lost routed database was wrong; r19 corrects it.
 
 The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
-slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passes all 43 cases on r15's
-netlists as on r11's, with `bist_en` high for 10,568 core cycles. On r19's final netlists (the clean run
-of 95e61dd) it passes all 43 cases again, with `bist_en` high for 10,568 core cycles. The
-partition's activity was taken again on its final netlist (r18: virus 16.06 mW, workload
-14.57 mW, BIST 27.67 mW). The hand-off views were written again from r19's
-final databases (`make views`: VIEW SDC PASS), and the top's activity taken on r19's final
-netlist (ACTIVITY PASS; table above). The IR hot-spot work of both levels
-(runs/r17_ir_hot_spots.rst) cleared the hot spots in trial runs; the top's denser column straps
-are in r19's signed-off layout (0.563% VDD at sign-off, at hold cells beside dec_b; 0.689% in
-the own power check's BIST run), and the partition's grid, which cost
-0.13 ns of its setup slack, is not in the flow. Release 1.0 is not made. Mutant survivors, reset-window hazards found by reading and
-other known weaknesses are in doc/verification.rst.
+slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passed all 43 cases on r11's,
+r15's and r19's netlists, with `bist_en` high for 10,568 core cycles. On r20's netlists the same run had not finished when this was written; its result is not claimed here. The IR hot-spot
+work of both levels (runs/r17_ir_hot_spots.rst) cleared the hot spots in trial runs; the top's
+denser column straps are in the signed-off layout, and the partition's grid, which cost 0.13 ns
+of its setup slack, is not in the flow. Mutant survivors, reset-window hazards found by reading
+and other known weaknesses are in doc/verification.rst.
 
 ## Building and testing
 
@@ -200,9 +205,9 @@ in 502 s while the BIST netlist simulation ran beside it.
 
 rebuilds both levels from RTL to GDS with their ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks of scripts/signoff. From a clean clone of 95e61dd it took 2 hours on 8 flow
-threads and 4 sign-off cores (r19): 21 minutes of the partition's flow, 54 of the top's, 30 of
-them in its detailed routing. Other targets: `make bench`,
+the own checks of scripts/signoff. From a clean clone of 5513e0e, on 8 flow threads and 4
+sign-off cores, the partition's flow and sign-off took 30 minutes and the top's flow about an
+hour, 32 minutes of it in detailed routing (r20). Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
 placed levels), `make own-clock`, `make own-power`, `make activity` (SAIF of both levels) and
 `make bist-netlist` (the memory BIST on the final netlists through the TAP, doc/verification.rst).
