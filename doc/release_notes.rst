@@ -46,5 +46,5 @@ Known weaknesses
   the own flat check pick apart (one corner a session; the flat check counts the partitions'
   registers too). The top's ECO allows for both (flow/demod/port_hold.tcl), with 30 ps of margin.
 * The figures of doc/integration.rst are those of r11's views. The views were written again from r20's final databases (``make views``: VIEW SDC PASS).
-* The BIST netlist simulation and the activity (SAIF) were last taken on r19's netlists; r20's
-  top netlist differs by its clock tree and ECO cells. Its run on r20's netlists had not finished when this page was written.
+* The activity (SAIF) was last taken on r19's netlists; r20's top netlist differs by its clock
+  tree and ECO cells. The BIST netlist simulation passes all 43 cases on r20's netlists.

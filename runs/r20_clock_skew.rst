@@ -298,6 +298,10 @@ The own clock check's lines::
     CLOCK PASS: 6 mode and corner sessions, insertion, skew and clock-tree slew within limits
     OWN PASS: own-clock own-flat-timing own-layout own-scan own-power
 
+``make bist-netlist`` on the same build, slow and fast SDF, passes::
+
+    BIST PASS: 43 cases, bist_en high for 10568 core cycles
+
 The layout pictures runs/images/demod_route.png and fiber_route.png and the IR maps
 runs/images/ir_*.png are from this build.
 
@@ -311,7 +315,5 @@ Not run
 -------
 
 * The activity (``make activity``) on r20's netlists; runs/activity/ keeps r19's and r18's SAIF.
-* The BIST netlist simulation (``make bist-netlist``) on r20's netlists was started on the build
-  after the views and had not finished when this record was written.
 * The stricter antenna deck of 'signoff help closing'.
 * A ``make signoff`` of 4dd3395 from an empty ``build/`` in one run (see "The builds of record").
