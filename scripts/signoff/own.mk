@@ -13,7 +13,7 @@ OWN_CONSTRAINTS ?= constraints
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: own own-clock own-flat-timing own-layout own-layout-fiber own-layout-demod own-layout-gds
-.PHONY: own-scan own-scan-fiber own-scan-demod own-power activity
+.PHONY: own-scan own-scan-fiber own-scan-demod own-power activity antenna-strict antenna-strict-cases
 
 # Every check runs, and the target fails if any of them did
 OWN_CHECKS = own-clock own-flat-timing own-layout own-scan own-power
@@ -104,3 +104,33 @@ activity:
 	  $(ACTIVITY) --level $$level || failed="$$failed $$level"; \
 	done; \
 	[ -z "$$failed" ] || { echo "ACTIVITY FAIL:$$failed"; exit 1; }
+
+# Stricter antenna check of both levels' final GDS (scripts/signoff/antenna_strict.py): a diode
+# counts for a layer only once the net up to that layer reaches it. Not part of 'own'; its own
+# target, with the planted cases that it must fail and pass.
+ANTENNA_THREADS ?= 4
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OWN_FIBER_GDS ?= build/fiber/final.gds
+antenna-strict:
+	@failed=""; \
+	python3 scripts/signoff/antenna_strict.py $(OWN_FIBER_GDS) --top fiber --out $(OWN_BUILD)/antenna \
+	  --threads $(ANTENNA_THREADS) || failed="$$failed fiber"; \
+	python3 scripts/signoff/antenna_strict.py $(OWN_DEMOD_GDS) --top demod --out $(OWN_BUILD)/antenna \
+	  --threads $(ANTENNA_THREADS) || failed="$$failed demod"; \
+	[ -z "$$failed" ] || { echo "ANTENNA FAIL:$$failed"; exit 1; }; \
+	echo "ANTENNA PASS: fiber and demod"
+
+# The check must fail the gate whose diode joins only on Metal2 (which the kit's deck passes)
+# and pass the one whose diode joins on Metal1 (tests/cases/antenna_gds.py)
+antenna-strict-cases:
+	@mkdir -p $(OWN_BUILD)/antenna_cases; \
+	for variant in bad good; do \
+	  $(ANTENNA_PYTHON) tests/cases/antenna_gds.py $$variant $(OWN_BUILD)/antenna_cases/$$variant.gds || exit 1; \
+	done; \
+	if python3 scripts/signoff/antenna_strict.py $(OWN_BUILD)/antenna_cases/bad.gds --top antenna_bad \
+	    --out $(OWN_BUILD)/antenna_cases/bad --threads 1; then \
+	  echo "ANTENNA CASES FAIL: the gate whose diode joins only on Metal2 passed"; exit 1; fi; \
+	python3 scripts/signoff/antenna_strict.py $(OWN_BUILD)/antenna_cases/good.gds --top antenna_good \
+	  --out $(OWN_BUILD)/antenna_cases/good --threads 1 \
+	  || { echo "ANTENNA CASES FAIL: the gate whose diode joins on Metal1 failed"; exit 1; }; \
+	echo "ANTENNA CASES PASS: the stricter deck fails the Metal2-only diode and passes the Metal1 one"
