@@ -92,8 +92,13 @@ proc worst_pin {pattern related type} {
 set adc_pin [worst_pin {adc[0-3]_data*} core_clk setup_rising]
 set phase_pin [worst_pin {phase_data*} core_clk rising_edge]
 
-# Flat design at the slow corner, each partition with its own parasitics
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Flat design at the slow corner, each partition with its own parasitics. The cells' Liberty is
+# the platform's copy (revision 0.1.3) that the flow, the views and sign-off read; the kit's
+# libs.ref holds a re-characterized 0.1.4, about 3% slower, which made the flat figures 15 to
+# 30 ps larger than the view's (r21).
+set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {![file exists $cell_liberty]} { stop "no $cell_liberty" }
+read_liberty $cell_liberty
 foreach size {64x64 256x16 256x48 256x32} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }

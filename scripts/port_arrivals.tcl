@@ -14,7 +14,9 @@ if {![dict exists {slow 1 typ 1 fast 1} $corner]} { stop "no corner $corner" }
 set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set srams [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set levels [dict create demod $::env(OWN_DEMOD) fiber $::env(OWN_FIBER)]
-set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib constraints/demod_func.sdc]
+# The cells' Liberty is the platform's copy (revision 0.1.3), as in sign-off and the flow
+set files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib \
+  constraints/demod_func.sdc]
 foreach size {64x64 256x16 256x48 256x32} {
   lappend files $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$srams.lib
 }
