@@ -450,3 +450,43 @@ text around the change.
      - The README, ``signoff/pending`` and runs/r18_fourth_pass.rst after the top's
        next full run, which measured the timing of 3c26532
      - closed
+
+Findings of the release build's hand-off work
+---------------------------------------------
+
+The hand-off targets of release 1.0 (run r21, runs/r21_release.rst) were read against the
+requirements' Power section and against the integration notes. These rows record what that work
+turned up; they are not a review of the design by another reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - note
+     - ``make views-compare`` found the top's slow Liberty view 15 to 30 ps optimistic against
+       the flat netlists under the view's own conditions (``phase_data[14]`` clock to output
+       3.241 ns in the view, 3.270 ns flat; r11's views agreed within 7 ps). Both read the same
+       SPEF. The comparison (and ``make port-arrivals``) read the kit's re-characterized cell
+       Liberty 0.1.4, while the flow, the views and sign-off read the platform's 0.1.3 (since
+       r12), so the figures compared two libraries, not the view against its netlist.
+     - Both scripts read the platform's 0.1.3 (312e393). The view then agrees within 5 ps
+       (3.241 against 3.246 ns on ``phase_data[14]``).
+     - ``make views-compare``; doc/integration.rst, section Views
+     - closed
+   * - H2
+     - serious
+     - The requirements ask that hot spots be cleared with added straps and vias without losing
+       timing. The partition's hot spot between its SRAM strips stays (VSS 0.215% at the virus
+       run, within the 0.5% share): the denser TopMetal1 straps that cleared it in r17 cost
+       0.13 ns of the partition's setup slack, and were left out of the flow.
+     - Place the band's straps before placement with the band's cells kept off the new via
+       stacks, and close the path ``frame_in`` to ``u_nco.cos_out`` that lost the slack.
+     - runs/r17_ir_hot_spots.rst; the own power check's partition map
+     - open

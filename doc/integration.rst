@@ -1,15 +1,15 @@
 Pachanga-DEMOD integration notes
 ================================
 
-The figures below come from the views of run r11 (and r15 where it is named). ``make views``
-wrote the views again from r19's final databases; the figures here were not refreshed from
-them.
+The figures below come from release 1.0's build (run r21, ``make signoff`` from an empty
+``build/`` at c9688ea; runs/r21_release.rst): its sign-off runs, its own checks, and ``make
+views``, ``make views-compare`` and ``make port-arrivals`` on its final databases.
 
 
 ``demod`` is a hard block that demodulates the four fibers of the seismic-array interrogator. It
 takes the four ADC buses on its west edge, sends the phase stream from its east edge, and has its
 register port, TAP, scan ports, clocks and resets on its south edge. The outline is a 3:2
-rectangle, 2,491.65 x 1,661.10 um in the final layout of run r11. ``make views`` writes the
+rectangle, 2,491.65 x 1,661.10 um in the final layout of run r21. ``make views`` writes the
 views that the chip needs (section Views). The ports, registers and their rules are given in
 Pachanga-DEMOD interface.
 
@@ -37,10 +37,12 @@ Clocks
 The three clocks are mutually asynchronous, and the block synchronizes every crossing between
 them, so the chip need not relate their phases. Inside the block, clock insertion is at most
 5.1 ns (2.3 ns from the top's pin to the partition pins and 2.8 ns inside a partition), and the
-skew over all registers of all levels is at most 0.7 ns.
+skew over all registers of all levels is at most 0.7 ns. In r21 the own clock check measures
+2.562 ns of insertion at the slow corner (0.903 ns to the partition pins, 1.512 ns inside) and
+1.232 ns at the fast one, with 0.562 ns and 0.346 ns of skew.
 
-The clock pins load the chip's clock nets with 153 fF (``core_clk``), 18 fF (``reg_clk``) and
-34 fF (``tck``) at the slow corner, as the Liberty views give them, wire included.
+The clock pins load the chip's clock nets with 138 fF (``core_clk``), 15 fF (``reg_clk``) and
+33 fF (``tck``) at the slow corner, as the Liberty views give them, wire included.
 
 Pins
 ----
@@ -168,8 +170,9 @@ flop clocked 5.1 ns late could launch.
 The table gives, for each port group and corner, the mean arrival and the span of clock arrivals
 at the group's port registers (the first register behind an input and the last one ahead of an
 output), in the functional mode. The last column is the largest distance of a port register from
-the mean. The means are the figures of the sign-off run of the routed top (runs/r11), and the
-spans come from ``make port-arrivals`` on that run's netlists and parasitics. An arrival is the
+the mean. The means are the figures of the sign-off run of the routed top (r21), and the
+spans come from ``make port-arrivals`` (at 312e393, with the cell Liberty that sign-off reads)
+on that run's netlists and parasitics. An arrival is the
 midpoint of the earliest and latest arrival with the 5% derates, counted from the clock edge at
 the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners are slow (1.08 V,
 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
@@ -187,75 +190,75 @@ the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners ar
    * - sample buses
      - ``core_clk``
      - slow
-     - 2.28
-     - 2.04 to 2.07
-     - 0.24
+     - 2.234
+     - 2.003 to 2.033
+     - 0.231
    * - 
      - 
      - typical
-     - 1.44
-     - 1.35 to 1.37
-     - 0.09
+     - 1.462
+     - 1.299 to 1.323
+     - 0.163
    * - 
      - 
      - fast
-     - 0.98
-     - 0.96 to 0.98
-     - 0.02
+     - 1.026
+     - 0.900 to 0.921
+     - 0.126
    * - phase stream
      - ``core_clk``
      - slow
-     - 2.28
-     - 2.16 to 2.30
-     - 0.12
+     - 2.234
+     - 2.201 to 2.400
+     - 0.166
    * - 
      - 
      - typical
-     - 1.44
-     - 1.36 to 1.45
-     - 0.08
+     - 1.462
+     - 1.460 to 1.593
+     - 0.131
    * - 
      - 
      - fast
-     - 0.98
-     - 0.92 to 0.99
-     - 0.06
+     - 1.026
+     - 1.037 to 1.131
+     - 0.105
    * - register port
      - ``reg_clk``
      - slow
-     - 0.66
-     - 0.64 to 0.67
-     - 0.02
+     - 0.651
+     - 0.642 to 0.657
+     - 0.009
    * - 
      - 
      - typical
-     - 0.41
-     - 0.40 to 0.42
-     - 0.01
+     - 0.411
+     - 0.403 to 0.417
+     - 0.008
    * - 
      - 
      - fast
-     - 0.28
-     - 0.26 to 0.28
-     - 0.01
+     - 0.276
+     - 0.269 to 0.283
+     - 0.007
    * - TAP
      - ``tck``
      - slow
-     - 0.69
-     - 0.69 to 0.78
-     - 0.08
+     - 0.693
+     - 0.684 to 0.777
+     - 0.084
    * - 
      - 
      - typical
-     - 0.43
-     - 0.43 to 0.50
-     - 0.06
+     - 0.435
+     - 0.428 to 0.495
+     - 0.060
    * - 
      - 
      - fast
-     - 0.29
-     - 0.28 to 0.33
-     - 0.04
+     - 0.290
+     - 0.284 to 0.329
+     - 0.039
 
 .. list-table::
    :header-rows: 1
@@ -407,12 +410,15 @@ apart (the kit's rule TM2.bR).
 
 The block's static IR drop at virus power, counted from the taps, is at most 0.5% inside a
 partition and 1.1% in the top, 1.6% in all, which is 2% at 1.25 times virus power. The chip's
-drop up to the taps comes on top of this. On the final netlists of r15 at the typical corner,
-the block draws 107.2 mW in the virus run, 101.9 mW in the sustained workload and 111.4 mW in
-the parallel BIST run (own power check). The top then drops 0.455% / 0.557% (VDD / VSS) at the
-virus run and 0.576% / 0.571% at the BIST run, a partition 0.103% / 0.208% at the virus run,
-and both levels together 0.848% / 0.974% at 1.25 times their worst runs
-(runs/r15_third_pass.rst).
+drop up to the taps comes on top of this. On the final netlists of r21 at the typical corner,
+the block draws 110.0 mW in the virus run, 104.3 mW in the sustained workload and 113.6 mW in
+the parallel BIST run (own power check), so 137.5 mW, 130.4 mW and 142.0 mW at 1.25 times. The
+top then drops 0.508% / 0.352% (VDD / VSS) at the virus run and 0.498% / 0.361% at the BIST
+run, a partition 0.103% / 0.215% at the virus run, and both levels together 0.610% / 0.576% at
+their worst runs and 0.763% / 0.720% at 1.25 times (runs/r21_release.rst). Of the 2% at 1.25
+times, the top thus takes at most 0.64% and a partition 0.27%. Sign-off's own run reads
+0.563% / 0.522% for the top at the BIST run (114.4 mW) and 0.066% for the partition at its
+own bench's BIST window.
 
 Views
 -----
@@ -421,7 +427,7 @@ Views
 ``build/views/demod`` and ``build/views/fiber``. Every view is made from the level's final
 database (``build/LEVEL/final.odb`` with its netlist, extraction and GDS), so it is redone when
 that database changes. The views are build products and are not committed. The figures in this
-section come from views built on the final databases of run r11.
+section come from views built on the final databases of run r21.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +469,7 @@ in the constraints that they are written from.
 The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the
 same nominal parasitics, and the Liberty views are timed with them. The sign-off run scales the
 capacitance by 1.12 at the slow corner and by 0.88 at the fast one. At the slow corner that makes
-the views slightly optimistic, by up to 0.06 ns on the paths below.
+the views slightly optimistic, by up to 0.13 ns on the paths below.
 
 ``make views-compare`` times four port paths of the top's slow Liberty view against the flat
 netlists of the top and its four partitions in OpenSTA. Setup is counted from the clock edge at
@@ -481,43 +487,47 @@ the last the functional constraints and parasitics as signed off.
      - Flat, view's conditions (ns)
      - Flat, sign-off parasitics (ns)
      - Flat, as signed off (ns)
-   * - ``adc1_data[5]`` setup to ``core_clk``
-     - 1.014
-     - 1.020
-     - 0.996
-     - 1.215
+   * - ``adc0_data[2]`` setup to ``core_clk``
+     - 0.704
+     - 0.709
+     - 0.668
+     - 0.873
    * - ``reg_req`` setup to ``reg_clk``
-     - 0.538
-     - 0.538
-     - 0.546
-     - 0.806
-   * - ``core_clk`` to ``phase_data[11]``
-     - 2.767
-     - 2.770
-     - 2.827
-     - 3.267
+     - 0.450
+     - 0.450
+     - 0.449
+     - 0.708
+   * - ``core_clk`` to ``phase_data[14]``
+     - 3.241
+     - 3.246
+     - 3.380
+     - 3.834
    * - ``tck`` falling to ``tdo``
-     - 1.359
-     - 1.362
-     - 1.384
-     - 1.526
+     - 1.330
+     - 1.333
+     - 1.353
+     - 1.492
 
-``adc1_data[5]`` and ``phase_data[11]`` are the bits with the largest figures in the view. Under
-the same conditions the view agrees with the flat netlists within 7 ps. The sign-off parasitics
-move the figures by up to 0.06 ns, which the views leave out as described above. The rest of the
-last column is the margin of the sign-off constraints: 0.22 ns of setup uncertainty, 5% derating
-early and late, and a ``sg13g2_buf_4`` driver on every input, the clock pins included. The driver
-on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to that clock's arrival, which
-lengthens its clock-to-output figures and shortens its setup ones. The chip adds its own
-uncertainty, derating and drivers to the view in their place.
+``adc0_data[2]`` and ``phase_data[14]`` are the bits with the largest figures in the view. Under
+the same conditions the view agrees with the flat netlists within 5 ps. (With the kit's
+re-characterized cell Liberty, 0.1.4, which the comparison read until 312e393, the flat figures
+came out 15 to 30 ps larger; the views, the flow and sign-off all read the platform's 0.1.3.)
+The sign-off parasitics move the figures by up to 0.13 ns (``phase_data[14]``), which the views
+leave out as described above. The rest of the last
+column is the margin of the sign-off constraints: 0.22 ns of setup uncertainty, 5% derating
+early and late, and a ``sg13g2_buf_4`` driver on every input, the clock pins included. The
+driver on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to that clock's
+arrival, which lengthens its clock-to-output figures. The chip adds its own uncertainty,
+derating and drivers to the view in their place.
 
 Scan and test mode
 ------------------
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``: chains 4f to 4f + 3 run through
 ``u_fiber<f>`` and chains 16 to 19 through the top's own flops. Shift runs at 25 MHz on
-``core_clk`` with ``scan_en`` high. The chain lengths will be given from the scan-inserted
-netlist (to be measured).
+``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r21) chains 0 to
+15 hold 351 or 352 flops each (even chains 351, odd 352), and chains 16 to 19 hold 600, 601, 601
+and 601 flops; chain 19 has two flops on the falling edge, so it shifts in 600 cycles.
 
 ``test_mode`` must be high for every scan test and low in functional use. While it is high, the
 ``reg_clk`` and ``tck`` domains are clocked from ``core_clk`` through clock muxes, every reset

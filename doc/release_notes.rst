@@ -1,50 +1,75 @@
 Pachanga-DEMOD release notes
 ============================
 
-Release 1.0 is not declared. Both levels pass their release runs (``--release``) with
-signoff/pending empty and every own check passing, but the one ``make signoff`` from a clean
-checkout at the release commit, which a release needs, was not run in one piece: the final top was
-redone from its ECO on a clean build of an earlier commit (below). This page gives the state that
-the release would be cut from, at 6c7cd67 and the documentation commit after it.
+Release 1.0
+-----------
+
+Release 1.0 is the build of commit c9688ea (run r21, runs/r21_release.rst). In a fresh clone
+with an empty ``build/``, one ``make signoff`` built the partition ``fiber`` and the top
+``demod`` from RTL to GDS with their ECO stages, signed off each level and ran the own checks:
+
+::
+
+    fiber_build: passed
+    fiber_signoff: SIGNOFF PASS fiber: 31 passed; not applicable: frozen, rebuilt, levels
+    demod_build: passed
+    demod_signoff: SIGNOFF PASS demod: 32 passed; not applicable: frozen, rebuilt
+    own: OWN PASS: own-clock own-flat-timing own-layout own-scan own-power
+
+In the same clone, ``signoff run signoff/fiber.toml --release`` and ``signoff run
+signoff/demod.toml --release`` both gave SIGNOFF PASS with the release bars and the record
+check. The commits after c9688ea change documentation, run records and the committed activity
+files, add the stricter antenna check (scripts/signoff/antenna_strict.py, its own make
+target), and make ``make views-compare`` and ``make port-arrivals`` read the cell Liberty that
+sign-off reads (312e393); the flow, the constraints, the RTL and the sign-off configurations are
+those of c9688ea.
 
 Signed off
 ----------
 
-* ``fiber``: ``signoff run signoff/fiber.toml --release`` gives SIGNOFF PASS with the release
-  bars (31 checks), setup +0.146 ns, hold +0.054 ns, 28.15 mW at its BIST window, on r20's
-  build (commit 4dd3395; its partition was built from an empty ``build/`` at 5513e0e, whose
-  partition flow is the same).
-* ``demod``: ``signoff run signoff/demod.toml --release --record`` gives SIGNOFF PASS with the
-  release bars (32 checks with the record check), setup +0.175 ns, hold +0.055 ns, 114.42 mW at the
-  parallel BIST run, 0.563% (VDD) and 0.522% (VSS) static drop, core_clk latency 2.238 ns and
-  port skew 0.234 ns at the slow corner, on the same build (runs/r20_clock_skew.rst).
-* Own checks (``make own``) on that build: OWN PASS: clock (core_clk skew 0.562 ns slow in every mode, 0.346 ns
-  fast; insertion 2.562 ns), flat timing (+0.145 ns setup, +0.048 ns hold), layout and GDS
-  keep-out, scan shift, and power and IR of both levels in the three bench runs (0.610% VDD and
-  0.576% VSS through both levels at the worst runs, 0.763% and 0.720% at 1.25 times).
+* ``fiber``: setup +0.146 ns (func and bist, slow corner, CORDIC stage 0 to stage 1), hold
+  +0.054 ns (fast corner, ``cfg_addr_in[3]`` to the configuration SRAM's address), 28.15 mW at
+  its BIST window, static drop 0.066% per rail, 16,983 cells after synthesis, 600,380 um2.
+* ``demod``: setup +0.175 ns (func and bist, slow corner, canceller ``change_ratio[8]`` to
+  ``estimate_product[36]``), hold +0.055 ns (fast corner, decimator ``sensor_line[55]`` to the
+  output buffer SRAM's ``A_DIN[31]``), 114.42 mW at the parallel BIST run, static drop 0.563%
+  (VDD) and 0.522% (VSS), core_clk port skew 0.231 ns (0.234 ns in shift) at the slow corner,
+  4,138,900 um2 with its four partitions and 16 SRAMs.
+* Own checks on that build: core_clk skew over all registers of both levels 0.562 ns slow in
+  every mode and 0.346 ns fast (limit 0.7 ns), insertion 2.562 ns (limit 5.1 ns); flat timing
+  through the hierarchy +0.145 ns setup and +0.048 ns hold; keep-out clear in the database and
+  the GDS, TM2.bR spacing met; every scan chain shifts; static drop through both levels 0.610%
+  (VDD) and 0.576% (VSS) at the worst runs, 0.763% and 0.720% at 1.25 times (limit 2%).
+* On the same build: ``make views`` (VIEW SDC PASS), ``make views-compare`` (the top's slow
+  Liberty view within 5 ps of the flat netlists under the same conditions, at 312e393),
+  ``make activity`` (both levels; the BIST runs draw most), ``make bist-netlist``
+  (BIST PASS: 43 cases with the slow and fast SDF, ``bist_en`` high for
+  10,568 core cycles) and ``make antenna-strict`` (no item at either level).
 
 Open (signoff/pending)
 ----------------------
 
 Nothing: signoff/pending is empty.
 
-How the build was made
-----------------------
-
-The final top was not built from an empty ``build/`` in one ``make signoff``: the clean run of
-5513e0e built both levels; two later commits changed only the top's ECO (712e373, 4dd3395), and
-the top was redone from its first ECO round on that build. The README gives each step.
-
 Known weaknesses
 ----------------
 
-* Mutant survivors, reset-window hazards found by reading and the other weaknesses of the
-  verification are listed in doc/verification.rst.
-* The partition's IR hot spots (0.21% at the virus run in the early IR run of r17, within its
-  0.5% share) stay: their grid fix cost 0.13 ns of setup.
+* The partition's IR hot spot stays: its VSS drop at the virus run is 0.215% (own power check,
+  within its 0.5% share), and the denser TopMetal1 straps that cleared it in r17 cost 0.13 ns of
+  setup, so they are not in the flow. The requirement that hot spots be cleared without losing
+  timing is met at the top only.
+* The top's Liberty views leave out sign-off's parasitic scaling: at the slow corner
+  ``phase_data[14]``'s clock to output reads 3.246 ns flat with the views' parasitics and
+  3.380 ns with sign-off's (``make views-compare``). The chip adds its own margins on top;
+  doc/integration.rst gives the table.
+* The BIST netlist simulation's SDF is written with the kit's re-characterized cell Liberty
+  (0.1.4, about 3% slower than the platform's 0.1.3 that sign-off reads), so its delays are not
+  sign-off's.
 * The port budgets count from the register nearest the mean clock arrival, which sign-off and
   the own flat check pick apart (one corner a session; the flat check counts the partitions'
   registers too). The top's ECO allows for both (flow/demod/port_hold.tcl), with 30 ps of margin.
-* The figures of doc/integration.rst are those of r11's views. The views were written again from r20's final databases (``make views``: VIEW SDC PASS).
-* The activity (SAIF) was last taken on r19's netlists; r20's top netlist differs by its clock
-  tree and ECO cells. The BIST netlist simulation passes all 43 cases on r20's netlists.
+* Mutant survivors (fiber 1 of 20 control mutants, demod 2 of 30 and 3 of 20), reset-window
+  hazards found by reading and the other weaknesses of the verification are listed in
+  doc/verification.rst.
+* The top's sign-off counts each partition at 15.2 mW (from r11's own check); r21's own check
+  reads 15.06 mW in the same BIST run, so the figure is slightly pessimistic.

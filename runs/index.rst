@@ -330,3 +330,14 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die, 23,080 cells after synthesis
      - 6c7cd67
+   * - r21_release.rst
+     - both
+     - release 1.0: one make signoff from an empty build/ at c9688ea (SIGNOFF PASS at both
+       levels, OWN PASS, --release PASS at both levels; final databases equal r20's)
+     - +0.175
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 4.14 mm2 die, 23,080 cells after synthesis
+     - c9688ea
