@@ -488,5 +488,7 @@ turned up; they are not a review of the design by another reader.
        0.13 ns of the partition's setup slack, and were left out of the flow.
      - Place the band's straps before placement with the band's cells kept off the new via
        stacks, and close the path ``frame_in`` to ``u_nco.cos_out`` that lost the slack.
-     - runs/r17_ir_hot_spots.rst; the own power check's partition map
+     - runs/r17_ir_hot_spots.rst, runs/r22_partition_hot_spot.rst (r17's straps again cost
+       0.17 ns; a tree of buf_4 and buf_8 cleared the band with setup +0.182 ns but broke one
+       antenna and is not in the flow); the own power check's partition map
      - open

@@ -57,7 +57,8 @@ Known weaknesses
 * The partition's IR hot spot stays: its VSS drop at the virus run is 0.215% (own power check,
   within its 0.5% share), and the denser TopMetal1 straps that cleared it in r17 cost 0.13 ns of
   setup, so they are not in the flow. The requirement that hot spots be cleared without losing
-  timing is met at the top only.
+  timing is met at the top only. A trial with smaller, wider-spaced clock buffers in the
+  partition cleared the band and gained setup, but is not finished (runs/r22_partition_hot_spot.rst).
 * The top's Liberty views leave out sign-off's parasitic scaling: at the slow corner
   ``phase_data[14]``'s clock to output reads 3.246 ns flat with the views' parasitics and
   3.380 ns with sign-off's (``make views-compare``). The chip adds its own margins on top;

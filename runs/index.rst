@@ -341,3 +341,15 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die, 23,080 cells after synthesis
      - c9688ea
+   * - r22_partition_hot_spot.rst
+     - fiber
+     - two trials on the partition's hot spot after the release (not in the flow): band straps
+       (sign-off setup -0.025 ns); clock tree of buf_4 and buf_8 (setup +0.182 ns, one antenna,
+       record power off)
+     - +0.182
+     - 0
+     - +0.054
+     - 0
+     - 1 antenna
+     - 0.60 mm2
+     - c146b8c

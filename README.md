@@ -125,6 +125,11 @@ Open:
   cleared the partition's hot spot (VSS 0.208% to 0.140% at the virus run) but cost 0.13 ns of
   its setup slack, so the requirement that hot spots be cleared without losing timing is met at
   the top (its denser column straps are in the signed-off layout) and not in the partition.
+  Two partition-only trials after the release (runs/r22_partition_hot_spot.rst): r17's straps
+  again cost 0.17 ns (sign-off -0.025 ns); a tree of buf_4 and buf_8 below a buf_16 root, with
+  two sites of padding, moved the VSS hot spot out of the band and gained 36 ps of setup, but
+  broke the antenna rule on one net, raised the VDD worst by 0.1 mV and was not carried to the
+  top. Neither is in the flow.
 * The BIST netlist simulation's SDF is written with the kit's re-characterized cell Liberty
   (0.1.4), not the platform's 0.1.3 that the flow and sign-off read, so its delays are about 3%
   slower than sign-off's.
