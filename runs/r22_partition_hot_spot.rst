@@ -3,10 +3,11 @@ r22: the partition's IR hot spot, two trials after the release
 
 Release 1.0 (r21) leaves one requirement of the Power section unmet in the partition: its hot
 spot between the SRAM strips stays, because the denser straps that cleared it in r17 cost
-0.13 ns of setup. These two trials ran the partition alone, from the release build's databases
-(fresh work trees of c146b8c with one flow file changed each, not committed), through routing,
-its ECO and a sign-off run, on 8 flow threads. Neither change is in the flow; the top was not
-rebuilt on either.
+0.13 ns of setup. These two trials ran the partition alone through routing, its ECO and a
+sign-off run, on 8 flow threads, each in a fresh work tree with one flow file changed (not
+committed): trial 1 from an empty build at 312e393, trial 2 at c146b8c from a copy of the
+release build's partition, restarting at the clock tree. Neither change is in the flow; the top
+was not rebuilt on either.
 
 Where the hot spot is
 ---------------------
@@ -84,7 +85,7 @@ Trial 2: smaller clock buffers, spread wider
 flow/cts.tcl changed for the partition only: its tree may use ``sg13g2_buf_4`` and
 ``sg13g2_buf_8`` (the root stays ``sg13g2_buf_16``), and clock buffers get two sites of
 padding on each side instead of one. The run restarted from r21's placed partition, so the
-placement before the tree is r21's. The patch, against c146b8c::
+placement before the tree is r21's. The patch, against c146b8c (whose flow/cts.tcl is c9688ea's)::
 
     diff --git a/flow/cts.tcl b/flow/cts.tcl
     index 85cf6dd..5af34c4 100644
