@@ -43,8 +43,8 @@ Signed off
 * On the same build: ``make views`` (VIEW SDC PASS), ``make views-compare`` (the top's slow
   Liberty view within 5 ps of the flat netlists under the same conditions, at 312e393),
   ``make activity`` (both levels; the BIST runs draw most), ``make bist-netlist``
-  (BIST PASS: 43 cases with the slow and fast SDF, ``bist_en`` high for
-  10,568 core cycles) and ``make antenna-strict`` (no item at either level).
+  (BIST PASS: 43 cases, the fault-free run and four fault cases also with
+  the slow or fast SDF, ``bist_en`` high for 10,568 core cycles) and ``make antenna-strict`` (no item at either level).
 
 Open (signoff/pending)
 ----------------------

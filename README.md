@@ -115,9 +115,11 @@ both levels in all three bench runs (largest top drop 0.508% VDD at the virus ru
 through both levels), the layout checks (keep-out in the database and the GDS, TopMetal2
 spacing, channels, utilization) and the scan shift through every chain. On the same build: the
 hand-off views (`make views`, VIEW SDC PASS; the top's slow view within 5 ps of the flat
-netlists under its own conditions, `make views-compare` at 312e393), the activity of both levels, the BIST through the
-TAP on the final netlists (`make bist-netlist`: BIST PASS, 43 cases with the slow and fast SDF, `bist_en` high for 10,568 core cycles), and the stricter antenna deck (`make antenna-strict`,
-nothing found at either level).
+netlists under its own conditions, `make views-compare` at 312e393), the activity of both
+levels, the BIST through the TAP on the final netlists (`make bist-netlist`: BIST PASS, 43
+cases, the fault-free run and four fault cases also with the slow or fast SDF, `bist_en` high
+for 10,568 core cycles), and the stricter antenna deck (`make antenna-strict`, nothing found
+at either level).
 
 Open:
 
