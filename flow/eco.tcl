@@ -454,6 +454,21 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   global_connect
   detailed_route {*}$route_options
 }
+# The kit's deck can read a net's ratio well above the router's own check (r22: 229.65 against
+# 195.82 on Metal3 of the scan-enable net into the partition's clock gates), so one more round
+# gives a diode to every net within 30% of the limit; diodes only, so that no wire changes layer
+set cells_before [llength [$block getInsts]]
+set repair_options [list -iterations 1 -ratio_margin 30 -diode_only]
+if {$level eq "demod"} {
+  lappend repair_options -allow_congestion
+}
+repair_antennas sg13g2_antennanp {*}$repair_options
+set diodes [expr {[llength [$block getInsts]] - $cells_before}]
+puts "flow: margin round added $diodes diodes"
+if {$diodes > 0} {
+  global_connect
+  detailed_route {*}$route_options
+}
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
