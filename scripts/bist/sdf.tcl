@@ -17,7 +17,14 @@ set masters(fiber) {RM_IHPSG13_1P_64x64_c2_bm_bist}
 set masters(demod) {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist}
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view($corner).lib
+# Cells from the platform's Liberty (0.1.3), which the flow, the views and sign-off read; libs.ref
+# holds a re-characterized 0.1.4, about 3% slower. SRAMs from the kit, as in the flow.
+set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view($corner).lib
+if {![file exists $cell_liberty]} {
+  puts "bist: no $cell_liberty"
+  exit 1
+}
+read_liberty $cell_liberty
 foreach master $masters($level) {
   read_liberty $kit/sg13g2_sram/lib/${master}_$sram_view($corner).lib
 }
