@@ -10,10 +10,18 @@ include flow/ci.mk
 include scripts/signoff/own.mk
 include scripts/bist/bist.mk
 
-.PHONY: signoff restamp ci function bench mutants coverage xcheck early floorplan-check floorplan-check-fiber floorplan-check-demod
+.PHONY: signoff restamp ci records-cases function bench mutants coverage xcheck early floorplan-check floorplan-check-fiber floorplan-check-demod
 
 # The test command of the README: everything CI runs on a landing
-ci: function xcheck fiber-ci ci-top ci-early ci-floorplan-check
+ci: function xcheck records-cases fiber-ci ci-top ci-early ci-floorplan-check
+
+# The run records' slack table (scripts/records/slack_table.py) must stop on a report whose
+# slack item it cannot read
+records-cases:
+	@if python3 scripts/records/slack_table.py bad tests/cases/records/slack_unparsed.json \
+	    bad tests/cases/records/slack_unparsed.json > /dev/null 2>&1; then \
+	  echo "RECORDS CASES FAIL: slack_table.py read an unparsed slack item"; exit 1; fi; \
+	echo "RECORDS CASES PASS: slack_table.py stops on an unparsed slack item"
 
 # Lock, design, bench, coverage and mutants at both levels
 function:
