@@ -1,15 +1,17 @@
 Pachanga-DEMOD integration notes
 ================================
 
-The figures below come from release 1.0's build (run r21, ``make signoff`` from an empty
-``build/`` at c9688ea; runs/r21_release.rst): its sign-off runs, its own checks, and ``make
-views``, ``make views-compare`` and ``make port-arrivals`` on its final databases.
+The figures below come from run r23 (runs/r23_partition_clock_tree.rst), in which one ``make
+signoff`` built both levels from an empty ``build/`` at 1aa63a2. They are read from its sign-off
+records, its own checks, and ``make views``, ``make views-compare`` and ``make port-arrivals`` on
+its final databases. Where a figure still comes from release 1.0 (run r21,
+runs/r21_release.rst), the text says so.
 
 
 ``demod`` is a hard block that demodulates the four fibers of the seismic-array interrogator. It
 takes the four ADC buses on its west edge, sends the phase stream from its east edge, and has its
 register port, TAP, scan ports, clocks and resets on its south edge. The outline is a 3:2
-rectangle, 2,491.65 x 1,661.10 um in the final layout of run r21. ``make views`` writes the
+rectangle, 2,491.65 x 1,661.10 um in the final layout of run r23. ``make views`` writes the
 views that the chip needs (section Views). The ports, registers and their rules are given in
 Pachanga-DEMOD interface.
 
@@ -37,12 +39,12 @@ Clocks
 The three clocks are mutually asynchronous, and the block synchronizes every crossing between
 them, so the chip need not relate their phases. Inside the block, clock insertion is at most
 5.1 ns (2.3 ns from the top's pin to the partition pins and 2.8 ns inside a partition), and the
-skew over all registers of all levels is at most 0.7 ns. In r21 the own clock check measures
-2.562 ns of insertion at the slow corner (0.903 ns to the partition pins, 1.512 ns inside) and
-1.232 ns at the fast one, with 0.562 ns and 0.346 ns of skew.
+skew over all registers of all levels is at most 0.7 ns. In r23 the own clock check measures
+2.605 ns of insertion at the slow corner (0.895 ns to the partition pins, 1.631 ns inside) and
+1.210 ns at the fast one, with 0.523 ns and 0.300 ns of skew.
 
-The clock pins load the chip's clock nets with 138 fF (``core_clk``), 15 fF (``reg_clk``) and
-33 fF (``tck``) at the slow corner, as the Liberty views give them, wire included.
+The clock pins load the chip's clock nets with 142.6 fF (``core_clk``), 12.1 fF (``reg_clk``)
+and 31.5 fF (``tck``) at the slow corner, as the Liberty views of r23 give them, wire included.
 
 Pins
 ----
@@ -170,8 +172,8 @@ flop clocked 5.1 ns late could launch.
 The table gives, for each port group and corner, the mean arrival and the span of clock arrivals
 at the group's port registers (the first register behind an input and the last one ahead of an
 output), in the functional mode. The last column is the largest distance of a port register from
-the mean. The means are the figures of the sign-off run of the routed top (r21), and the
-spans come from ``make port-arrivals`` (at 312e393, with the cell Liberty that sign-off reads)
+the mean. The means are the figures of the sign-off run of the routed top (r23), and the
+spans come from ``make port-arrivals`` (at 1aa63a2, with the cell Liberty that sign-off reads)
 on that run's netlists and parasitics. An arrival is the
 midpoint of the earliest and latest arrival with the 5% derates, counted from the clock edge at
 the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners are slow (1.08 V,
@@ -190,75 +192,75 @@ the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners ar
    * - sample buses
      - ``core_clk``
      - slow
-     - 2.234
-     - 2.003 to 2.033
-     - 0.231
+     - 2.238
+     - 2.092 to 2.118
+     - 0.146
    * - 
      - 
      - typical
-     - 1.462
-     - 1.299 to 1.323
-     - 0.163
+     - 1.437
+     - 1.353 to 1.376
+     - 0.084
    * - 
      - 
      - fast
-     - 1.026
-     - 0.900 to 0.921
-     - 0.126
+     - 0.993
+     - 0.936 to 0.957
+     - 0.057
    * - phase stream
      - ``core_clk``
      - slow
-     - 2.234
-     - 2.201 to 2.400
-     - 0.166
+     - 2.238
+     - 2.162 to 2.392
+     - 0.154
    * - 
      - 
      - typical
-     - 1.462
-     - 1.460 to 1.593
+     - 1.437
+     - 1.403 to 1.568
      - 0.131
    * - 
      - 
      - fast
-     - 1.026
-     - 1.037 to 1.131
-     - 0.105
+     - 0.993
+     - 0.978 to 1.106
+     - 0.113
    * - register port
      - ``reg_clk``
      - slow
-     - 0.651
-     - 0.642 to 0.657
-     - 0.009
+     - 0.645
+     - 0.632 to 0.651
+     - 0.013
    * - 
      - 
      - typical
-     - 0.411
-     - 0.403 to 0.417
-     - 0.008
+     - 0.408
+     - 0.395 to 0.414
+     - 0.013
    * - 
      - 
      - fast
-     - 0.276
-     - 0.269 to 0.283
-     - 0.007
+     - 0.274
+     - 0.262 to 0.281
+     - 0.012
    * - TAP
      - ``tck``
      - slow
-     - 0.693
-     - 0.684 to 0.777
-     - 0.084
+     - 0.685
+     - 0.679 to 0.765
+     - 0.080
    * - 
      - 
      - typical
-     - 0.435
-     - 0.428 to 0.495
-     - 0.060
+     - 0.430
+     - 0.425 to 0.487
+     - 0.057
    * - 
      - 
      - fast
-     - 0.290
-     - 0.284 to 0.329
-     - 0.039
+     - 0.286
+     - 0.282 to 0.323
+     - 0.037
 
 .. list-table::
    :header-rows: 1
@@ -410,15 +412,15 @@ apart (the kit's rule TM2.bR).
 
 The block's static IR drop at virus power, counted from the taps, is at most 0.5% inside a
 partition and 1.1% in the top, 1.6% in all, which is 2% at 1.25 times virus power. The chip's
-drop up to the taps comes on top of this. On the final netlists of r21 at the typical corner,
-the block draws 110.0 mW in the virus run, 104.3 mW in the sustained workload and 113.6 mW in
-the parallel BIST run (own power check), so 137.5 mW, 130.4 mW and 142.0 mW at 1.25 times. The
-top then drops 0.508% / 0.352% (VDD / VSS) at the virus run and 0.498% / 0.361% at the BIST
-run, a partition 0.103% / 0.215% at the virus run, and both levels together 0.610% / 0.576% at
-their worst runs and 0.763% / 0.720% at 1.25 times (runs/r21_release.rst). Of the 2% at 1.25
-times, the top thus takes at most 0.64% and a partition 0.27%. Sign-off's own run reads
-0.563% / 0.522% for the top at the BIST run (114.4 mW) and 0.066% for the partition at its
-own bench's BIST window.
+drop up to the taps comes on top of this. On the final netlists of r23 at the typical corner,
+the block draws 104.1 mW in the virus run, 98.5 mW in the sustained workload and 107.9 mW in
+the parallel BIST run (own power check), so 130.2 mW, 123.1 mW and 134.9 mW at 1.25 times. The
+top then drops 0.616% / 0.505% (VDD / VSS) at the virus run and 0.627% / 0.535% at the BIST
+run, a partition 0.107% / 0.120% at the virus run, and both levels together 0.735% / 0.654% at
+their worst runs and 0.918% / 0.818% at 1.25 times (runs/r23_partition_clock_tree.rst). Of the
+2% at 1.25 times, the top thus takes at most 0.78% and a partition 0.15%. Sign-off's own run
+reads 0.585% / 0.514% for the top at the BIST run (114.5 mW) and 0.074% / 0.061% for the
+partition at its own bench's BIST window.
 
 Views
 -----
@@ -427,7 +429,7 @@ Views
 ``build/views/demod`` and ``build/views/fiber``. Every view is made from the level's final
 database (``build/LEVEL/final.odb`` with its netlist, extraction and GDS), so it is redone when
 that database changes. The views are build products and are not committed. The figures in this
-section come from views built on the final databases of run r21.
+section come from views built on the final databases of run r23.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +471,7 @@ in the constraints that they are written from.
 The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the
 same nominal parasitics, and the Liberty views are timed with them. The sign-off run scales the
 capacitance by 1.12 at the slow corner and by 0.88 at the fast one. At the slow corner that makes
-the views slightly optimistic, by up to 0.13 ns on the paths below.
+the views slightly optimistic, by up to 0.14 ns on the paths below.
 
 ``make views-compare`` times four port paths of the top's slow Liberty view against the flat
 netlists of the top and its four partitions in OpenSTA. Setup is counted from the clock edge at
@@ -487,33 +489,33 @@ the last the functional constraints and parasitics as signed off.
      - Flat, view's conditions (ns)
      - Flat, sign-off parasitics (ns)
      - Flat, as signed off (ns)
-   * - ``adc0_data[2]`` setup to ``core_clk``
-     - 0.704
-     - 0.709
-     - 0.668
-     - 0.873
+   * - ``adc1_data[6]`` setup to ``core_clk``
+     - 0.796
+     - 0.803
+     - 0.784
+     - 0.993
    * - ``reg_req`` setup to ``reg_clk``
-     - 0.450
-     - 0.450
-     - 0.449
-     - 0.708
-   * - ``core_clk`` to ``phase_data[14]``
-     - 3.241
-     - 3.246
-     - 3.380
-     - 3.834
+     - 0.484
+     - 0.484
+     - 0.488
+     - 0.754
+   * - ``core_clk`` to ``phase_data[16]``
+     - 3.332
+     - 3.340
+     - 3.478
+     - 3.946
    * - ``tck`` falling to ``tdo``
-     - 1.330
-     - 1.333
-     - 1.353
-     - 1.492
+     - 1.327
+     - 1.331
+     - 1.352
+     - 1.487
 
-``adc0_data[2]`` and ``phase_data[14]`` are the bits with the largest figures in the view. Under
-the same conditions the view agrees with the flat netlists within 5 ps. (With the kit's
-re-characterized cell Liberty, 0.1.4, which the comparison read until 312e393, the flat figures
-came out 15 to 30 ps larger; the views, the flow and sign-off all read the platform's 0.1.3.)
-The sign-off parasitics move the figures by up to 0.13 ns (``phase_data[14]``), which the views
-leave out as described above. The rest of the last
+``adc1_data[6]`` and ``phase_data[16]`` are the bits with the largest figures in the view. Under
+the same conditions the view agrees with the flat netlists within 8 ps. Until 312e393 the
+comparison read the kit's re-characterized cell Liberty (0.1.4), and with it the flat figures on
+r21's databases came out 15 to 30 ps larger. The views, the flow and sign-off all read the
+platform's 0.1.3. The sign-off parasitics move the figures by up to 0.14 ns
+(``phase_data[16]``), which the views leave out as described above. The rest of the last
 column is the margin of the sign-off constraints: 0.22 ns of setup uncertainty, 5% derating
 early and late, and a ``sg13g2_buf_4`` driver on every input, the clock pins included. The
 driver on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to that clock's
@@ -525,7 +527,7 @@ Scan and test mode
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``: chains 4f to 4f + 3 run through
 ``u_fiber<f>`` and chains 16 to 19 through the top's own flops. Shift runs at 25 MHz on
-``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r21) chains 0 to
+``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r23) chains 0 to
 15 hold 351 or 352 flops each (even chains 351, odd 352), and chains 16 to 19 hold 600, 601, 601
 and 601 flops; chain 19 has two flops on the falling edge, so it shifts in 600 cycles.
 
