@@ -358,9 +358,9 @@ in the files named in the first column.
      - the partition's clock tree of buf_4 and buf_8 and a margin antenna round in the flow;
        make signoff from an empty build/ at 1aa63a2 (top SIGNOFF PASS, partition only off its
        old record, OWN PASS), new records at 378f38a
-     - +0.182
+     - +0.213
      - 0
-     - +0.054
+     - +0.079
      - 0
      - 0
      - 4.14 mm2 die, 23,080 cells after synthesis
