@@ -454,9 +454,10 @@ text around the change.
 Findings of the release build's hand-off work
 ---------------------------------------------
 
-The hand-off targets of release 1.0 (run r21, runs/r21_release.rst) were read against the
-requirements' Power section and against the integration notes. These rows record what that work
-turned up; they are not a review of the design by another reader.
+The hand-off targets of release 1.0 (run r21, runs/r21_release.rst) and of release 1.1 (run
+r23, runs/r23_partition_clock_tree.rst) were read against the requirements' Power section and
+against the integration notes. These rows record what that work turned up; they are not a review
+of the design by another reader.
 
 .. list-table::
    :header-rows: 1
@@ -482,13 +483,50 @@ turned up; they are not a review of the design by another reader.
      - closed
    * - H2
      - serious
-     - The requirements ask that hot spots be cleared with added straps and vias without losing
-       timing. The partition's hot spot between its SRAM strips stays (VSS 0.215% at the virus
-       run, within the 0.5% share): the denser TopMetal1 straps that cleared it in r17 cost
-       0.13 ns of the partition's setup slack, and were left out of the flow.
-     - Place the band's straps before placement with the band's cells kept off the new via
-       stacks, and close the path ``frame_in`` to ``u_nco.cos_out`` that lost the slack.
-     - runs/r17_ir_hot_spots.rst, runs/r22_partition_hot_spot.rst (r17's straps again cost
-       0.17 ns; a tree of buf_4 and buf_8 cleared the band with setup +0.182 ns but broke one
-       antenna and is not in the flow); the own power check's partition map
+     - The requirements ask that hot spots be cleared with added straps and vias, and clock
+       buffers spread, without losing timing. The partition's hot spot between its SRAM strips
+       stayed in release 1.0 (VSS 0.215% at the virus run, within the 0.5% share): the denser
+       TopMetal1 straps that cleared it in r17 cost 0.13 ns of setup, and five sg13g2_buf_16
+       clock buffers stood within 16 um of it.
+     - The partition's tree uses buf_4 and buf_8 below a buf_16 root, with two sites of padding
+       (1aa63a2). VSS at the virus run fell to 0.120% and setup rose by 36 ps in r23.
+     - runs/r22_partition_hot_spot.rst, runs/r23_partition_clock_tree.rst; the own power check's
+       partition map
+     - closed in the partition; the top's part is H5
+   * - H3
+     - serious
+     - After r22's clock-tree trial the kit's deck failed one net in sign-off (``net6011``,
+       Metal3 ratio 229.65 against 200) that the router's own check read at 195.82, so the
+       ECO's antenna rounds never saw it.
+     - After the ECO's rounds, one more ``repair_antennas -ratio_margin 30 -diode_only`` at both
+       levels, with a detailed route when it adds a diode (1aa63a2). It gave that net one diode.
+     - sign-off's antenna check in r23 (no net at either level)
+     - closed
+   * - H4
+     - serious
+     - ``make antenna-strict`` on r23's top finds two nets into the output buffer SRAM's address
+       pins at ratios 206.3 and 208.6 (Metal1 to Metal3 summed, no diode). The kit's deck passes
+       them. The SRAM LEFs carry no antenna gate area, so no check of the flow sees these gates,
+       and r21 passed only because its routing happened to stay short.
+     - A run-time copy of each SRAM LEF with an antenna gate area on its inputs, so that the
+       flow's repair covers them.
+     - ``make antenna-strict``
+     - open
+   * - H5
+     - moderate
+     - Rebuilt on r23's partition, the top's own drop rose (VDD 0.508% to 0.627%, VSS 0.361% to
+       0.535% at the worst runs), inside its 1.1%. The worst tiles sit under the top's own
+       sg13g2_buf_16 clock buffers: four in one column beside dec_b, one at the core's east
+       edge. The top's tree still uses buf_16.
+     - The partition's tree settings at the top, judged after routing (run r24).
+     - the own power check's top map
+     - open
+   * - H6
+     - note
+     - The partition's ``scan_en`` path into its clock gates reads -0.914 ns at the functional
+       period under the flow's own constraints in r23 (r21: +0.241 ns). No sign-off mode times
+       it, since each holds ``scan_en`` by case analysis, but the top's ECO spends effort on it at
+       ``u_fiber0/scan_en``.
+     - none yet
+     - runs/r23_partition_clock_tree.rst
      - open

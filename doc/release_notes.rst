@@ -1,6 +1,86 @@
 Pachanga-DEMOD release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is the build of commit 1aa63a2 (run r23, runs/r23_partition_clock_tree.rst). Its
+flow differs from release 1.0 in two places. The partition's clock tree is built from buf_4 and
+buf_8 below a buf_16 root with two sites of padding, which clears the partition's hot spot
+between its SRAM strips. After the ECO, one antenna round with a 30% margin gives a diode to
+every net near the limit. In a fresh clone with an empty ``build/``, one ``make signoff`` built
+both levels from RTL to GDS and gave::
+
+    fiber_build: passed
+    fiber_signoff: SIGNOFF FAIL fiber (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+    demod_build: passed
+    demod_signoff: SIGNOFF PASS demod: 32 passed; not applicable: frozen, rebuilt
+    own: OWN PASS: own-clock own-flat-timing own-layout own-scan own-power
+
+The partition missed only its record, whose power (28.146 mW) was release 1.0's. The records
+were taken again on that build (``signoff run --record`` at both levels, in a clean clone of
+1aa63a2) and committed at 378f38a, which changes nothing that the build reads. In the same clone,
+checked out at 378f38a with the build up to date, ``make signoff`` ran the sign-off and own steps
+again::
+
+    fiber_build: passed
+    fiber_signoff: SIGNOFF PASS fiber: 31 passed; not applicable: frozen, rebuilt, levels
+    demod_build: passed
+    demod_signoff: SIGNOFF PASS demod: 32 passed; not applicable: frozen, rebuilt
+    own: OWN PASS: own-clock own-flat-timing own-layout own-scan own-power
+
+and ``signoff run signoff/fiber.toml --release`` and ``signoff run signoff/demod.toml
+--release`` both gave SIGNOFF PASS. signoff/pending is empty.
+
+Signed off in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``fiber``: setup +0.182 ns (func and bist, slow corner, CORDIC stage 0 to stage 1), hold
+  +0.054 ns (fast corner, ``cfg_addr_in[3]`` to the configuration SRAM's address), 26.68 mW at
+  its BIST window, static drop 0.074% (VDD) and 0.061% (VSS), 16,983 cells after synthesis,
+  600,380 um2.
+* ``demod``: setup +0.213 ns (func and bist, slow corner, canceller ``serve_slot`` to
+  ``time_product[20]``), hold +0.079 ns (fast corner, decimator ``restart_line[9]`` to dec_b's
+  ``A_DIN[46]``), 114.55 mW at the parallel BIST run, static drop 0.585% (VDD) and 0.514%
+  (VSS), core_clk port skew 0.154 ns at the slow corner, 4,138,900 um2 with its four partitions
+  and 16 SRAMs.
+* Own checks on that build: core_clk skew over all registers of both levels 0.523 ns slow in
+  every mode and 0.300 ns fast (limit 0.7 ns), insertion 2.605 ns (limit 5.1 ns); flat timing
+  through the hierarchy +0.182 ns setup and +0.050 ns hold; keep-out clear in the database and
+  the GDS, TM2.bR spacing met; every scan chain shifts; static drop through both levels 0.735%
+  (VDD) and 0.654% (VSS) at the worst runs, 0.918% and 0.818% at 1.25 times (limit 2%).
+* On the same build: ``make views`` (VIEW SDC PASS), ``make views-compare`` (the top's slow
+  Liberty view within 8 ps of the flat netlists under the same conditions) and ``make
+  port-arrivals``; doc/integration.rst gives their figures. ``make bist-netlist``
+  gave BIST PASS on the final netlists: 43 cases, the fault-free run at both corners and four
+  fault cases with SDF written from the platform's cell Liberty (6995c75), ``bist_en`` high
+  for 10,568 core cycles.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's own drop rose on the rebuild (0.627% VDD and 0.535% VSS at the worst runs, against
+  0.508% and 0.361% in release 1.0), inside its 1.1%. Its worst tiles sit under its own buf_16
+  clock buffers beside dec_b and at the core's east edge, and the top's tree still uses them.
+* ``make antenna-strict`` (not part of make signoff) fails the top: two nets into the output
+  buffer SRAM's address pins at ratios 206.3 and 208.6 against 200. The kit's deck in sign-off
+  passes them. The SRAM LEFs carry no antenna gate area, so the flow cannot repair these nets.
+  The partition passes.
+* The partition's ``scan_en`` path into its clock gates, which no sign-off mode times, reads
+  -0.914 ns at the functional period under the flow's own constraints.
+* The activity files (runs/activity) are release 1.0's; ``make activity`` was not run on this
+  build.
+* The top's Liberty views leave out sign-off's parasitic scaling (about 0.14 ns on the slowest
+  output at the slow corner, doc/integration.rst).
+* The port budgets count from the register nearest the mean clock arrival, which sign-off and
+  the own flat check pick apart. The top's ECO allows for both (flow/demod/port_hold.tcl), with
+  30 ps of margin.
+* The top's sign-off counts each partition at 15.2 mW (from r11's own check); r23's own check
+  reads 13.61 mW in the same BIST run, so the figure is pessimistic.
+* Mutant survivors and the other weaknesses of the verification are listed in
+  doc/verification.rst.
+
+
 Release 1.0
 -----------
 
@@ -24,8 +104,8 @@ target), and make ``make views-compare`` and ``make port-arrivals`` read the cel
 sign-off reads (312e393); the flow, the constraints, the RTL and the sign-off configurations are
 those of c9688ea.
 
-Signed off
-----------
+Signed off in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``fiber``: setup +0.146 ns (func and bist, slow corner, CORDIC stage 0 to stage 1), hold
   +0.054 ns (fast corner, ``cfg_addr_in[3]`` to the configuration SRAM's address), 28.15 mW at
@@ -46,13 +126,13 @@ Signed off
   (BIST PASS: 43 cases, the fault-free run and four fault cases also with
   the slow or fast SDF, ``bist_en`` high for 10,568 core cycles) and ``make antenna-strict`` (no item at either level).
 
-Open (signoff/pending)
-----------------------
+Open in release 1.0 (signoff/pending)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing: signoff/pending is empty.
 
-Known weaknesses
-----------------
+Known weaknesses of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The partition's IR hot spot stays: its VSS drop at the virus run is 0.215% (own power check,
   within its 0.5% share), and the denser TopMetal1 straps that cleared it in r17 cost 0.13 ns of

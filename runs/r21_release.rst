@@ -153,7 +153,8 @@ The own power check's runs (typical corner, r21's netlists):
      - 1.023 mV, 0.085%
      - 2.383 mV, 0.199%
 
-The IR maps that it drew (runs/images/ir_*.png) are byte for byte those committed from r20.
+The IR maps that it drew (runs/images/ir_*.png until r23, which replaced them; r21's are drawn
+again as runs/images/ir_r23_*_before.png) are byte for byte those committed from r20.
 
 Hand-off targets on the same build
 ----------------------------------

@@ -70,6 +70,29 @@ checks; demod: SIGNOFF PASS, 31 checks), committed as a415c8a and 378f38a.
      - 16 min
      - 
 
+Release runs
+------------
+
+In the same clone, checked out at 378f38a (records only) with the build up to date:
+
+* ``signoff run signoff/fiber.toml --release --out build/signoff/fiber_release -j 4``:
+  ``SIGNOFF PASS fiber: 31 passed; not applicable: frozen, rebuilt, levels`` (goals 3 of 3,
+  faults 3 of 3, record 18 of 18).
+* ``signoff run signoff/demod.toml --release --out build/signoff/demod_release -j 4``:
+  ``SIGNOFF PASS demod: 32 passed; not applicable: frozen, rebuilt`` (levels 1 of 1, goals 2 of
+  2, faults 7 of 7, record 20 of 20).
+* ``make signoff`` again, which found both builds up to date and ran the sign-off and own
+  steps::
+
+      fiber_build: passed
+      fiber_signoff: SIGNOFF PASS fiber: 31 passed; not applicable: frozen, rebuilt, levels
+      demod_build: passed
+      demod_signoff: SIGNOFF PASS demod: 32 passed; not applicable: frozen, rebuilt
+      own: OWN PASS: own-clock own-flat-timing own-layout own-scan own-power
+
+  It ran from 01:22 to 02:07, beside the release runs, the BIST simulation and r24, and its
+  own checks printed the same figures as the first run's.
+
 Before and after, by level and rail
 -----------------------------------
 
@@ -304,6 +327,22 @@ each pair on one colour scale (partition at its virus run, top at the BIST run).
 .. image:: images/ir_r23_demod_VDD_after.png
 .. image:: images/ir_r23_demod_VSS_before.png
 .. image:: images/ir_r23_demod_VSS_after.png
+
+Hand-off on the same build
+--------------------------
+
+* ``make views`` (at 1aa63a2): ``VIEW SDC PASS: 6 files stand alone``.
+* ``make views-compare`` and ``make port-arrivals`` (at 1aa63a2): the top's slow Liberty view
+  within 8 ps of the flat netlists under its own conditions; doc/integration.rst gives the
+  tables.
+* ``make bist-netlist`` (at 378f38a, SDF from the platform's cell Liberty since 6995c75)::
+
+      BIST PASS: 43 cases, bist_en high for 10568 core cycles
+
+  The fault-free run ran at both corners with SDF, and four fault cases with the slow or fast
+  SDF; the
+  other 37 cases ran without delays.
+* ``make activity`` was not run on this build.
 
 Found on the same build
 -----------------------

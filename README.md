@@ -10,79 +10,79 @@ interferometer, decimates each sensor by 32 with a triangular window and streams
 
 ![demod routed: four partitions stacked on the west, the top column east, keep-out north-east](runs/images/demod_route_small.png)
 
-(r21's routed top, drawn by flow/route_image.py at 800 pixels; runs/images/demod_route.png is the
+(r23's routed top, drawn by flow/route_image.py at 800 pixels; runs/images/demod_route.png is the
 same picture at 2000.)
 
-**Release 1.0** is the build of commit **c9688ea**: one `make signoff` in a fresh clone with an
-empty `build/` built both levels from RTL to GDS, and gave SIGNOFF PASS at `fiber` (31 checks)
-and at `demod` (32 checks with the record check) and OWN PASS for every own check, in 2 h 39 min
-on 8 flow threads (run r21, runs/r21_release.rst). In the same clone `signoff run
-signoff/fiber.toml --release` and `signoff run signoff/demod.toml --release` both give SIGNOFF
-PASS. signoff/pending is empty. runs/images/fiber_route.png and ir_*.png are r21's final
-layout of the partition and IR maps. Commits after c9688ea change documentation,
-run records and the activity files, add the stricter antenna check (e0fbac1), which
-`make signoff` does not run, and make two hand-off scripts read the cell Liberty that sign-off
-reads (312e393); the flow, constraints, RTL and sign-off configurations are those of c9688ea.
+**Release 1.1** is the build of commit **1aa63a2** (run r23, runs/r23_partition_clock_tree.rst).
+One `make signoff` in a fresh clone with an empty `build/` built both levels from RTL to GDS in
+2 h 00 min on 8 flow threads. The top gave SIGNOFF PASS and every own check passed. The
+partition failed only its record check, because its new clock tree draws 1.5 mW less than the
+record of release 1.0. The records were taken again on that build and committed at 378f38a,
+which changes nothing else that the build reads. In the same clone at 378f38a, `make signoff`
+then passed at both levels (SIGNOFF PASS fiber, 31 checks; SIGNOFF PASS demod, 32 checks; OWN
+PASS), with the build up to date, and `signoff run --release` gave SIGNOFF PASS at both levels.
+signoff/pending is empty. Release 1.0 (c9688ea, run r21) is tagged `release-1.0`.
 doc/release_notes.rst says what is signed off and what stays weak.
 
 ## Targets and results
 
-Every figure marked r21 is from the release build (c9688ea, runs/r21_release.rst): the sign-off
-runs of make signoff, their `figures:` lines and report.json, and `make own` in that run. Its
-final databases are byte for byte those of r20's build. r15 figures are from commit 273b68c,
-whose netlist the later clean runs rebuilt unchanged.
+Every figure marked r23 is from the release build (1aa63a2, runs/r23_partition_clock_tree.rst):
+the sign-off runs and records on that build, their `figures:` lines and report.json, and
+`make own` in its make signoff. r15 figures are from commit 273b68c, whose netlist the later
+clean runs rebuilt unchanged.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r21 (bench) |
-| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r21 (bench) |
-| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r21 (bench) |
-| Partition size | about 16,000 cells | 16,983 cells after synthesis, 15,864 in the layout, buffers and ties aside (sign-off counts) | r21 |
-| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off counts) | r21 |
-| Partition starting utilization | 53% | 53.0% at the floorplan (r15); 52.8% with the hold cells in the own layout check, 62.1% finished | r15, r21 |
-| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r21 |
-| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r21 |
-| Channels | at most 30 um | 29.82 um (29.76 um to the west edge and the top column) | r21 (own layout check) |
-| Partition setup / hold, every mode and corner | met | +0.146 ns (CORDIC stage 0 to stage 1) / +0.054 ns (cfg_addr_in[3] to the config SRAM) | r21 |
-| Top setup, slow corner | met | +0.175 ns (func and bist; canceller change_ratio[8] to estimate_product[36]) | r21 |
-| Top hold, every mode and corner | met | +0.055 ns worst (fast corner, decimator sensor_line[55] to the outbuf SRAM's A_DIN[31]) | r21 |
-| Flat timing through the hierarchy | met | setup +0.145 ns, hold +0.048 ns | r21 (own flat check) |
-| Clock insertion through the hierarchy | at most 5.1 ns | 2.562 ns slow (the same in shift), 1.232 ns fast (0.903 ns to the partition pins, 1.512 ns inside at slow) | r21 (own clock check) |
-| Clock skew over all registers of all levels | at most 0.7 ns | 0.562 ns slow in func, shift and bist; 0.346 ns fast | r21 (own clock check) |
-| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.066% at its BIST window (28.15 mW), top 0.563% VDD and 0.522% VSS at the BIST run (114.42 mW, partitions at 15.2 mW each); both fed as in sign-off | r21 |
-| IR through both levels | 2% at 1.25 times | 0.763% VDD, 0.720% VSS | r21 (own power check) |
-| DRC, LVS, antenna, routing | clean | clean at both levels; the stricter antenna deck finds nothing at either level | r21 |
-| Electrical (slew, load, fanout) | clean | clean at both levels | r21 |
-| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r21 |
-| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r21 |
-| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r21 |
-| CI time | about 20 minutes | 872 s from a fresh clone of e0fbac1 with an empty HOME (8 cores for the function checks, 4 flow threads, the BIST netlist simulation beside it) | r21 |
+| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r23 (bench) |
+| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r23 (bench) |
+| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r23 (bench) |
+| Partition size | about 16,000 cells | 16,983 cells after synthesis, 15,864 in the layout, buffers and ties aside (sign-off counts) | r23 |
+| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off counts) | r23 |
+| Partition starting utilization | 53% | 53.0% at the floorplan (r15); 52.9% with the hold cells in the own layout check, 61.1% finished | r15, r23 |
+| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r23 |
+| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r23 |
+| Channels | at most 30 um | 29.82 um (29.76 um to the west edge and the top column) | r23 (own layout check) |
+| Partition setup / hold, every mode and corner | met | +0.182 ns (CORDIC stage 0 to stage 1) / +0.054 ns (cfg_addr_in[3] to the config SRAM) | r23 |
+| Top setup, slow corner | met | +0.213 ns (func and bist; canceller serve_slot to time_product[20]) | r23 |
+| Top hold, every mode and corner | met | +0.079 ns worst (fast corner, decimator restart_line[9] to dec_b's A_DIN[46]) | r23 |
+| Flat timing through the hierarchy | met | setup +0.182 ns, hold +0.050 ns | r23 (own flat check) |
+| Clock insertion through the hierarchy | at most 5.1 ns | 2.605 ns slow (the same in shift), 1.210 ns fast (0.895 ns to the partition pins, 1.631 ns inside at slow) | r23 (own clock check) |
+| Clock skew over all registers of all levels | at most 0.7 ns | 0.523 ns slow in func, shift and bist; 0.300 ns fast | r23 (own clock check) |
+| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.074% VDD and 0.061% VSS at its BIST window (26.68 mW), top 0.585% VDD and 0.514% VSS at the BIST run (114.55 mW, partitions at 15.2 mW each); both fed as in sign-off | r23 |
+| IR through both levels | 2% at 1.25 times | 0.918% VDD, 0.818% VSS | r23 (own power check) |
+| DRC, LVS, antenna, routing | clean | clean at both levels in sign-off; the stricter antenna deck passes the partition and finds two nets at ratios 206 and 209 at the top (see Open) | r23 |
+| Electrical (slew, load, fanout) | clean | clean at both levels | r23 |
+| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r23 |
+| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r23 |
+| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r23 |
+| CI time | about 20 minutes | 754 s from a fresh clone of 484232b with an empty HOME (4 cores for the function checks, 2 flow threads, the partition's flow beside it) | r23 |
 
 ### Power of the three bench runs
 
-Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r21's final netlists
-and their extraction, over each run's own window (own power check, r21). The parallel BIST run
+Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r23's final netlists
+and their extraction, over each run's own window (own power check, r23). The parallel BIST run
 draws most, so the top's sign-off takes its power and IR from that run, with each partition at
-15.2 mW (signoff/demod.toml, from r11's own check; r21 reads 15.06 mW). The partitions draw most
+15.2 mW (signoff/demod.toml, from r11's own check; r23 reads 13.61 mW). The partitions draw most
 in the virus run.
 
 | Run | Window | Total | Top | Each partition | Top SRAMs | IR, top (VDD / VSS) | IR, partition (VDD / VSS) |
 |---|---|---|---|---|---|---|---|
-| virus | 181.9 to 689.1 us | 110.0 mW | 46.1 mW | 16.0 mW | 18.0 mW | 0.508% / 0.352% | 0.103% / 0.215% |
-| sustained workload | 181.9 to 934.9 us | 104.3 mW | 42.8 mW | 15.4 mW | 17.8 mW | 0.491% / 0.342% | 0.099% / 0.198% |
-| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 113.6 mW | 53.4 mW | 15.1 mW | 36.2 mW | 0.498% / 0.361% | 0.085% / 0.199% |
+| virus | 181.9 to 689.1 us | 104.1 mW | 46.1 mW | 14.5 mW | 18.0 mW | 0.616% / 0.505% | 0.107% / 0.120% |
+| sustained workload | 181.9 to 934.9 us | 98.5 mW | 42.9 mW | 13.9 mW | 17.8 mW | 0.593% / 0.492% | 0.107% / 0.111% |
+| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 107.9 mW | 53.5 mW | 13.6 mW | 36.2 mW | 0.627% / 0.535% | 0.107% / 0.112% |
 
-Both levels together drop 0.610% (VDD) and 0.576% (VSS) at their worst runs, and 0.763% and
-0.720% at 1.25 times, against 2%. Sign-off's own figures are 0.563% (VDD) and 0.522% (VSS) for
-the top at the BIST run (114.42 mW, r21; worst at clkbuf_6_37__f_core_clk_regs beside dec_b) and
-0.066% for the partition at its own bench's BIST window (28.15 mW, r21). The maps are in
-runs/images/ir_*.png.
+Both levels together drop 0.735% (VDD) and 0.654% (VSS) at their worst runs, and 0.918% and
+0.818% at 1.25 times, against 2%. Sign-off's own figures are 0.585% (VDD) and 0.514% (VSS) for
+the top at the BIST run (114.55 mW, r23; worst at clkbuf_leaf_75 beside dec_b and at a diode
+beside it) and 0.074% (VDD) and 0.061% (VSS) for the partition at its own bench's BIST window
+(26.68 mW, r23). The maps are in runs/images/ir_*.png, and runs/r23_partition_clock_tree.rst
+sets them beside r21's on one scale.
 
 ### Activity of both levels
 
 `make activity` runs each level's own bench on its final netlist and writes the SAIF of the
 virus, workload and BIST runs into build/activity/LEVEL, with power at the typical corner and
-toggle rates by unit. On r21's final netlists, windows as in runs/r16_virus_activity.rst:
+toggle rates by unit. On r21's final netlists (release 1.0; not yet run on r23), windows as in runs/r16_virus_activity.rst:
 
 | Level | Run | Window | Power | Macros |
 |---|---|---|---|---|
@@ -102,39 +102,45 @@ partition the mixer 38.4 / 34.3 / 33.7 and the NCO 30.3 / 32.6 / 31.0, all but t
 The virus draws more than the sustained workload at both levels. Each level signs off on the
 run that draws most. The top takes the parallel BIST run (signoff/demod.toml). The partition
 takes its own bench's BIST run over the second memory test, where all three macros take one
-access a cycle (signoff/fiber.toml: 28.15 mW and 0.066% static drop in sign-off's own run).
+access a cycle (signoff/fiber.toml: 26.68 mW and 0.074% static drop in sign-off's own run on r23).
 The SAIF files of r21 are kept xz-compressed in runs/activity/ (5.6 MB in all).
 
 ## What is closed and what is open
 
-Closed, on the release build (r21): the full sign-off of both levels (SIGNOFF PASS, fiber and
+Closed, on the release build (r23): the full sign-off of both levels (SIGNOFF PASS, fiber and
 demod) with their records and release runs, and every own check on that layout: the clock check
-(core_clk skew 0.562 ns slow, 0.346 ns fast, against 0.7 ns; insertion 2.562 ns against
-5.1 ns), flat timing through the hierarchy (setup +0.145 ns, hold +0.048 ns), power and IR of
-both levels in all three bench runs (largest top drop 0.508% VDD at the virus run, 0.610%
+(core_clk skew 0.523 ns slow, 0.300 ns fast, against 0.7 ns; insertion 2.605 ns against
+5.1 ns), flat timing through the hierarchy (setup +0.182 ns, hold +0.050 ns), power and IR of
+both levels in all three bench runs (largest top drop 0.627% VDD at the BIST run, 0.735%
 through both levels), the layout checks (keep-out in the database and the GDS, TopMetal2
 spacing, channels, utilization) and the scan shift through every chain. On the same build: the
-hand-off views (`make views`, VIEW SDC PASS; the top's slow view within 5 ps of the flat
-netlists under its own conditions, `make views-compare` at 312e393), the activity of both
-levels, the BIST through the TAP on the final netlists (`make bist-netlist`: BIST PASS, 43
-cases, the fault-free run and four fault cases also with the slow or fast SDF, `bist_en` high
-for 10,568 core cycles), and the stricter antenna deck (`make antenna-strict`, nothing found
-at either level).
+hand-off views (`make views`, VIEW SDC PASS; the top's slow view within 8 ps of the flat
+netlists under its own conditions, `make views-compare`), the port arrivals, and the BIST
+through the TAP on the final netlists (`make bist-netlist`: BIST PASS, 43 cases, the fault-free
+run at both corners and four fault cases with SDF, `bist_en` high for 10,568 core cycles).
+
+The partition's hot spot is cleared. Its clock tree now uses buf_4 and buf_8 below a buf_16
+root with two sites of padding (flow/cts.tcl), so the five buf_16 buffers that stood at the
+VSS hot spot between the SRAM strips are gone. Its worst VSS drop at the virus run fell from
+0.215% to 0.120%, its setup slack rose by 36 ps and its clock power fell from 5.40 to 3.96 mW.
+An extra antenna round with a 30% margin after the ECO (flow/eco.tcl) mends the net that the
+kit's deck failed in the first trial (runs/r22_partition_hot_spot.rst).
 
 Open:
 
-* The partition's hot-spot grid is not in the flow. The trial of r17 (runs/r17_ir_hot_spots.rst)
-  cleared the partition's hot spot (VSS 0.208% to 0.140% at the virus run) but cost 0.13 ns of
-  its setup slack, so the requirement that hot spots be cleared without losing timing is met at
-  the top (its denser column straps are in the signed-off layout) and not in the partition.
-  Two partition-only trials after the release (runs/r22_partition_hot_spot.rst): r17's straps
-  again cost 0.17 ns (sign-off -0.025 ns); a tree of buf_4 and buf_8 below a buf_16 root, with
-  two sites of padding, moved the VSS hot spot out of the band and gained 36 ps of setup, but
-  broke the antenna rule on one net, raised the VDD worst by 0.1 mV and was not carried to the
-  top. Neither is in the flow.
-* The BIST netlist simulation's SDF is written with the kit's re-characterized cell Liberty
-  (0.1.4), not the platform's 0.1.3 that the flow and sign-off read, so its delays are about 3%
-  slower than sign-off's.
+* The top's drop rose when it was rebuilt on the new partition (VDD 0.508% to 0.627%, VSS
+  0.361% to 0.535% at their worst runs; sign-off 0.563% to 0.585% VDD), within its 1.1%. Its
+  worst tiles sit under its own buf_16 clock buffers (a column of them beside dec_b and one at
+  the core's east edge). The same tree change at the top is being tried (run r24); the top's
+  flow still builds its tree from buf_4, buf_8 and buf_16.
+* `make antenna-strict` fails the top: two nets into the output buffer SRAM's address pins read
+  206.3 and 208.6 against 200 (Metal1 to Metal3 summed, no diode). The kit's deck in sign-off
+  passes them. The SRAM's LEF has no gate area, so the router's own check cannot see them. A
+  run-time copy of the SRAM LEF with antenna gate areas would let the flow repair them.
+* The partition's `scan_en` path into its clock gates, which no sign-off mode times, reads
+  -0.914 ns at the functional period under the flow's own constraints (r21: +0.241 ns).
+* The activity files in runs/activity and the figures of the section above are r21's; `make
+  activity` was not run on r23.
 
 The RTL was frozen at a709fde. Three changes followed with their report lines in the commits:
 the TAP's busy flop (f8a8d2d, for r08's crossing check), the decimator and canceller retiming
@@ -146,11 +152,14 @@ detailed routing where the channel between fiber 2 and fiber 1 meets the east ch
 closed that channel to cells (f6e7469) and gave the top's ECO its own gate buffering and a second
 round on a fresh extraction (runs/r19_top_closure.rst); r20 trimmed the top's clock tree to the
 partitions' mean register arrival, which closed the own clock check, and fixed three ECO
-weaknesses at their causes (runs/r20_clock_skew.rst); r21 is the release build.
+weaknesses at their causes (runs/r20_clock_skew.rst); r21 is release 1.0's build. r22 tried
+two cures for the partition's hot spot, and r23 took the smaller clock buffers into the flow
+and is release 1.1's build.
 
 The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
 slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passed all 43 cases on r11's,
-r15's, r19's, r20's and r21's netlists, with `bist_en` high for 10,568 core cycles. Mutant survivors,
+r15's, r19's, r20's, r21's and r23's netlists (on r23 with SDF written from the platform's
+cell Liberty, 6995c75), with `bist_en` high for 10,568 core cycles. Mutant survivors,
 reset-window hazards found by reading and other known weaknesses are in doc/verification.rst.
 
 ## Building and testing
@@ -181,6 +190,8 @@ The partition's checks of an unconstrained endpoint, a constraint that matches n
 macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
 keep-out check on the CI database (runs/r14_ci_subset.rst).
 
+From a fresh clone of 484232b, with an empty HOME, 4 cores for the function checks and 2 flow
+threads, `.ci/run` passed in 754 s while the partition's flow of r23 ran beside it on 8 threads.
 From a fresh clone of e0fbac1, with an empty HOME, 8 cores for the function checks and 4 flow
 threads, `.ci/run` passed in 872 s while the BIST netlist simulation ran beside it on 3 threads
 (r21; commits after e0fbac1 do not touch what CI runs).
@@ -203,10 +214,10 @@ in 502 s while the BIST netlist simulation ran beside it.
 
 rebuilds both levels from RTL to GDS with their ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks of scripts/signoff. From a clean clone of c9688ea, on 8 flow threads and 4
-sign-off cores, the whole target took 2 h 39 min: the partition's flow 16 minutes and its
-sign-off 8, the top's flow 77 minutes (36 of them in detailed routing), its sign-off 30 and the
-own checks 28 (r21, with the hand-off targets running beside it for its last hour).
+the own checks of scripts/signoff. From a clean clone of 1aa63a2, on 8 flow threads and 4
+sign-off cores, the whole target took 2 h 00 min: the partition's flow 19 minutes and its
+sign-off 8, the top's flow 59 minutes (25 of them in detailed routing), its sign-off 18 and the
+own checks 16 (r23). r21's run of c9688ea took 2 h 39 min on a busier machine.
 `make antenna-strict` runs the stricter antenna deck on both GDS files (about 10 minutes each)
 and `make antenna-strict-cases` shows it failing a planted bad gate. Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
