@@ -340,8 +340,7 @@ Hand-off on the same build
       BIST PASS: 43 cases, bist_en high for 10568 core cycles
 
   The fault-free run ran at both corners with SDF, and four fault cases with the slow or fast
-  SDF; the
-  other 37 cases ran without delays.
+  SDF. The other 37 cases ran without delays.
 * ``make activity`` was not run on this build.
 
 Found on the same build
