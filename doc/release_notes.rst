@@ -54,7 +54,8 @@ Signed off in release 1.1
   port-arrivals``; doc/integration.rst gives their figures. ``make bist-netlist``
   gave BIST PASS on the final netlists: 43 cases, the fault-free run at both corners and four
   fault cases with SDF written from the platform's cell Liberty (6995c75), ``bist_en`` high
-  for 10,568 core cycles.
+  for 10,568 core cycles. ``make activity`` wrote the SAIF of both levels, now in runs/activity
+  (the BIST runs draw most: 26.21 mW in the partition, 107.92 mW at the top).
 
 Known weaknesses of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -68,8 +69,6 @@ Known weaknesses of release 1.1
   The partition passes.
 * The partition's ``scan_en`` path into its clock gates, which no sign-off mode times, reads
   -0.914 ns at the functional period under the flow's own constraints.
-* The activity files (runs/activity) are release 1.0's; ``make activity`` was not run on this
-  build.
 * The top's Liberty views leave out sign-off's parasitic scaling (about 0.14 ns on the slowest
   output at the slow corner, doc/integration.rst).
 * The port budgets count from the register nearest the mean clock arrival, which sign-off and

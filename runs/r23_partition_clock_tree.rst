@@ -341,7 +341,9 @@ Hand-off on the same build
 
   The fault-free run ran at both corners with SDF, and four fault cases with the slow or fast
   SDF. The other 37 cases ran without delays.
-* ``make activity`` was not run on this build.
+* ``make activity`` (at ab5e3f6): ``ACTIVITY PASS`` at both levels; the BIST runs draw most
+  (26.21 mW in the partition, 107.92 mW at the top). Its SAIF files replace r21's in
+  runs/activity.
 
 Found on the same build
 -----------------------

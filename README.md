@@ -82,28 +82,30 @@ sets them beside r21's on one scale.
 
 `make activity` runs each level's own bench on its final netlist and writes the SAIF of the
 virus, workload and BIST runs into build/activity/LEVEL, with power at the typical corner and
-toggle rates by unit. On r21's final netlists (release 1.0; not yet run on r23), windows as in runs/r16_virus_activity.rst:
+toggle rates by unit. On r23's final netlists (at ab5e3f6), windows as in
+runs/r16_virus_activity.rst:
 
 | Level | Run | Window | Power | Macros |
 |---|---|---|---|---|
-| fiber | virus | traffic, 16,441 cycles | 16.06 mW | 3.03 mW |
-| fiber | sustained workload | traffic, 16,441 cycles | 14.57 mW | 1.88 mW |
-| fiber | BIST, second memory test | 545 cycles | 27.67 mW | 13.90 mW |
-| demod | virus | 67,634 cycles | 110.01 mW (15.99 mW a partition) | 18.01 mW |
-| demod | sustained workload | 100,402 cycles | 104.29 mW (15.37 mW a partition) | 17.84 mW |
-| demod | parallel BIST | 10,568 cycles | 113.64 mW (15.06 mW a partition) | 36.22 mW |
+| fiber | virus | traffic, 16,441 cycles | 14.58 mW | 3.03 mW |
+| fiber | sustained workload | traffic, 16,441 cycles | 13.09 mW | 1.88 mW |
+| fiber | BIST, second memory test | 545 cycles | 26.21 mW | 13.90 mW |
+| demod | virus | 67,634 cycles | 104.14 mW (14.50 mW a partition) | 18.01 mW |
+| demod | sustained workload | 100,402 cycles | 98.48 mW (13.90 mW a partition) | 17.84 mW |
+| demod | parallel BIST | 10,568 cycles | 107.92 mW (13.61 mW a partition) | 36.22 mW |
 
 Toggle rates, in % of a unit's nets a cycle (virus, workload, BIST), from the same run: at the
-partition the mixer 38.4 / 34.3 / 33.7 and the NCO 30.3 / 32.6 / 31.0, all but the clock tree
+partition the mixer 38.4 / 34.3 / 33.7 and the NCO 30.3 / 32.7 / 31.1, all but the clock tree
 11.8 / 11.1 / 12.0; at the top the canceller 19.5 / 11.2 / 12.7, the decimator 22.7 / 19.6 /
-14.4, the output buffer 1.4 / 1.5 / 19.9, all but the clock tree 14.2 / 11.6 / 6.5
-(runs/r21_release.rst gives the table by unit).
+14.4, the output buffer 1.3 / 1.4 / 20.7, all but the clock tree 14.2 / 11.6 / 6.5. The rates
+are r21's within 0.1 points, since the RTL and the benches are the same; the power is lower
+because the partition's clock tree draws 1.5 mW less.
 
 The virus draws more than the sustained workload at both levels. Each level signs off on the
 run that draws most. The top takes the parallel BIST run (signoff/demod.toml). The partition
 takes its own bench's BIST run over the second memory test, where all three macros take one
 access a cycle (signoff/fiber.toml: 26.68 mW and 0.074% static drop in sign-off's own run on r23).
-The SAIF files of r21 are kept xz-compressed in runs/activity/ (5.6 MB in all).
+The SAIF files of r23 are kept xz-compressed in runs/activity/ (5.6 MB in all).
 
 ## What is closed and what is open
 
@@ -139,8 +141,6 @@ Open:
   run-time copy of the SRAM LEF with antenna gate areas would let the flow repair them.
 * The partition's `scan_en` path into its clock gates, which no sign-off mode times, reads
   -0.914 ns at the functional period under the flow's own constraints (r21: +0.241 ns).
-* The activity files in runs/activity and the figures of the section above are r21's; `make
-  activity` was not run on r23.
 
 The RTL was frozen at a709fde. Three changes followed with their report lines in the commits:
 the TAP's busy flop (f8a8d2d, for r08's crossing check), the decimator and canceller retiming
