@@ -518,8 +518,10 @@ of the design by another reader.
        0.535% at the worst runs), inside its 1.1%. The worst tiles sit under the top's own
        sg13g2_buf_16 clock buffers: four in one column beside dec_b, one at the core's east
        edge. The top's tree still uses buf_16.
-     - The partition's tree settings at the top, judged after routing (run r24).
-     - the own power check's top map
+     - The partition's tree settings at the top were tried (r24): drop 0.436% VDD and 0.380%
+       VSS, but setup +0.086 ns against +0.213 ns, lost to local skew in the canceller. Not in
+       the flow; the skew is to be taken back before it can go in.
+     - runs/r24_top_clock_tree.rst; the own power check's top map
      - open
    * - H6
      - note

@@ -63,6 +63,8 @@ Known weaknesses of release 1.1
 * The top's own drop rose on the rebuild (0.627% VDD and 0.535% VSS at the worst runs, against
   0.508% and 0.361% in release 1.0), inside its 1.1%. Its worst tiles sit under its own buf_16
   clock buffers beside dec_b and at the core's east edge, and the top's tree still uses them.
+  A trial with the partition's tree settings at the top (runs/r24_top_clock_tree.rst) brought
+  the drop down to 0.436% but cost 0.13 ns of the top's setup slack.
 * ``make antenna-strict`` (not part of make signoff) fails the top: two nets into the output
   buffer SRAM's address pins at ratios 206.3 and 208.6 against 200. The kit's deck in sign-off
   passes them. The SRAM LEFs carry no antenna gate area, so the flow cannot repair these nets.

@@ -365,3 +365,14 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die, 23,080 cells after synthesis
      - 1aa63a2
+   * - r24_top_clock_tree.rst
+     - demod
+     - trial: the top's tree of buf_4 and buf_8 (not in the flow), from r23's placement; top drop
+       0.627% to 0.436% VDD, setup +0.213 to +0.086 ns
+     - +0.086
+     - 0
+     - +0.091
+     - 0
+     - n/a (see record)
+     - 4.14 mm2 die
+     - 7bf0146 + trial

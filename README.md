@@ -133,8 +133,11 @@ Open:
 * The top's drop rose when it was rebuilt on the new partition (VDD 0.508% to 0.627%, VSS
   0.361% to 0.535% at their worst runs; sign-off 0.563% to 0.585% VDD), within its 1.1%. Its
   worst tiles sit under its own buf_16 clock buffers (a column of them beside dec_b and one at
-  the core's east edge). The same tree change at the top is being tried (run r24); the top's
-  flow still builds its tree from buf_4, buf_8 and buf_16.
+  the core's east edge). A trial gave the top the partition's tree settings
+  (runs/r24_top_clock_tree.rst): the top's drop fell to 0.436% VDD and 0.380% VSS, below
+  release 1.0's, but its setup slack fell from +0.213 to +0.086 ns through local skew in the
+  canceller, so it is not in the flow. The top's flow still builds its tree from buf_4, buf_8
+  and buf_16.
 * `make antenna-strict` fails the top: two nets into the output buffer SRAM's address pins read
   206.3 and 208.6 against 200 (Metal1 to Metal3 summed, no diode). The kit's deck in sign-off
   passes them. The SRAM's LEF has no gate area, so the router's own check cannot see them. A
