@@ -17,11 +17,14 @@ same picture at 2000.)
 One `make signoff` in a fresh clone with an empty `build/` built both levels from RTL to GDS in
 2 h 00 min on 8 flow threads. The top gave SIGNOFF PASS and every own check passed. The
 partition failed only its record check, because its new clock tree draws 1.5 mW less than the
-record of release 1.0. The records were taken again on that build and committed at 378f38a,
-which changes nothing else that the build reads. In the same clone at 378f38a, `make signoff`
+record of release 1.0. The records were taken again on that build and committed at 378f38a
+(tag `release-1.1`). Between 1aa63a2 and 378f38a only the records, the BIST SDF script and a
+script for the run records' tables changed, none of which make signoff reads. In the same clone
+at 378f38a, `make signoff`
 then passed at both levels (SIGNOFF PASS fiber, 31 checks; SIGNOFF PASS demod, 32 checks; OWN
 PASS), with the build up to date, and `signoff run --release` gave SIGNOFF PASS at both levels.
-signoff/pending is empty. Release 1.0 (c9688ea, run r21) is tagged `release-1.0`.
+signoff/pending is empty. Release 1.0 (c9688ea, run r21) is tagged `release-1.0`. Commits after
+378f38a change documentation, run records and the activity files only.
 doc/release_notes.rst says what is signed off and what stays weak.
 
 ## Targets and results
