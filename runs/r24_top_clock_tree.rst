@@ -3,8 +3,17 @@ r24: the top's clock tree of small buffers, a trial
 
 r23 cleared the partition's hot spot, but the top's own drop rose, and both of its worst tiles
 sat under its sg13g2_buf_16 clock buffers. This trial gave the top the partition's tree
-settings: buf_4 and buf_8 below a buf_16 root, and two sites of padding. The change is one
-line of flow/cts.tcl each (the level condition removed), and is not in the flow.
+settings: buf_4 and buf_8 below a buf_16 root, and two sites of padding. The change, against
+flow/cts.tcl of 1aa63a2, is not in the flow::
+
+    -set clock_buffer_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -if {$level eq "fiber"} {
+    -  set clock_buffer_list {sg13g2_buf_4 sg13g2_buf_8}
+    -}
+    +set clock_buffer_list {sg13g2_buf_4 sg13g2_buf_8}
+     ...
+    -set clock_buffer_padding [expr {$level eq "fiber" ? 2 : 1}]
+    +set clock_buffer_padding 2
 
 The run copied r23's build of both levels and restarted the top at its clock tree stage, on 8
 flow threads. The partition is r23's, since the change leaves its settings as they were. The
