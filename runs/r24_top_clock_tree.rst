@@ -112,8 +112,9 @@ could not treat the partition as a judged block and looked inside it. LVS stoppe
 off-grid ``metal1_pin`` shapes, all inside the kit's SRAM cells (RM_IHPSG13_1P_BLDRV,
 RSC_IHPSG13_CBUFX8, RSC_IHPSG13_WLDRVX8) of the partition's 64x64 macros, which are black boxes
 when each level is judged on its own. With the partition's sign-off in place, ``--only
-lvs,levels`` passed (LVS 13 of 13, levels 1 of 1). DRC was started again with it in place (``--only drc``); its result is
-not in this record.
+lvs,levels`` passed (LVS 13 of 13, levels 1 of 1). ``--only drc``, run again with it in place, passed
+(3 of 3, the partition a black box passed by its own run). Every check but the record
+therefore passes on the trial.
 
 Why it is not in the flow
 -------------------------
