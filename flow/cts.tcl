@@ -18,13 +18,10 @@ if {$level eq "demod"} {
   source flow/demod/clock_sinks.tcl
   set buffer_distance 200
 }
-# In the partition only the root is a buf_16: with buf_16 in the list, five of them stood within
-# 16 um of the VSS hot spot between the SRAM strips (r22); buf_4 and buf_8 spread the tree's
-# current over more, smaller buffers, and the partition gained 36 ps of setup.
-set clock_buffer_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-if {$level eq "fiber"} {
-  set clock_buffer_list {sg13g2_buf_4 sg13g2_buf_8}
-}
+# Only the root is a buf_16. With buf_16 in the list, five of them stood within 16 um of the
+# partition's VSS hot spot between the SRAM strips (r22), and four stood at the top's worst drop
+# beside dec_b (r23). buf_4 and buf_8 spread the tree's current over more, smaller buffers.
+set clock_buffer_list {sg13g2_buf_4 sg13g2_buf_8}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffer_list -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
@@ -35,17 +32,16 @@ if {$level eq "demod"} {
   source flow/demod/clock_branches.tcl
 }
 
-# Clock buffers get room on each side, so that they never abut one another; two sites in the
-# partition, where they crowd at the CORDIC and the SRAM clock pins
+# Clock buffers get two sites of room on each side, so that they crowd less at the CORDIC and
+# the SRAM clock pins
 set clock_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
     lappend clock_buffers [$inst getName]
   }
 }
-set clock_buffer_padding [expr {$level eq "fiber" ? 2 : 1}]
 set_placement_padding -instances [get_cells $clock_buffers] \
-  -left $clock_buffer_padding -right $clock_buffer_padding
+  -left 2 -right 2
 
 # At the top, the tree's buffers can land over a partition or a closed channel, far from a
 # free row
