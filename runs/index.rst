@@ -376,3 +376,14 @@ in the files named in the first column.
      - n/a (see record)
      - 4.14 mm2 die
      - 7bf0146 + trial
+   * - r25_leaf_buffer_trials.rst
+     - demod
+     - two trials: buf_16 trunk with buf_8 (a) or buf_4 (b) leaves, from r23's placement on 7
+       threads; setup +0.105 / +0.090 ns, own top drop 0.456% / 0.416% VDD; not in the flow
+     - +0.090
+     - 0
+     - +0.073
+     - 0
+     - n/a (not run)
+     - 4.14 mm2 die
+     - c56edc8 + trial
