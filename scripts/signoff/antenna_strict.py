@@ -94,11 +94,12 @@ def main():
         fail(f"no GDS {args.gds}")
     os.makedirs(args.out, exist_ok=True)
     deck = write_deck(args.out)
-    report = os.path.join(args.out, f"{args.top}_antenna.lyrdb")
+    # klayout reads a relative report path against the input's folder
+    report = os.path.abspath(os.path.join(args.out, f"{args.top}_antenna.lyrdb"))
     log = os.path.join(args.out, f"{args.top}_antenna.log")
     if os.path.exists(report):
         os.remove(report)
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
     try:
         with open(log, "w") as f:
