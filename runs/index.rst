@@ -387,3 +387,15 @@ in the files named in the first column.
      - n/a (not run)
      - 4.14 mm2 die
      - c56edc8 + trial
+   * - r26_release_1_2.rst
+     - both
+     - the top's tree of buf_4 and buf_8 with two sites of padding in the flow; make signoff from
+       an empty build/ at 75fa517 (partition SIGNOFF PASS, top only off its old record, OWN
+       PASS), new top record at 72f5c26; top drop 0.627% to 0.436% VDD, setup +0.086 ns
+     - +0.086
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 4.14 mm2 die, 23,080 cells after synthesis
+     - 75fa517

@@ -85,7 +85,8 @@ Decision
 
 Every variant meets timing in every mode and corner and lowers the top's drop. The flow takes
 r24's settings, the same at both levels (75fa517), because they move the worst tile off the
-clock buffer column and the release build then repeats r24 at 8 flow threads. r25b's buf_4
+clock buffer column, and a build from r23's placement on 8 flow threads repeats r24 exactly
+(r26 did, byte for byte). r25b's buf_4
 leaves gave the lowest drop, and are the next step if the top needs more room under its 1.1%.
 
 Not run
