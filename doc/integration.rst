@@ -1,8 +1,8 @@
 Pachanga-DEMOD integration notes
 ================================
 
-The figures below come from run r23 (runs/r23_partition_clock_tree.rst), in which one ``make
-signoff`` built both levels from an empty ``build/`` at 1aa63a2. They are read from its sign-off
+The figures below come from run r26 (runs/r26_release_1_2.rst), in which one ``make signoff``
+built both levels from an empty ``build/`` at 75fa517. They are read from its sign-off
 records, its own checks, and ``make views``, ``make views-compare`` and ``make port-arrivals`` on
 its final databases. Where a figure still comes from release 1.0 (run r21,
 runs/r21_release.rst), the text says so.
@@ -11,7 +11,7 @@ runs/r21_release.rst), the text says so.
 ``demod`` is a hard block that demodulates the four fibers of the seismic-array interrogator. It
 takes the four ADC buses on its west edge, sends the phase stream from its east edge, and has its
 register port, TAP, scan ports, clocks and resets on its south edge. The outline is a 3:2
-rectangle, 2,491.65 x 1,661.10 um in the final layout of run r23. ``make views`` writes the
+rectangle, 2,491.65 x 1,661.10 um in the final layout of run r26. ``make views`` writes the
 views that the chip needs (section Views). The ports, registers and their rules are given in
 Pachanga-DEMOD interface.
 
@@ -39,12 +39,12 @@ Clocks
 The three clocks are mutually asynchronous, and the block synchronizes every crossing between
 them, so the chip need not relate their phases. Inside the block, clock insertion is at most
 5.1 ns (2.3 ns from the top's pin to the partition pins and 2.8 ns inside a partition), and the
-skew over all registers of all levels is at most 0.7 ns. In r23 the own clock check measures
-2.605 ns of insertion at the slow corner (0.895 ns to the partition pins, 1.631 ns inside) and
-1.210 ns at the fast one, with 0.523 ns and 0.300 ns of skew.
+skew over all registers of all levels is at most 0.7 ns. In r26 the own clock check measures
+2.740 ns of insertion at the slow corner (1.007 ns to the partition pins, 1.648 ns inside) and
+1.231 ns at the fast one, with 0.539 ns and 0.272 ns of skew.
 
-The clock pins load the chip's clock nets with 142.6 fF (``core_clk``), 12.1 fF (``reg_clk``)
-and 31.5 fF (``tck``) at the slow corner, as the Liberty views of r23 give them, wire included.
+The clock pins load the chip's clock nets with 140.9 fF (``core_clk``), 11.8 fF (``reg_clk``)
+and 26.4 fF (``tck``) at the slow corner, as the Liberty views of r26 give them, wire included.
 
 Pins
 ----
@@ -172,8 +172,8 @@ flop clocked 5.1 ns late could launch.
 The table gives, for each port group and corner, the mean arrival and the span of clock arrivals
 at the group's port registers (the first register behind an input and the last one ahead of an
 output), in the functional mode. The last column is the largest distance of a port register from
-the mean. The means are the figures of the sign-off run of the routed top (r23), and the
-spans come from ``make port-arrivals`` (at 1aa63a2, with the cell Liberty that sign-off reads)
+the mean. The means are the figures of the sign-off run of the routed top (r26), and the
+spans come from ``make port-arrivals`` (at 75fa517, with the cell Liberty that sign-off reads)
 on that run's netlists and parasitics. An arrival is the
 midpoint of the earliest and latest arrival with the 5% derates, counted from the clock edge at
 the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners are slow (1.08 V,
@@ -192,75 +192,75 @@ the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners ar
    * - sample buses
      - ``core_clk``
      - slow
-     - 2.238
-     - 2.092 to 2.118
-     - 0.146
+     - 2.380
+     - 2.186 to 2.227
+     - 0.194
    * - 
      - 
      - typical
-     - 1.437
-     - 1.353 to 1.376
-     - 0.084
-   * - 
-     - 
-     - fast
-     - 0.993
-     - 0.936 to 0.957
-     - 0.057
-   * - phase stream
-     - ``core_clk``
-     - slow
-     - 2.238
-     - 2.162 to 2.392
-     - 0.154
-   * - 
-     - 
-     - typical
-     - 1.437
-     - 1.403 to 1.568
+     - 1.520
+     - 1.389 to 1.417
      - 0.131
    * - 
      - 
      - fast
-     - 0.993
-     - 0.978 to 1.106
-     - 0.113
+     - 1.038
+     - 0.941 to 0.962
+     - 0.097
+   * - phase stream
+     - ``core_clk``
+     - slow
+     - 2.380
+     - 2.338 to 2.595
+     - 0.215
+   * - 
+     - 
+     - typical
+     - 1.520
+     - 1.508 to 1.682
+     - 0.162
+   * - 
+     - 
+     - fast
+     - 1.038
+     - 1.035 to 1.160
+     - 0.122
    * - register port
      - ``reg_clk``
      - slow
-     - 0.645
-     - 0.632 to 0.651
-     - 0.013
+     - 0.647
+     - 0.642 to 0.652
+     - 0.005
    * - 
      - 
      - typical
      - 0.408
-     - 0.395 to 0.414
-     - 0.013
+     - 0.401 to 0.414
+     - 0.007
    * - 
      - 
      - fast
-     - 0.274
-     - 0.262 to 0.281
-     - 0.012
+     - 0.273
+     - 0.267 to 0.280
+     - 0.007
    * - TAP
      - ``tck``
      - slow
-     - 0.685
-     - 0.679 to 0.765
-     - 0.080
+     - 0.673
+     - 0.666 to 0.756
+     - 0.083
    * - 
      - 
      - typical
-     - 0.430
-     - 0.425 to 0.487
-     - 0.057
+     - 0.424
+     - 0.419 to 0.482
+     - 0.058
    * - 
      - 
      - fast
-     - 0.286
-     - 0.282 to 0.323
-     - 0.037
+     - 0.283
+     - 0.279 to 0.321
+     - 0.038
 
 .. list-table::
    :header-rows: 1
@@ -412,15 +412,15 @@ apart (the kit's rule TM2.bR).
 
 The block's static IR drop at virus power, counted from the taps, is at most 0.5% inside a
 partition and 1.1% in the top, 1.6% in all, which is 2% at 1.25 times virus power. The chip's
-drop up to the taps comes on top of this. On the final netlists of r23 at the typical corner,
-the block draws 104.1 mW in the virus run, 98.5 mW in the sustained workload and 107.9 mW in
-the parallel BIST run (own power check), so 130.2 mW, 123.1 mW and 134.9 mW at 1.25 times. The
-top then drops 0.616% / 0.505% (VDD / VSS) at the virus run and 0.627% / 0.535% at the BIST
-run, a partition 0.107% / 0.120% at the virus run, and both levels together 0.735% / 0.654% at
-their worst runs and 0.918% / 0.818% at 1.25 times (runs/r23_partition_clock_tree.rst). Of the
-2% at 1.25 times, the top thus takes at most 0.78% and a partition 0.15%. Sign-off's own run
-reads 0.585% / 0.514% for the top at the BIST run (114.5 mW) and 0.074% / 0.061% for the
-partition at its own bench's BIST window.
+drop up to the taps comes on top of this. On the final netlists of r26 at the typical corner,
+the block draws 99.13 mW in the virus run, 93.45 mW in the sustained workload and 102.80 mW in
+the parallel BIST run (own power check), so 123.91 mW, 116.81 mW and 128.50 mW at 1.25 times.
+The top then drops 0.424% / 0.365% (VDD / VSS) at the virus run and 0.436% / 0.380% at the BIST
+run, a partition 0.107% / 0.120% at the virus run, and both levels together 0.543% / 0.500% at
+their worst runs and 0.679% / 0.625% at 1.25 times (runs/r26_release_1_2.rst). Sign-off's own
+run reads 0.511% / 0.476% for the top at the BIST run (109.42 mW) and 0.074% / 0.061% for the
+partition at its own bench's BIST window. The top's figure from sign-off is the larger one, so of
+the 2% at 1.25 times the top takes at most 0.64% and a partition 0.15%.
 
 Views
 -----
@@ -429,7 +429,7 @@ Views
 ``build/views/demod`` and ``build/views/fiber``. Every view is made from the level's final
 database (``build/LEVEL/final.odb`` with its netlist, extraction and GDS), so it is redone when
 that database changes. The views are build products and are not committed. The figures in this
-section come from views built on the final databases of run r23.
+section come from views built on the final databases of run r26.
 
 .. list-table::
    :header-rows: 1
@@ -489,29 +489,29 @@ the last the functional constraints and parasitics as signed off.
      - Flat, view's conditions (ns)
      - Flat, sign-off parasitics (ns)
      - Flat, as signed off (ns)
-   * - ``adc1_data[6]`` setup to ``core_clk``
-     - 0.796
-     - 0.803
-     - 0.784
-     - 0.993
+   * - ``adc2_data[2]`` setup to ``core_clk``
+     - 1.111
+     - 1.117
+     - 1.058
+     - 1.293
    * - ``reg_req`` setup to ``reg_clk``
-     - 0.484
-     - 0.484
-     - 0.488
-     - 0.754
+     - 0.462
+     - 0.462
+     - 0.463
+     - 0.729
    * - ``core_clk`` to ``phase_data[16]``
-     - 3.332
-     - 3.340
-     - 3.478
-     - 3.946
+     - 3.285
+     - 3.291
+     - 3.421
+     - 3.880
    * - ``tck`` falling to ``tdo``
-     - 1.327
-     - 1.331
-     - 1.352
-     - 1.487
+     - 1.334
+     - 1.337
+     - 1.359
+     - 1.485
 
-``adc1_data[6]`` and ``phase_data[16]`` are the bits with the largest figures in the view. Under
-the same conditions the view agrees with the flat netlists within 8 ps. Until 312e393 the
+``adc2_data[2]`` and ``phase_data[16]`` are the bits with the largest figures in the view. Under
+the same conditions the view agrees with the flat netlists within 7 ps. Until 312e393 the
 comparison read the kit's re-characterized cell Liberty (0.1.4), and with it the flat figures on
 r21's databases came out 15 to 30 ps larger. The views, the flow and sign-off all read the
 platform's 0.1.3. The sign-off parasitics move the figures by up to 0.14 ns
@@ -527,7 +527,7 @@ Scan and test mode
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``: chains 4f to 4f + 3 run through
 ``u_fiber<f>`` and chains 16 to 19 through the top's own flops. Shift runs at 25 MHz on
-``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r23) chains 0 to
+``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r26) chains 0 to
 15 hold 351 or 352 flops each (even chains 351, odd 352), and chains 16 to 19 hold 600, 601, 601
 and 601 flops; chain 19 has two flops on the falling edge, so it shifts in 600 cycles.
 
