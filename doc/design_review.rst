@@ -505,11 +505,13 @@ of the design by another reader.
    * - H4
      - serious
      - ``make antenna-strict`` on r23's top finds two nets into the output buffer SRAM's address
-       pins at ratios 206.3 and 208.6 (Metal1 to Metal3 summed, no diode). The kit's deck passes
-       them. The SRAM LEFs carry no antenna gate area, so no check of the flow sees these gates,
-       and r21 passed only because its routing happened to stay short.
-     - A run-time copy of each SRAM LEF with an antenna gate area on its inputs, so that the
-       flow's repair covers them.
+       pins at ratios 206.3 and 208.6 (Metal1 to Metal3 summed, no diode), and on r26's top six
+       nets into all four top SRAMs at 200.2 to 237.6. The kit's deck passes them. The SRAM LEFs
+       do carry gate areas (0.20085 um2 an input), and OpenROAD's ``check_antennas`` reads up to
+       310.5 on such a net, but it credits the driver's diffusion to every gate of the net
+       (required ratio 96,852), so the flow's repair never sees them.
+     - A diode beside each SRAM input, placed by the flow without waiting for its check, as the
+       top already does at the partitions' pins.
      - ``make antenna-strict``
      - open
    * - H5
@@ -517,12 +519,14 @@ of the design by another reader.
      - Rebuilt on r23's partition, the top's own drop rose (VDD 0.508% to 0.627%, VSS 0.361% to
        0.535% at the worst runs), inside its 1.1%. The worst tiles sit under the top's own
        sg13g2_buf_16 clock buffers: four in one column beside dec_b, one at the core's east
-       edge. The top's tree still uses buf_16.
-     - The partition's tree settings at the top were tried (r24): drop 0.436% VDD and 0.380%
-       VSS, but setup +0.086 ns against +0.213 ns, lost to local skew in the canceller. Not in
-       the flow; the skew is to be taken back before it can go in.
-     - runs/r24_top_clock_tree.rst; the own power check's top map
-     - open
+       edge.
+     - The top takes the partition's tree settings, buf_4 and buf_8 below a buf_16 root with two
+       sites of padding (75fa517). Keeping buf_16 in the trunk (r25) did not give the setup
+       back, as the top's worst paths trade places by about 0.1 ns from tree to tree. In r26
+       the top drops 0.436% VDD and 0.380% VSS, its worst tiles are off the buffer column, and
+       setup is met at +0.086 ns (against +0.213 ns in r23).
+     - runs/r24_top_clock_tree.rst, runs/r25_leaf_buffer_trials.rst, runs/r26_release_1_2.rst
+     - closed, with 0.13 ns less setup slack at the top
    * - H6
      - note
      - The partition's ``scan_en`` path into its clock gates reads -0.914 ns at the functional

@@ -1,6 +1,82 @@
 Pachanga-DEMOD release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit 75fa517 (run r26, runs/r26_release_1_2.rst). Its flow
+differs from release 1.1 in one place. The top's clock tree now takes the partition's
+settings, buf_4 and buf_8 below a buf_16 root with two sites of padding, which moves the top's
+worst drop off its column of buf_16 clock buffers beside dec_b. In a fresh clone with an empty
+``build/``, one ``make signoff`` built both levels from RTL to GDS and gave::
+
+    fiber_build: passed
+    fiber_signoff: SIGNOFF PASS fiber: 31 passed; not applicable: frozen, rebuilt, levels
+    demod_build: passed
+    demod_signoff: SIGNOFF FAIL demod (not signed off): 31 passed; failed: record; not applicable: frozen, rebuilt
+    own: OWN PASS: own-clock own-flat-timing own-layout own-scan own-power
+
+The top missed only its record, whose power (114.55 mW) and cell area were release 1.1's.
+The top's record was taken again on that build (``signoff run --record``, SIGNOFF PASS, in a
+clean clone of 75fa517) and committed at 72f5c26, which changes nothing that the build reads.
+At 944bcbb, which adds only a fix to the stricter antenna script, ``signoff run
+signoff/fiber.toml --release`` and ``signoff run signoff/demod.toml --release`` both gave
+SIGNOFF PASS on the same build (fiber 31 checks, demod 32, records 18 of 18 and 20 of 20).
+The tag ``release-1.2`` is on 944bcbb. signoff/pending is empty.
+
+Signed off in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``fiber``: unchanged from release 1.1 (its final database is byte for byte r23's). Setup
+  +0.182 ns, hold +0.054 ns, 26.68 mW at its BIST window, static drop 0.074% (VDD) and 0.061%
+  (VSS), 16,983 cells after synthesis, 600,380 um2.
+* ``demod``: setup +0.086 ns (func and bist, slow corner, canceller ``change_ratio[2]`` to
+  ``estimate_product[30]``), hold +0.091 ns (shift, fast corner, the TAP's ``ready`` to the BIST
+  controller's synchronizer), 109.42 mW at the parallel BIST run, static drop 0.511% (VDD) and
+  0.476% (VSS), core_clk port skew 0.216 ns at the slow corner, 4,138,900 um2 with its four
+  partitions and 16 SRAMs.
+* Own checks on that build: core_clk skew over all registers of both levels 0.539 ns slow in
+  every mode and 0.272 ns fast (limit 0.7 ns), insertion 2.740 ns (limit 5.1 ns); flat timing
+  through the hierarchy +0.086 ns setup and +0.047 ns hold; keep-out clear in the database and
+  the GDS, TM2.bR spacing met; every scan chain shifts; static drop of the top 0.436% (VDD) and
+  0.380% (VSS) at its worst run, through both levels 0.543% and 0.500%, 0.679% and 0.625% at
+  1.25 times (limit 2%).
+* On the same build: ``make views`` (VIEW SDC PASS), ``make views-compare`` (the top's slow
+  Liberty view within 7 ps of the flat netlists under the same conditions) and ``make
+  port-arrivals``; doc/integration.rst gives their figures. ``make bist-netlist``
+  gave BIST PASS on the final netlists: 43 cases, the fault-free run at both corners and four
+  fault cases with SDF, ``bist_en`` high for 10,568 core cycles. ``make activity``
+  wrote the SAIF of both levels, now in runs/activity (the BIST runs draw most: 26.21 mW in the
+  partition, 102.80 mW at the top).
+
+Open in release 1.2 (signoff/pending)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing: signoff/pending is empty.
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's setup slack is +0.086 ns, against +0.213 ns in release 1.1. The smaller clock
+  buffers leave two trunk branches 0.35 ns apart across the canceller. Trials that kept buf_16
+  in the trunk recovered at most 0.02 ns (runs/r25_leaf_buffer_trials.rst).
+* ``make antenna-strict`` (not part of make signoff) fails the top: six nets into the inputs of
+  the four top SRAMs at cumulative ratios of 200.2 to 237.6 against 200, with no diode. The
+  kit's deck in sign-off passes them, and the flow's check and repair do not flag them, because
+  they credit the driving cell's diffusion to every gate of the net. The partition passes.
+* The partition's ``scan_en`` path into its clock gates, which no sign-off mode times, reads
+  -0.914 ns at the functional period under the flow's own constraints.
+* The top's Liberty views leave out sign-off's parasitic scaling (about 0.14 ns on the slowest
+  output at the slow corner, doc/integration.rst).
+* The port budgets count from the register nearest the mean clock arrival, which sign-off and
+  the own flat check pick apart. The top's ECO allows for both (flow/demod/port_hold.tcl), with
+  30 ps of margin.
+* The top's sign-off counts each partition at 15.2 mW (from r11's own check); r26's own check
+  reads 13.61 mW in the same BIST run, so the figure is pessimistic.
+* Mutant survivors and the other weaknesses of the verification are listed in
+  doc/verification.rst.
+
+
 Release 1.1
 -----------
 
