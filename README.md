@@ -10,82 +10,83 @@ interferometer, decimates each sensor by 32 with a triangular window and streams
 
 ![demod routed: four partitions stacked on the west, the top column east, keep-out north-east](runs/images/demod_route_small.png)
 
-(r23's routed top, drawn by flow/route_image.py at 800 pixels; runs/images/demod_route.png is the
+(r26's routed top, drawn by flow/route_image.py at 800 pixels; runs/images/demod_route.png is the
 same picture at 2000.)
 
-**Release 1.1** is the build of commit **1aa63a2** (run r23, runs/r23_partition_clock_tree.rst).
+**Release 1.2** is the build of commit **75fa517** (run r26, runs/r26_release_1_2.rst).
 One `make signoff` in a fresh clone with an empty `build/` built both levels from RTL to GDS in
-2 h 00 min on 8 flow threads. The top gave SIGNOFF PASS and every own check passed. The
-partition failed only its record check, because its new clock tree draws 1.5 mW less than the
-record of release 1.0. The records were taken again on that build and committed at 378f38a
-(tag `release-1.1`). Between 1aa63a2 and 378f38a only the records, the BIST SDF script and a
-script for the run records' tables changed, none of which make signoff reads. In the same clone
-at 378f38a, `make signoff`
-then passed at both levels (SIGNOFF PASS fiber, 31 checks; SIGNOFF PASS demod, 32 checks; OWN
-PASS), with the build up to date, and `signoff run --release` gave SIGNOFF PASS at both levels.
-signoff/pending is empty. Release 1.0 (c9688ea, run r21) is tagged `release-1.0`. Commits after
-378f38a change documentation, run records and the activity files only.
+2 h 02 min on 8 flow threads. The partition gave SIGNOFF PASS and every own check passed. The
+top failed only its record check, because its new clock tree of smaller buffers draws 5.1 mW
+less than the record of release 1.1. The top's record was taken again on that build and
+committed at 72f5c26, which changes nothing that the build reads. At 944bcbb (tag
+`release-1.2`, adding only a fix to the stricter antenna script) `signoff run --release` gave
+SIGNOFF PASS at both levels on the same build (fiber 31 checks, demod 32). signoff/pending is
+empty. Commits after 944bcbb change documentation and run records only.
+Release 1.1 (1aa63a2, run r23) is tagged `release-1.1` and release 1.0 (c9688ea, run r21)
+`release-1.0`.
 doc/release_notes.rst says what is signed off and what stays weak.
 
 ## Targets and results
 
-Every figure marked r23 is from the release build (1aa63a2, runs/r23_partition_clock_tree.rst):
-the sign-off runs and records on that build, their `figures:` lines and report.json, and
-`make own` in its make signoff. r15 figures are from commit 273b68c, whose netlist the later
+Every figure marked r26 is from the release build (75fa517, runs/r26_release_1_2.rst): the
+sign-off runs and records on that build, their `figures:` lines and report.json, and `make own`
+in its make signoff. The partition's database is byte for byte r23's, so its figures are r23's
+too. r15 figures are from commit 273b68c, whose netlist the later
 clean runs rebuilt unchanged.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r23 (bench) |
-| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r23 (bench) |
-| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r23 (bench) |
-| Partition size | about 16,000 cells | 16,983 cells after synthesis, 15,864 in the layout, buffers and ties aside (sign-off counts) | r23 |
-| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off counts) | r23 |
-| Partition starting utilization | 53% | 53.0% at the floorplan (r15); 52.9% with the hold cells in the own layout check, 61.1% finished | r15, r23 |
-| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r23 |
-| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r23 |
-| Channels | at most 30 um | 29.82 um (29.76 um to the west edge and the top column) | r23 (own layout check) |
-| Partition setup / hold, every mode and corner | met | +0.182 ns (CORDIC stage 0 to stage 1) / +0.054 ns (cfg_addr_in[3] to the config SRAM) | r23 |
-| Top setup, slow corner | met | +0.213 ns (func and bist; canceller serve_slot to time_product[20]) | r23 |
-| Top hold, every mode and corner | met | +0.079 ns worst (fast corner, decimator restart_line[9] to dec_b's A_DIN[46]) | r23 |
-| Flat timing through the hierarchy | met | setup +0.182 ns, hold +0.050 ns | r23 (own flat check) |
-| Clock insertion through the hierarchy | at most 5.1 ns | 2.605 ns slow (the same in shift), 1.210 ns fast (0.895 ns to the partition pins, 1.631 ns inside at slow) | r23 (own clock check) |
-| Clock skew over all registers of all levels | at most 0.7 ns | 0.523 ns slow in func, shift and bist; 0.300 ns fast | r23 (own clock check) |
-| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.074% VDD and 0.061% VSS at its BIST window (26.68 mW), top 0.585% VDD and 0.514% VSS at the BIST run (114.55 mW, partitions at 15.2 mW each); both fed as in sign-off | r23 |
-| IR through both levels | 2% at 1.25 times | 0.918% VDD, 0.818% VSS | r23 (own power check) |
-| DRC, LVS, antenna, routing | clean | clean at both levels in sign-off; the stricter antenna deck passes the partition and finds two nets at ratios 206 and 209 at the top (see Open) | r23 |
-| Electrical (slew, load, fanout) | clean | clean at both levels | r23 |
-| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r23 |
-| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r23 |
-| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r23 |
+| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r26 (bench) |
+| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r26 (bench) |
+| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r26 (bench) |
+| Partition size | about 16,000 cells | 16,983 cells after synthesis, 15,864 in the layout, buffers and ties aside (sign-off counts) | r26 |
+| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off counts) | r26 |
+| Partition starting utilization | 53% | 53.0% at the floorplan (r15); 52.9% with the hold cells in the own layout check, 61.1% finished | r15, r26 |
+| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r26 |
+| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r26 |
+| Channels | at most 30 um | 29.82 um (29.76 um to the west edge and the top column) | r26 (own layout check) |
+| Partition setup / hold, every mode and corner | met | +0.182 ns (CORDIC stage 0 to stage 1) / +0.054 ns (cfg_addr_in[3] to the config SRAM) | r26 |
+| Top setup, slow corner | met | +0.086 ns (func and bist; canceller change_ratio[2] to estimate_product[30]) | r26 |
+| Top hold, every mode and corner | met | +0.091 ns worst (shift, fast corner, TAP ready to the BIST controller's synchronizer) | r26 |
+| Flat timing through the hierarchy | met | setup +0.086 ns, hold +0.047 ns | r26 (own flat check) |
+| Clock insertion through the hierarchy | at most 5.1 ns | 2.740 ns slow (the same in shift), 1.231 ns fast (1.007 ns to the partition pins, 1.648 ns inside at slow) | r26 (own clock check) |
+| Clock skew over all registers of all levels | at most 0.7 ns | 0.539 ns slow in func, shift and bist; 0.272 ns fast | r26 (own clock check) |
+| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.074% VDD and 0.061% VSS at its BIST window (26.68 mW), top 0.511% VDD and 0.476% VSS at the BIST run (109.42 mW, partitions at 15.2 mW each); both fed as in sign-off | r26 |
+| IR through both levels | 2% at 1.25 times | 0.679% VDD, 0.625% VSS | r26 (own power check) |
+| DRC, LVS, antenna, routing | clean | clean at both levels in sign-off; the stricter antenna deck passes the partition and finds six nets into the top's SRAM inputs at cumulative ratios of 200.2 to 237.6 (see Open) | r26 |
+| Electrical (slew, load, fanout) | clean | clean at both levels | r26 |
+| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r26 |
+| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r26 |
+| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r26 |
 | CI time | about 20 minutes | 754 s from a fresh clone of 484232b with an empty HOME (4 cores for the function checks, 2 flow threads, the partition's flow beside it) | r23 |
 
 ### Power of the three bench runs
 
-Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r23's final netlists
-and their extraction, over each run's own window (own power check, r23). The parallel BIST run
+Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r26's final netlists
+and their extraction, over each run's own window (own power check, r26). The parallel BIST run
 draws most, so the top's sign-off takes its power and IR from that run, with each partition at
-15.2 mW (signoff/demod.toml, from r11's own check; r23 reads 13.61 mW). The partitions draw most
+15.2 mW (signoff/demod.toml, from r11's own check; r26 reads 13.61 mW). The partitions draw most
 in the virus run.
 
 | Run | Window | Total | Top | Each partition | Top SRAMs | IR, top (VDD / VSS) | IR, partition (VDD / VSS) |
 |---|---|---|---|---|---|---|---|
-| virus | 181.9 to 689.1 us | 104.1 mW | 46.1 mW | 14.5 mW | 18.0 mW | 0.616% / 0.505% | 0.107% / 0.120% |
-| sustained workload | 181.9 to 934.9 us | 98.5 mW | 42.9 mW | 13.9 mW | 17.8 mW | 0.593% / 0.492% | 0.107% / 0.111% |
-| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 107.9 mW | 53.5 mW | 13.6 mW | 36.2 mW | 0.627% / 0.535% | 0.107% / 0.112% |
+| virus | 181.9 to 689.1 us | 99.1 mW | 41.1 mW | 14.5 mW | 18.0 mW | 0.424% / 0.365% | 0.107% / 0.120% |
+| sustained workload | 181.9 to 934.9 us | 93.5 mW | 37.9 mW | 13.9 mW | 17.8 mW | 0.404% / 0.353% | 0.107% / 0.111% |
+| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 102.8 mW | 48.4 mW | 13.6 mW | 36.2 mW | 0.436% / 0.380% | 0.107% / 0.112% |
 
-Both levels together drop 0.735% (VDD) and 0.654% (VSS) at their worst runs, and 0.918% and
-0.818% at 1.25 times, against 2%. Sign-off's own figures are 0.585% (VDD) and 0.514% (VSS) for
-the top at the BIST run (114.55 mW, r23; worst at clkbuf_leaf_75 beside dec_b and at a diode
-beside it) and 0.074% (VDD) and 0.061% (VSS) for the partition at its own bench's BIST window
-(26.68 mW, r23). The maps are in runs/images/ir_*.png, and runs/r23_partition_clock_tree.rst
-sets them beside r21's on one scale.
+Both levels together drop 0.543% (VDD) and 0.500% (VSS) at their worst runs, and 0.679% and
+0.625% at 1.25 times, against 2%. Sign-off's own figures are 0.511% (VDD) and 0.476% (VSS) for
+the top at the BIST run (109.42 mW, r26; worst at a hold buffer beside dec_b and at a placement
+buffer west of it) and 0.074% (VDD) and 0.061% (VSS) for the partition at its own bench's BIST
+window (26.68 mW). The maps are in runs/images/ir_*.png. runs/r26_release_1_2.rst sets the top's
+beside r23's on one scale, and runs/r23_partition_clock_tree.rst does the same for the
+partition's against r21's.
 
 ### Activity of both levels
 
 `make activity` runs each level's own bench on its final netlist and writes the SAIF of the
 virus, workload and BIST runs into build/activity/LEVEL, with power at the typical corner and
-toggle rates by unit. On r23's final netlists (at ab5e3f6), windows as in
+toggle rates by unit. On r26's final netlists (at 75fa517), windows as in
 runs/r16_virus_activity.rst:
 
 | Level | Run | Window | Power | Macros |
@@ -93,58 +94,61 @@ runs/r16_virus_activity.rst:
 | fiber | virus | traffic, 16,441 cycles | 14.58 mW | 3.03 mW |
 | fiber | sustained workload | traffic, 16,441 cycles | 13.09 mW | 1.88 mW |
 | fiber | BIST, second memory test | 545 cycles | 26.21 mW | 13.90 mW |
-| demod | virus | 67,634 cycles | 104.14 mW (14.50 mW a partition) | 18.01 mW |
-| demod | sustained workload | 100,402 cycles | 98.48 mW (13.90 mW a partition) | 17.84 mW |
-| demod | parallel BIST | 10,568 cycles | 107.92 mW (13.61 mW a partition) | 36.22 mW |
+| demod | virus | 67,634 cycles | 99.13 mW (14.50 mW a partition) | 18.01 mW |
+| demod | sustained workload | 100,402 cycles | 93.45 mW (13.90 mW a partition) | 17.84 mW |
+| demod | parallel BIST | 10,568 cycles | 102.80 mW (13.61 mW a partition) | 36.22 mW |
 
 Toggle rates, in % of a unit's nets a cycle (virus, workload, BIST), from the same run: at the
 partition the mixer 38.4 / 34.3 / 33.7 and the NCO 30.3 / 32.7 / 31.1, all but the clock tree
-11.8 / 11.1 / 12.0; at the top the canceller 19.5 / 11.2 / 12.7, the decimator 22.7 / 19.6 /
+11.8 / 11.1 / 12.0; at the top the canceller 19.5 / 11.2 / 12.7, the decimator 22.6 / 19.5 /
 14.4, the output buffer 1.3 / 1.4 / 20.7, all but the clock tree 14.2 / 11.6 / 6.5. The rates
-are r21's within 0.1 points, since the RTL and the benches are the same; the power is lower
-because the partition's clock tree draws 1.5 mW less.
+are r23's within 0.1 points, since the RTL and the benches are the same. The top draws about
+5 mW less than in r23 because its clock tree is built from smaller buffers.
 
 The virus draws more than the sustained workload at both levels. Each level signs off on the
 run that draws most. The top takes the parallel BIST run (signoff/demod.toml). The partition
 takes its own bench's BIST run over the second memory test, where all three macros take one
-access a cycle (signoff/fiber.toml: 26.68 mW and 0.074% static drop in sign-off's own run on r23).
-The SAIF files of r23 are kept xz-compressed in runs/activity/ (5.6 MB in all).
+access a cycle (signoff/fiber.toml: 26.68 mW and 0.074% static drop in sign-off's own run on r26).
+The SAIF files of r26 are kept xz-compressed in runs/activity/ (5.6 MB in all).
 
 ## What is closed and what is open
 
-Closed, on the release build (r23): the full sign-off of both levels (SIGNOFF PASS, fiber and
+Closed, on the release build (r26): the full sign-off of both levels (SIGNOFF PASS, fiber and
 demod) with their records and release runs, and every own check on that layout: the clock check
-(core_clk skew 0.523 ns slow, 0.300 ns fast, against 0.7 ns; insertion 2.605 ns against
-5.1 ns), flat timing through the hierarchy (setup +0.182 ns, hold +0.050 ns), power and IR of
-both levels in all three bench runs (largest top drop 0.627% VDD at the BIST run, 0.735%
+(core_clk skew 0.539 ns slow, 0.272 ns fast, against 0.7 ns; insertion 2.740 ns against
+5.1 ns), flat timing through the hierarchy (setup +0.086 ns, hold +0.047 ns), power and IR of
+both levels in all three bench runs (largest top drop 0.436% VDD at the BIST run, 0.543%
 through both levels), the layout checks (keep-out in the database and the GDS, TopMetal2
 spacing, channels, utilization) and the scan shift through every chain. On the same build: the
-hand-off views (`make views`, VIEW SDC PASS; the top's slow view within 8 ps of the flat
+hand-off views (`make views`, VIEW SDC PASS; the top's slow view within 7 ps of the flat
 netlists under its own conditions, `make views-compare`), the port arrivals, and the BIST
 through the TAP on the final netlists (`make bist-netlist`: BIST PASS, 43 cases, the fault-free
 run at both corners and four fault cases with SDF, `bist_en` high for 10,568 core cycles).
 
-The partition's hot spot is cleared. Its clock tree now uses buf_4 and buf_8 below a buf_16
-root with two sites of padding (flow/cts.tcl), so the five buf_16 buffers that stood at the
-VSS hot spot between the SRAM strips are gone. Its worst VSS drop at the virus run fell from
-0.215% to 0.120%, its setup slack rose by 36 ps and its clock power fell from 5.40 to 3.96 mW.
-An extra antenna round with a 30% margin after the ECO (flow/eco.tcl) mends the net that the
-kit's deck failed in the first trial (runs/r22_partition_hot_spot.rst).
+The hot spots of both levels are cleared by spreading the clock current. Both clock trees now
+use buf_4 and buf_8 below a buf_16 root with two sites of padding (flow/cts.tcl). In the
+partition (r23) the five buf_16 buffers at the VSS hot spot between the SRAM strips are gone,
+its worst VSS drop at the virus run fell from 0.215% to 0.120%, and its setup slack rose by
+36 ps. At the top (r26) the worst tiles left the column of buf_16 buffers beside dec_b, and its
+drop at the BIST run fell from 0.627% to 0.436% (VDD) and from 0.535% to 0.380% (VSS). The top
+paid 0.13 ns of setup slack for it (+0.213 to +0.086 ns, still met in every mode and corner),
+and two trials that kept buf_16 in the trunk gave back at most 0.02 ns
+(runs/r25_leaf_buffer_trials.rst). An extra antenna round with a 30% margin after the ECO
+(flow/eco.tcl) mends the net that the kit's deck failed in the partition's first trial
+(runs/r22_partition_hot_spot.rst). The grids keep the straps that earlier runs placed by query
+at the SRAMs and the top's east edge.
 
 Open:
 
-* The top's drop rose when it was rebuilt on the new partition (VDD 0.508% to 0.627%, VSS
-  0.361% to 0.535% at their worst runs; sign-off 0.563% to 0.585% VDD), within its 1.1%. Its
-  worst tiles sit under its own buf_16 clock buffers (a column of them beside dec_b and one at
-  the core's east edge). A trial gave the top the partition's tree settings
-  (runs/r24_top_clock_tree.rst): the top's drop fell to 0.436% VDD and 0.380% VSS, below
-  release 1.0's, but its setup slack fell from +0.213 to +0.086 ns through local skew in the
-  canceller, so it is not in the flow. The top's flow still builds its tree from buf_4, buf_8
-  and buf_16.
-* `make antenna-strict` fails the top: two nets into the output buffer SRAM's address pins read
-  206.3 and 208.6 against 200 (Metal1 to Metal3 summed, no diode). The kit's deck in sign-off
-  passes them. The SRAM's LEF has no gate area, so the router's own check cannot see them. A
-  run-time copy of the SRAM LEF with antenna gate areas would let the flow repair them.
+* `make antenna-strict` fails the top: six nets into the inputs of all four top SRAMs read
+  cumulative ratios of 200.2 to 237.6 against 200 (Metal1 to TopMetal2, no diode), where r23's
+  routing had two nets at 206.3 and 208.6. The kit's deck in sign-off passes them, and so do
+  the router's check and the flow's repair, because both credit the driving cell's diffusion to
+  every gate of the net, whatever metal joins it. OpenROAD's `check_antennas -verbose` on the
+  final database reads up to 310.5 on Metal3 for dec_a's `A_ADDR[6]`, against a required ratio
+  of 96,852 from that diffusion. The SRAM LEFs do carry the gate areas (ANTENNAGATEAREA
+  0.20085 um2 on each input); the earlier reading that they carry none was wrong. A diode
+  beside each SRAM input, placed by the flow without waiting for its check, would cover them.
 * The partition's `scan_en` path into its clock gates, which no sign-off mode times, reads
   -0.914 ns at the functional period under the flow's own constraints (r21: +0.241 ns).
 
@@ -160,12 +164,13 @@ round on a fresh extraction (runs/r19_top_closure.rst); r20 trimmed the top's cl
 partitions' mean register arrival, which closed the own clock check, and fixed three ECO
 weaknesses at their causes (runs/r20_clock_skew.rst); r21 is release 1.0's build. r22 tried
 two cures for the partition's hot spot, and r23 took the smaller clock buffers into the flow
-and is release 1.1's build.
+and is release 1.1's build. r24 and r25 tried them at the top, and r26, with r24's settings,
+is release 1.2's build.
 
 The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
 slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passed all 43 cases on r11's,
-r15's, r19's, r20's, r21's and r23's netlists (on r23 with SDF written from the platform's
-cell Liberty, 6995c75), with `bist_en` high for 10,568 core cycles. Mutant survivors,
+r15's, r19's, r20's, r21's, r23's and r26's netlists (since r23 with SDF written from the
+platform's cell Liberty, 6995c75), with `bist_en` high for 10,568 core cycles. Mutant survivors,
 reset-window hazards found by reading and other known weaknesses are in doc/verification.rst.
 
 ## Building and testing
@@ -220,10 +225,10 @@ in 502 s while the BIST netlist simulation ran beside it.
 
 rebuilds both levels from RTL to GDS with their ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks of scripts/signoff. From a clean clone of 1aa63a2, on 8 flow threads and 4
-sign-off cores, the whole target took 2 h 00 min: the partition's flow 19 minutes and its
-sign-off 8, the top's flow 59 minutes (25 of them in detailed routing), its sign-off 18 and the
-own checks 16 (r23). r21's run of c9688ea took 2 h 39 min on a busier machine.
+the own checks of scripts/signoff. From a clean clone of 75fa517, on 8 flow threads and 4
+sign-off cores, the whole target took 2 h 02 min: the partition's flow 20 minutes and its
+sign-off 9, the top's flow 58 minutes (32 of them in detailed routing), its sign-off 19 and the
+own checks 16 (r26). r23's run of 1aa63a2 took 2 h 00 min. r21's run of c9688ea took 2 h 39 min on a busier machine.
 `make antenna-strict` runs the stricter antenna deck on both GDS files (about 10 minutes each)
 and `make antenna-strict-cases` shows it failing a planted bad gate. Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
