@@ -58,7 +58,7 @@ clean runs rebuilt unchanged.
 | Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r26 |
 | Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r26 |
 | Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r26 |
-| CI time | about 20 minutes | 754 s from a fresh clone of 484232b with an empty HOME (4 cores for the function checks, 2 flow threads, the partition's flow beside it) | r23 |
+| CI time | about 20 minutes | 767 s from a fresh clone of 944bcbb with an empty HOME (4 cores for the function checks, 2 flow threads, the release runs and a top trial beside it) | r26 |
 
 ### Power of the three bench runs
 
@@ -201,8 +201,10 @@ The partition's checks of an unconstrained endpoint, a constraint that matches n
 macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
 keep-out check on the CI database (runs/r14_ci_subset.rst).
 
-From a fresh clone of 484232b, with an empty HOME, 4 cores for the function checks and 2 flow
-threads, `.ci/run` passed in 754 s while the partition's flow of r23 ran beside it on 8 threads.
+From a fresh clone of 944bcbb, with an empty HOME, 4 cores for the function checks and 2 flow
+threads, `.ci/run` passed in 767 s while the release runs of r26 and a top-level flow ran beside
+it. From a fresh clone of 484232b, in the same settings, it passed in 754 s while the
+partition's flow of r23 ran beside it on 8 threads.
 From a fresh clone of e0fbac1, with an empty HOME, 8 cores for the function checks and 4 flow
 threads, `.ci/run` passed in 872 s while the BIST netlist simulation ran beside it on 3 threads
 (r21; commits after e0fbac1 do not touch what CI runs).
