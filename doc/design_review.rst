@@ -510,8 +510,9 @@ of the design by another reader.
        do carry gate areas (0.20085 um2 an input), and OpenROAD's ``check_antennas`` reads up to
        310.5 on such a net, but it credits the driver's diffusion to every gate of the net
        (required ratio 96,852), so the flow's repair never sees them.
-     - A diode beside each SRAM input, placed by the flow without waiting for its check, as the
-       top already does at the partitions' pins.
+     - A diode beside each SRAM input before routing cleared the SRAM gates but let eight other
+       nets cross the limit (r27). Next: a repair after routing, driven by the stricter deck's
+       own report, with a diode beside each flagged gate.
      - ``make antenna-strict``
      - open
    * - H5

@@ -399,3 +399,15 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die, 23,080 cells after synthesis
      - 75fa517
+   * - r27_sram_input_diodes.rst
+     - demod
+     - trial: a diode beside every driven SRAM input before global routing (not in the flow);
+       the stricter deck no longer flags SRAM gates, but eight other nets of the top's own cells
+       now fail it (88 items), before the ECO
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a (not run)
+     - 4.14 mm2 die
+     - 7a2db24 + trial

@@ -147,8 +147,10 @@ Open:
   every gate of the net, whatever metal joins it. OpenROAD's `check_antennas -verbose` on the
   final database reads up to 310.5 on Metal3 for dec_a's `A_ADDR[6]`, against a required ratio
   of 96,852 from that diffusion. The SRAM LEFs do carry the gate areas (ANTENNAGATEAREA
-  0.20085 um2 on each input); the earlier reading that they carry none was wrong. A diode
-  beside each SRAM input, placed by the flow without waiting for its check, would cover them.
+  0.20085 um2 on each input); the earlier reading that they carry none was wrong. A trial with
+  a diode beside each SRAM input before routing (runs/r27_sram_input_diodes.rst) cleared the
+  SRAM gates, but eight other nets then failed, so the repair has to follow the deck's own
+  report after routing.
 * The partition's `scan_en` path into its clock gates, which no sign-off mode times, reads
   -0.914 ns at the functional period under the flow's own constraints (r21: +0.241 ns).
 
