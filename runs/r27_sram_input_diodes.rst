@@ -27,12 +27,12 @@ Result::
     ANTENNA FAIL: demod: 88 items in 5 rules
 
 No SRAM gate is flagged any more. The new items are the gates of eight other nets, all in the
-top's own cells (x = 1652 to 1835 um, beside the partitions' east edges and west of dec_a and dec_b), at
-200.3 to 268.7, with no diode. The diodes moved enough routing that other long nets crossed the
-limit. The router's check cannot see those either, for the same reason, so diodes placed ahead
-of routing by any rule that does not read the final wires will leave some. The fix that
-follows from this is a repair after routing driven by the stricter deck's own report: a diode
-beside each flagged gate, placed and routed in the ECO, then the deck again.
+top's own cells (x = 1652 to 1835 um, beside the partitions' east edges and west of dec_a and
+dec_b), at 200.3 to 268.7, with no diode. The diodes moved enough routing that other long nets
+crossed the limit. The router's check cannot see those either, for the same reason, so diodes
+placed ahead of routing by any rule that does not read the final wires will leave some. The fix
+that follows from this is a repair after routing driven by the stricter deck's own report: a
+diode beside each flagged gate, placed and routed in the ECO, then the deck again.
 
 Not run
 -------
