@@ -1,8 +1,8 @@
 # Top demod, scan shift at 25 MHz on core_clk
 set core_period 40.0
 
-# Shift mode moves every flop through its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths into the scan flops and the clock gates are timed at
+# the shift clock, and capture is timed at 25 MHz as well
 # Shift mode clocks the register port and TAP from core_clk and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

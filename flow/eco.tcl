@@ -371,15 +371,13 @@ if {$level eq "demod"} {
 }
 repair_timing -hold -hold_margin 0.05
 
-# In shift mode the TAP and register port run on core_clk through their clock muxes, so the
-# top's hold is repaired a second time with that case analysis. Hold does not depend on the
-# shift period.
+# In test mode the TAP and register port run on core_clk through their clock muxes, so the
+# top's hold is repaired a second time with that case analysis, for shift and capture paths
+# alike (scan_en stays free). Hold does not depend on the shift period.
 if {$level eq "demod"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports test_mode]
-  unset_case_analysis [get_ports scan_en]
   report_worst_slack -min -digits 3
   if {!$first_round} {
     source flow/demod/port_hold.tcl
