@@ -1,6 +1,8 @@
 # Picture of one rail's static IR drop from the solver's voltage file
 # klayout -b -r scripts/signoff/ir_map.py -rd voltages=CSV -rd table=TSV -rd net=VDD -rd title=TEXT
 #   -rd image=PNG [-rd scale_mv=N]
+import sys
+
 import pya
 
 SUPPLY_V = 1.2
@@ -11,6 +13,12 @@ RAMP = [(20, 30, 140), (0, 160, 200), (60, 190, 60), (240, 220, 0), (220, 20, 20
 BINS = 16
 
 
+# klayout ends with status 0 on SystemExit with a message, so errors leave through sys.exit(1)
+def stop(message):
+    print("IR MAP ERROR: " + message, flush=True)
+    sys.exit(1)
+
+
 def ramp_colour(fraction):
     position = min(max(fraction, 0.0), 1.0) * (len(RAMP) - 1)
     index = min(int(position), len(RAMP) - 2)
@@ -19,14 +27,17 @@ def ramp_colour(fraction):
     return (red << 16) | (green << 8) | blue
 
 
-# Die, macros and taps from the session's table
+# Die, macros and taps from the session's table, and the VDD source voltage of the solve
 die = None
 macros = []
 taps = []
+source_v = SUPPLY_V
 with open(table) as lines:
     for line in lines:
         key, _, value = line.rstrip("\n").partition("\t")
-        if key == "die":
+        if key == "source_v":
+            source_v = float(value)
+        elif key == "die":
             die = pya.DBox(*[float(word) for word in value.split()])
         elif key == "macro":
             name, *box = value.split()
@@ -34,7 +45,7 @@ with open(table) as lines:
         elif key == "tap" and value.split()[0] == net:
             taps.append(pya.DBox(*[float(word) for word in value.split()[1:]]))
 if die is None:
-    raise SystemExit("IR MAP ERROR: no die in %s" % table)
+    stop("no die in %s" % table)
 
 # Worst drop in each tile
 tile = max(die.width() / TILES_ACROSS, TILE_MIN_UM)
@@ -44,15 +55,20 @@ worst_in_tile = {}
 worst = (0.0, None)
 with open(voltages) as lines:
     header = lines.readline().strip().lower().replace(" ", "").split(",")
+    if not {"xlocation", "ylocation", "voltage"} <= set(header):
+        stop("unread header in %s: %s" % (voltages, header))
     column_x = header.index("xlocation")
     column_y = header.index("ylocation")
     column_v = header.index("voltage")
-    for line in lines:
+    for number, line in enumerate(lines, 2):
         fields = line.strip().split(",")
-        if len(fields) < len(header):
-            continue
-        x, y, volts = float(fields[column_x]), float(fields[column_y]), float(fields[column_v])
-        drop = SUPPLY_V - volts if net == "VDD" else volts
+        try:
+            if len(fields) != len(header):
+                raise ValueError
+            x, y, volts = float(fields[column_x]), float(fields[column_y]), float(fields[column_v])
+        except (IndexError, ValueError):
+            stop("unread line %d of %s: %s" % (number, voltages, line.strip()))
+        drop = source_v - volts if net == "VDD" else volts
         column = min(columns - 1, max(0, int((x - die.left) / tile)))
         row = min(rows - 1, max(0, int((y - die.bottom) / tile)))
         key = (column, row)
@@ -61,8 +77,10 @@ with open(voltages) as lines:
         if drop > worst[0]:
             worst = (drop, pya.DPoint(x, y))
 if not worst_in_tile:
-    raise SystemExit("IR MAP ERROR: no node voltage in %s" % voltages)
+    stop("no node voltage in %s" % voltages)
 scale = float(scale_mv) * 1e-3 if "scale_mv" in globals() and float(scale_mv) > 0 else max(worst[0], 1e-6)
+if worst[0] > scale * (1 + 1e-9):
+    stop("worst drop %.3f mV is above the scale of %.3f mV" % (worst[0] * 1e3, scale * 1e3))
 
 # Layout of the picture: one layer per colour bin, then outlines, taps and labels
 layout = pya.Layout()
@@ -120,6 +138,8 @@ top.shapes(text_layer).insert(pya.DText(title, die.left, die.top + die.height() 
 summary = "worst %.2f mV (%.3f%% of %.1f V), magenta square; white: supply pins" % (
     worst[0] * 1e3, 100 * worst[0] / SUPPLY_V, SUPPLY_V)
 top.shapes(text_layer).insert(pya.DText(summary, die.left + die.width() * 0.65, bar_top - bar_height * 0.8))
+scale_text = "colour scale 0 to %.2f mV" % (scale * 1e3)
+top.shapes(text_layer).insert(pya.DText(scale_text, die.left + die.width() * 0.65, bar_top - bar_height * 2.2))
 
 view = pya.LayoutView()
 index = view.create_layout(False)
