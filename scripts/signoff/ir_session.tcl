@@ -2,11 +2,16 @@
 # openroad -exit scripts/signoff/ir_session.tcl, with OWN_LEVEL, OWN_DB, OWN_SPEF, OWN_SAIF,
 # OWN_SCOPE (the level's instance in the trace), OWN_PARTITION_MW (demod only: the four
 # partitions' power from the flat run), OWN_FIBER_LEF and OWN_FIBER_LIB (demod only),
-# OWN_VOLTAGES (prefix of the voltage files) and OWN_OUT (the table to write)
+# OWN_VOLTAGES (prefix of the voltage files), OWN_OUT (the table to write) and OWN_FACTOR
+# (optional, the multiple of the run's power that the grid carries)
 
 set level $::env(OWN_LEVEL)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set supply 1.2
+set factor 1.0
+if {[info exists ::env(OWN_FACTOR)]} {
+  set factor $::env(OWN_FACTOR)
+}
 proc stop {message} {
   puts "IR ERROR: $message"
   exit 1
@@ -99,11 +104,19 @@ if {[catch {
   }
 
   # Solve each rail
+  # The solver draws each cell's power as a current at the VDD voltage it is given. For a
+  # multiple of the power we give it 1.2 V divided by the factor, so every current grows by the
+  # factor while the cells' power stays that of the run. The grid is linear, so the drop from
+  # that source voltage is the drop at 1.2 V with the larger currents.
+  if {!([string is double -strict $factor] && $factor > 0)} { stop "OWN_FACTOR $factor is not a positive number" }
+  set source [expr {$supply / $factor}]
   set out [open $::env(OWN_OUT).part w]
   puts $out [format "power_mw\t%.4f" [expr {$power * 1e3}]]
+  puts $out [format "factor\t%.4f" $factor]
+  puts $out [format "source_v\t%.6f" $source]
   set die [$block getDieArea]
   puts $out [format "die\t%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VDD -voltage $source
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   foreach net {VDD VSS} {
     sta::redirect_string_begin
