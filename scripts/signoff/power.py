@@ -2,6 +2,7 @@
 """Power of the virus, workload and BIST runs on the final netlists, and static IR at each level."""
 import argparse
 import concurrent.futures
+import math
 import os
 import re
 import shutil
@@ -20,6 +21,14 @@ SCOPE = "TOP/demod_tb/dut"
 IR_LIMIT_PCT = {"fiber": 0.5, "demod": 1.1}
 IR_TOTAL_PCT = 2.0
 IR_MARGIN = 1.25
+# Maps of each level at the virus run at 1.0 and 1.25 times its power, beside the run where the
+# level draws most
+MAP_RUN = "virus"
+MAP_FACTORS = (1.0, IR_MARGIN)
+# The colour scale of a level is its largest drop over all its maps, rounded up to this step
+MAP_STEP_MV = 0.5
+# Two steps of the voltage files' 1 uV, the rounding of the two solves together
+LINEAR_TOLERANCE_MV = 0.002
 SRAM_SIZES = ["64x64", "256x16", "256x48", "256x32"]
 LIBERTY = "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
@@ -180,7 +189,7 @@ def parallel(work, jobs, workers):
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, workers)) as pool:
         for job, (result, problem) in zip(jobs, pool.map(work, jobs)):
             if problem:
-                fail(f"{' '.join(job) if isinstance(job, tuple) else job}: {problem}")
+                fail(f"{' '.join(map(str, job)) if isinstance(job, tuple) else job}: {problem}")
             results[job] = result
     return results
 
@@ -201,16 +210,46 @@ def power_session(build, files, test, level="demod", scope=SCOPE):
     return figures, ""
 
 
+def stem(level, test, factor):
+    """File names of one IR solve; the run's own power keeps the plain name."""
+    return f"ir_{level}_{test}" if factor == 1.0 else f"ir_{level}_{test}_x{factor:.2f}"
+
+
+def node_drops(voltages, net, source_v):
+    """Drop at every node of a voltage file, by instance, pin, layer and place."""
+    drops = {}
+    with open(voltages) as lines:
+        header = lines.readline().strip().lower().replace(" ", "").split(",")
+        if "voltage" not in header:
+            return None, f"unread header in {voltages}: {header}"
+        column = header.index("voltage")
+        for number, line in enumerate(lines, 2):
+            fields = line.strip().split(",")
+            try:
+                if len(fields) != len(header):
+                    raise ValueError
+                volts = float(fields[column])
+            except ValueError:
+                return None, f"unread line {number} of {voltages}: {line.strip()}"
+            key = tuple(fields[:column] + fields[column + 1:])
+            drops[key] = source_v - volts if net == "VDD" else volts
+    if not drops:
+        return None, f"no node voltage in {voltages}"
+    return drops, ""
+
+
 def ir_session(build, files, powers, job):
     """The top is fed from its five taps a rail, with the partitions at their flat power; the
-    partition from its own pins, with the activity of its busiest instance."""
-    level, test = job
+    partition from its own pins, with the activity of its busiest instance. The grid carries
+    factor times the run's power."""
+    level, test, factor = job
     figures = powers[test]
-    out = build / f"ir_{level}_{test}.tsv"
-    log = build / f"ir_{level}_{test}.log"
+    name = stem(level, test, factor)
+    out = build / f"{name}.tsv"
+    log = build / f"{name}.log"
     environment = dict(os.environ, OWN_LEVEL=level, OWN_DB=str(files[f"{level}_odb"]),
                        OWN_SPEF=str(files[f"{level}_spef"]), OWN_SAIF=str(build / f"{test}.saif"),
-                       OWN_VOLTAGES=str(build / f"ir_{level}_{test}"), OWN_OUT=str(out))
+                       OWN_VOLTAGES=str(build / name), OWN_OUT=str(out), OWN_FACTOR=str(factor))
     if level == "demod":
         environment.update(OWN_SCOPE=SCOPE, OWN_FIBER_LEF=str(files["fiber_lef"]),
                            OWN_FIBER_LIB=str(files["fiber_lib"]),
@@ -223,23 +262,15 @@ def ir_session(build, files, powers, job):
     table = read_table(out)
     if code != 0 or table.get("done") != "1":
         return None, f"IR session: {tool_lines(log, 'IR ERROR|error')}"
+    if abs(float(table.get("factor", "nan")) - factor) > 1e-6 or "source_v" not in table:
+        return None, f"the session wrote no factor {factor} or source voltage in {out}"
 
     # Worst drop of each rail from the node voltages, which carry more digits than the report
     for net in RAILS:
-        voltages = build / f"ir_{level}_{test}_{net}.csv"
-        worst = None
-        with open(voltages) as lines:
-            header = lines.readline().strip().lower().replace(" ", "").split(",")
-            if "voltage" not in header:
-                return None, f"unread header in {voltages}: {header}"
-            column = header.index("voltage")
-            for line in lines:
-                fields = line.strip().split(",")
-                if len(fields) == len(header):
-                    drop = SUPPLY_V - float(fields[column]) if net == "VDD" else float(fields[column])
-                    worst = drop if worst is None else max(worst, drop)
-        if worst is None:
-            return None, f"no node voltage in {voltages}"
+        drops, problem = node_drops(build / f"{name}_{net}.csv", net, float(table["source_v"]))
+        if problem:
+            return None, problem
+        worst = max(drops.values())
         reported = float(table[f"{net}_drop_mv"])
         if abs(worst * 1e3 - reported) > max(0.02 * reported, 0.01):
             return None, f"{net}: worst node drop {worst * 1e3:.3f} mV against {reported} mV reported"
@@ -247,18 +278,44 @@ def ir_session(build, files, powers, job):
     return table, ""
 
 
-def draw_map(build, level, test, net, power_mw):
-    image = build / f"ir_{level}_{net}.png"
+def compare_solves(build, level, test, factor, tables):
+    """Largest difference, in mV, between the drop of each node in the factor's own solve and
+    factor times its drop in the run's own solve. Both files come from one database, so they
+    must hold the same nodes."""
+    deviation = 0.0
+    for net in RAILS:
+        solves = []
+        for multiple in (1.0, factor):
+            name = stem(level, test, multiple)
+            drops, problem = node_drops(build / f"{name}_{net}.csv", net,
+                                        float(tables[(level, test, multiple)]["source_v"]))
+            if problem:
+                return None, problem
+            solves.append(drops)
+        if solves[0].keys() != solves[1].keys():
+            return None, f"{net}: the solves at 1.0 and {factor} times hold different nodes"
+        deviation = max(deviation, max(abs(solves[1][key] - factor * drop) for key, drop in solves[0].items()))
+    return deviation * 1e3, ""
+
+
+def draw_map(build, level, test, factor, net, power_mw, scale_mv, note):
+    """One map, or the reason that it could not be drawn."""
+    name = stem(level, test, factor)
+    image = build / f"ir_{level}_{net}_{test}_x{factor:.2f}.png"
     image.unlink(missing_ok=True)
-    log = build / f"ir_{level}_{net}_map.log"
-    title = f"{level} {net}, {test} run, {power_mw:.1f} mW (typical corner, 1.2 V)"
+    log = build / f"ir_{level}_{net}_{test}_x{factor:.2f}_map.log"
+    title = (f"{level} {net}, {test} run{note} at {factor:.2f} times power, {factor * power_mw:.1f} mW "
+             f"(typical corner, 1.2 V)")
     code = run(["klayout", "-b", "-r", "scripts/signoff/ir_map.py",
-                "-rd", f"voltages={build / f'ir_{level}_{test}_{net}.csv'}",
-                "-rd", f"table={build / f'ir_{level}_{test}.tsv'}",
-                "-rd", f"net={net}", "-rd", f"title={title}", "-rd", f"image={image}"], log, timeout=600)
-    if code != 0 or not image.is_file():
-        fail(f"{level} {net} map: {tool_lines(log, 'error')}")
-    return image
+                "-rd", f"voltages={build / f'{name}_{net}.csv'}", "-rd", f"table={build / f'{name}.tsv'}",
+                "-rd", f"net={net}", "-rd", f"title={title}", "-rd", f"image={image}",
+                "-rd", f"scale_mv={scale_mv}"], log, timeout=600)
+    if code is None:
+        return image, None, "time-out"
+    match = re.search(r"^ir map: \S+ worst ([0-9.]+) mV", log.read_text(errors="replace"), re.MULTILINE)
+    if code != 0 or not image.is_file() or not match:
+        return image, None, tool_lines(log, "error")
+    return image, float(match.group(1)), ""
 
 
 def main():
@@ -307,21 +364,60 @@ def main():
     partition_run = max(RUNS, key=lambda test: max(float(powers[test][f"u_fiber{index}_mw"]) for index in range(4)))
     print(f"power: the {highest} run draws most in all, the partitions draw most in the {partition_run} run")
 
-    # Static IR of each level in each run
-    jobs = [(level, test) for level in LEVELS for test in RUNS]
-    tables = parallel(lambda job: ir_session(build, files, powers, job), jobs, options.threads // 2)
-    print("power: level run       power_mW  VDD_mV  VDD_%   VSS_mV  VSS_%")
-    for level, test in jobs:
-        table = tables[(level, test)]
+    # Static IR of each level in each run, and of the virus run again at 1.25 times its power.
+    # The 1.25 times maps come from that solve of their own, not from scaling the 1.0 solution.
+    jobs = [(level, test, 1.0) for level in LEVELS for test in RUNS]
+    jobs += [(level, MAP_RUN, factor) for level in LEVELS for factor in MAP_FACTORS if factor != 1.0]
+    solves = parallel(lambda job: ir_session(build, files, powers, job), jobs, options.threads // 2)
+    tables = {(level, test): solves[(level, test, 1.0)] for level in LEVELS for test in RUNS}
+    print("power: level run       factor  power_mW  VDD_mV  VDD_%   VSS_mV  VSS_%")
+    for level, test, factor in jobs:
+        table = solves[(level, test, factor)]
         drops = [table[f"{net}_worst_mv"] for net in RAILS]
-        print(f"power: {level:5s} {test:9s} {float(table['power_mw']):8.2f} "
+        print(f"power: {level:5s} {test:9s} {factor:6.2f} {factor * float(table['power_mw']):9.2f} "
               + "  ".join(f"{drop:7.3f} {100 * drop / (SUPPLY_V * 1e3):6.3f}" for drop in drops))
 
-    # Maps of each level at the run where it draws most
-    for level, test in (("demod", highest), ("fiber", partition_run)):
-        for net in RAILS:
-            image = draw_map(build, level, test, net, float(tables[(level, test)]["power_mw"]))
-            print(f"power: map {image}")
+    # The larger solve must be the smaller one times the factor at every node. A factor that did
+    # not reach the currents would otherwise pass unseen.
+    problems = []
+    for level, test, factor in jobs:
+        if factor == 1.0:
+            continue
+        deviation, problem = compare_solves(build, level, test, factor, solves)
+        if problem:
+            problems.append(f"{level} {test} at {factor} times: {problem}")
+        elif deviation > LINEAR_TOLERANCE_MV:
+            problems.append(f"{level} {test} at {factor} times: a node is {deviation:.4f} mV off {factor} times "
+                            f"its drop at 1.0 times (at most {LINEAR_TOLERANCE_MV} mV)")
+        else:
+            print(f"power: {level} {test} at {factor} times: every node within {deviation:.4f} mV of {factor} "
+                  f"times its drop at 1.0 times")
+
+    # Maps of each level: the virus run at 1.0 and 1.25 times, and the run where the level draws
+    # most, all on one colour scale
+    highest_of = {"demod": highest, "fiber": partition_run}
+    summary_maps = []
+    for level in LEVELS:
+        maps = [(MAP_RUN, factor) for factor in MAP_FACTORS]
+        if (highest_of[level], 1.0) not in maps:
+            maps.append((highest_of[level], 1.0))
+        largest = max(solves[(level, test, factor)][f"{net}_worst_mv"] for test, factor in maps for net in RAILS)
+        scale_mv = MAP_STEP_MV * max(1, math.ceil(largest / MAP_STEP_MV))
+        for test, factor in maps:
+            note = " (the level's highest power)" if test == highest_of[level] else ""
+            table = solves[(level, test, factor)]
+            for net in RAILS:
+                image, drawn, problem = draw_map(build, level, test, factor, net, float(table["power_mw"]),
+                                                 scale_mv, note)
+                solved = table[f"{net}_worst_mv"]
+                if problem:
+                    problems.append(f"{level} {net} map of the {test} run at {factor} times: {problem}")
+                elif abs(drawn - solved) > 0.002:
+                    problems.append(f"{image} shows a worst drop of {drawn:.3f} mV, the solve {solved:.3f} mV")
+                else:
+                    print(f"power: map {image} worst {drawn:.3f} mV ({100 * drawn / (SUPPLY_V * 1e3):.3f}%), "
+                          f"scale 0 to {scale_mv:.1f} mV")
+                    summary_maps.append((f"{level}_{net}_{test}_x{factor:.2f}_map", f"{drawn:.3f} {image.name}"))
 
     # Each level within its share at its worst run, and both together within the limit at 1.25 times
     findings = []
@@ -346,11 +442,12 @@ def main():
         if IR_MARGIN * total > IR_TOTAL_PCT:
             findings.append(f"{net} {IR_MARGIN * total:.3f}% through both levels at {IR_MARGIN} times, "
                             f"over {IR_TOTAL_PCT}%")
+    summary += summary_maps
     (build / "summary.tsv").write_text("".join(f"{key}\t{value}\n" for key, value in summary))
-    if findings:
-        fail("; ".join(findings))
+    if findings or problems:
+        fail("; ".join(findings + problems))
     print(f"POWER PASS: the {highest} run draws most; every level within its IR share in every run, "
-          f"and within {IR_TOTAL_PCT}% together at {IR_MARGIN} times")
+          f"and within {IR_TOTAL_PCT}% together at {IR_MARGIN} times; {len(summary_maps)} maps drawn")
 
 
 if __name__ == "__main__":
