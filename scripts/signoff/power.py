@@ -314,7 +314,7 @@ def draw_map(build, level, test, factor, net, power_mw, scale_mv, note):
         return image, None, "time-out"
     match = re.search(r"^ir map: \S+ worst ([0-9.]+) mV", log.read_text(errors="replace"), re.MULTILINE)
     if code != 0 or not image.is_file() or not match:
-        return image, None, tool_lines(log, "error")
+        return image, None, f"klayout exit {code}, {tool_lines(log, 'error')}"
     return image, float(match.group(1)), ""
 
 

@@ -82,6 +82,14 @@ window (26.68 mW). The maps are in runs/images/ir_*.png. runs/r26_release_1_2.rs
 beside r23's on one scale, and runs/r23_partition_clock_tree.rst does the same for the
 partition's against r21's.
 
+`make own-power` draws each level's maps into build/own/power, all on one colour scale for the
+level: the virus run at 1.0 and at 1.25 times its power (ir_LEVEL_RAIL_virus_x1.00.png and
+ir_LEVEL_RAIL_virus_x1.25.png) and the run where the level draws most (ir_LEVEL_RAIL_RUN_x1.00.png,
+the BIST run at the top). The 1.25 times maps come from a solve of their own, whose drop at every
+node must be 1.25 times that of the 1.0 solve within 2 uV, and the check fails when a map cannot
+be drawn. On the release 1.2 databases the virus run at 1.25 times drops 6.356 mV / 5.474 mV
+(0.530% / 0.456%, VDD / VSS) at the top and 1.610 mV / 1.796 mV (0.134% / 0.150%) in a partition.
+
 ### Activity of both levels
 
 `make activity` runs each level's own bench on its final netlist and writes the SAIF of the
