@@ -330,7 +330,7 @@ def main():
 
     build = Path(options.build)
     build.mkdir(parents=True, exist_ok=True)
-    for stale in list(build.glob("*.tsv")) + list(build.glob("*.png")):
+    for stale in list(build.glob("*.tsv")) + list(build.glob("*.png")) + list(build.glob("*_map.log")):
         stale.unlink()
     files = {}
     for level, folder in (("demod", Path(options.demod)), ("fiber", Path(options.fiber))):
