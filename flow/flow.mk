@@ -303,29 +303,37 @@ build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/vie
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
 
-# The top's slow Liberty view against flat timing of the top and its partitions: under the
-# conditions that the view is written in, first with its own parasitics and then with those of
-# the sign-off run (OWN_DEMOD_OUT, OWN_FIBER_OUT), and last as signed off, with that run's
-# netlists and parasitics and the functional constraints
+# The top's slow and fast Liberty views against flat timing of the top and its partitions at
+# the same corner: under the conditions that the view is written in, first with its own
+# parasitics and then with those of the sign-off run (OWN_DEMOD_OUT, OWN_FIBER_OUT), and last as
+# signed off, with that run's netlists and parasitics and the functional constraints. Under
+# the view's conditions the view must agree with the flat figures within VIEWS_TOLERANCE.
 .PHONY: views-compare port-arrivals
-VIEWS_FLAT_views = VIEWS_DEMOD_NETLIST=build/demod/final.v VIEWS_DEMOD_SPEF=build/views/demod/demod_slow.spef \
-  VIEWS_FIBER_NETLIST=build/fiber/final.v VIEWS_FIBER_SPEF=build/views/fiber/fiber_slow.spef
+VIEWS_COMPARE_CORNERS = slow fast
+VIEWS_TOLERANCE = 0.010
+VIEWS_FLAT_views = VIEWS_DEMOD_NETLIST=build/demod/final.v VIEWS_DEMOD_SPEF=build/views/demod/demod_$$corner.spef \
+  VIEWS_FIBER_NETLIST=build/fiber/final.v VIEWS_FIBER_SPEF=build/views/fiber/fiber_$$corner.spef
 VIEWS_FLAT_signoff = VIEWS_DEMOD_NETLIST=$(OWN_DEMOD_OUT)/layout/final.v \
-  VIEWS_DEMOD_SPEF=$(OWN_DEMOD_OUT)/parasitics/slow_1p08V_125C.spef \
-  VIEWS_FIBER_NETLIST=$(OWN_FIBER_OUT)/layout/final.v VIEWS_FIBER_SPEF=$(OWN_FIBER_OUT)/parasitics/slow_1p08V_125C.spef
-views-compare: build/views/demod/demod_slow.lib build/views/demod/demod_slow.spef build/views/fiber/fiber_slow.spef \
+  VIEWS_DEMOD_SPEF=$(OWN_DEMOD_OUT)/parasitics/$$signoff_corner.spef \
+  VIEWS_FIBER_NETLIST=$(OWN_FIBER_OUT)/layout/final.v VIEWS_FIBER_SPEF=$(OWN_FIBER_OUT)/parasitics/$$signoff_corner.spef
+views-compare: $(foreach corner,$(VIEWS_COMPARE_CORNERS),build/views/demod/demod_$(corner).lib \
+  build/views/demod/demod_$(corner).spef build/views/fiber/fiber_$(corner).spef) \
   build/demod/final.v build/fiber/final.v scripts/compare_views.tcl
-	@for session in view,views view,signoff signoff,signoff; do \
-	  constraints=$${session%,*}; parasitics=$${session#*,}; \
-	  log=build/views/compare_$${constraints}_$$parasitics.log; \
-	  if [ $$parasitics = views ]; then flat="$(VIEWS_FLAT_views)"; else flat="$(VIEWS_FLAT_signoff)"; fi; \
-	  env $$flat VIEWS_CONSTRAINTS=$$constraints VIEWS_LABEL=$$constraints/$$parasitics \
-	    sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
-	  status=$$?; \
-	  grep "^views compare" $$log; \
-	  if [ $$status -ne 0 ] || [ $$(grep -c "^views compare" $$log) -ne 5 ]; then \
-	    tail -n 20 $$log; echo "views compare: the $$session session failed, exit $$status"; exit 1; \
-	  fi; \
+	@for corner in $(VIEWS_COMPARE_CORNERS); do \
+	  case $$corner in slow) signoff_corner=slow_1p08V_125C;; fast) signoff_corner=fast_1p32V_m40C;; esac; \
+	  for session in view,views view,signoff signoff,signoff; do \
+	    constraints=$${session%,*}; parasitics=$${session#*,}; \
+	    log=build/views/compare_$${corner}_$${constraints}_$$parasitics.log; \
+	    if [ $$parasitics = views ]; then flat="$(VIEWS_FLAT_views)"; else flat="$(VIEWS_FLAT_signoff)"; fi; \
+	    env $$flat VIEWS_CORNER=$$corner VIEWS_CONSTRAINTS=$$constraints VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
+	      VIEWS_LABEL=$$corner/$$constraints/$$parasitics \
+	      sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^views compare" $$log; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c "^views compare" $$log) -ne 6 ]; then \
+	      grep -v "^views compare" $$log | tail -n 5; echo "views compare: the $$corner $$session session failed, exit $$status"; exit 1; \
+	    fi; \
+	  done; \
 	done
 
 # Clock arrival at the top's port registers by port group, at each corner of the sign-off run

@@ -1,16 +1,19 @@
-# The top's slow Liberty view against flat timing of the top and its four partitions, on a few
-# port paths. Run with sta from the project's root. VIEWS_CONSTRAINTS is 'signoff' (the
-# functional mode as signed off) or 'view' (the conditions under which the view is written).
-# VIEWS_DEMOD_NETLIST, VIEWS_DEMOD_SPEF, VIEWS_FIBER_NETLIST and VIEWS_FIBER_SPEF name the flat
-# session's netlists and slow parasitics, and VIEWS_LABEL names the session in the printout.
+# The top's Liberty view at one corner against flat timing of the top and its four partitions,
+# on a few port paths. Run with sta from the project's root. VIEWS_CORNER is slow or fast, and
+# VIEWS_CONSTRAINTS is 'signoff' (the functional mode as signed off) or 'view' (the conditions
+# under which the view is written). VIEWS_DEMOD_NETLIST, VIEWS_DEMOD_SPEF, VIEWS_FIBER_NETLIST
+# and VIEWS_FIBER_SPEF name the flat session's netlists and that corner's parasitics, and
+# VIEWS_LABEL names the session in the printout. Under the view's conditions every difference
+# must stay within VIEWS_TOLERANCE (ns).
 
+set corner $::env(VIEWS_CORNER)
 set variant $::env(VIEWS_CONSTRAINTS)
 set label $::env(VIEWS_LABEL)
 foreach name {DEMOD_NETLIST DEMOD_SPEF FIBER_NETLIST FIBER_SPEF} {
   set [string tolower $name] $::env(VIEWS_$name)
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set view build/views/demod/demod_slow.lib
+set view build/views/demod/demod_$corner.lib
 set load 0.02
 
 proc stop {message} {
@@ -22,6 +25,9 @@ foreach file [list $view $demod_netlist $fiber_netlist $demod_spef $fiber_spef] 
   if {![file exists $file]} { stop "no $file" }
 }
 if {$variant ni {signoff view}} { stop "VIEWS_CONSTRAINTS is $variant, not signoff or view" }
+if {$corner ni {slow fast}} { stop "VIEWS_CORNER is $corner, not slow or fast" }
+set tolerance $::env(VIEWS_TOLERANCE)
+if {![string is double -strict $tolerance] || $tolerance <= 0} { stop "VIEWS_TOLERANCE is '$tolerance'" }
 
 # Arcs of the view: {pin related type} -> the larger of its rise and fall values, the delay
 # tables taken at the outputs' load
@@ -90,17 +96,22 @@ proc worst_pin {pattern related type} {
   return [lindex $worst 0]
 }
 set adc_pin [worst_pin {adc[0-3]_data*} core_clk setup_rising]
+set adc_hold_pin [worst_pin {adc[0-3]_data*} core_clk hold_rising]
 set phase_pin [worst_pin {phase_data*} core_clk rising_edge]
 
-# Flat design at the slow corner, each partition with its own parasitics. The cells' Liberty is
+# Flat design at the view's corner, each partition with its own parasitics. The cells' Liberty is
 # the platform's copy (revision 0.1.3) that the flow, the views and sign-off read; the kit's
 # libs.ref holds a re-characterized 0.1.4, about 3% slower, which made the flat figures 15 to
 # 30 ps larger than the view's (r21).
-set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-if {![file exists $cell_liberty]} { stop "no $cell_liberty" }
-read_liberty $cell_liberty
+set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set srams [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib]
 foreach size {64x64 256x16 256x48 256x32} {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+  lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$srams.lib
+}
+foreach library $libraries {
+  if {![file exists $library]} { stop "no $library" }
+  read_liberty $library
 }
 read_verilog $demod_netlist
 read_verilog $fiber_netlist
@@ -137,6 +148,17 @@ proc flat_setup {port} {
   return [sta::time_sta_ui [expr {[$end data_arrival_time] - $start - ([$end data_required_time] - $capture)}]]
 }
 
+# Hold at an input, counted the same way: the room that the capture edge needs after it, less
+# the data's own shortest delay from the pin
+proc flat_hold {port} {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay min]
+  if {![llength $ends]} { stop "no hold path from $port" }
+  set end [lindex $ends 0]
+  set start [[[$end path] start_path] arrival]
+  set capture [[$end target_clk_edge] time]
+  return [sta::time_sta_ui [expr {[$end data_required_time] - $capture - ([$end data_arrival_time] - $start)}]]
+}
+
 # Clock to output, counted from the launching edge at the clock pin
 proc flat_output {port clock edge} {
   set ends [find_timing_paths -to [get_ports $port] -path_delay max]
@@ -146,14 +168,26 @@ proc flat_output {port clock edge} {
   return [sta::time_sta_ui [expr {[$end data_arrival_time] - $launch}]]
 }
 
-puts [format "views compare: %-18s %-30s %8s %8s %8s" $label path view flat difference]
+puts [format "views compare: %-20s %-30s %8s %8s %8s" $label path view flat difference]
+set outside {}
 foreach row [list \
   [list "$adc_pin setup" [view_arc $adc_pin core_clk setup_rising] [flat_setup $adc_pin]] \
+  [list "$adc_hold_pin hold" [view_arc $adc_hold_pin core_clk hold_rising] [flat_hold $adc_hold_pin]] \
   [list "reg_req setup" [view_arc reg_req reg_clk setup_rising] [flat_setup reg_req]] \
   [list "$phase_pin clock to output" [view_arc $phase_pin core_clk rising_edge] \
     [flat_output $phase_pin core_clk rise]] \
   [list "tdo clock to output" [view_arc tdo tck falling_edge] [flat_output tdo tck fall]]] {
   lassign $row name from_view from_flat
-  puts [format "views compare: %-18s %-30s %8.3f %8.3f %8.3f" $label $name $from_view $from_flat \
-    [expr {$from_flat - $from_view}]]
+  set difference [expr {$from_flat - $from_view}]
+  puts [format "views compare: %-20s %-30s %8.3f %8.3f %8.3f" $label $name $from_view $from_flat $difference]
+  if {abs($difference) > $tolerance} {
+    lappend outside $name
+  }
+}
+
+# The sign-off constraints add their own margins, so only the view's conditions are held to
+# the tolerance
+if {$variant eq "view" && [llength $outside]} {
+  puts "VIEWS COMPARE FAIL: $label differs by more than $tolerance ns on [join $outside {, }]"
+  exit 1
 }
