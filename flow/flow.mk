@@ -87,7 +87,7 @@ build/fiber/reports/timing.txt: $(foreach mode,$(FIBER_MODES),build/fiber/report
 build/fiber/fiber.lef: build/fiber/final.odb flow/fiber/abstract.tcl
 	$(call stage,fiber,flow/fiber/abstract.tcl,abstract_lef,FLOW_CORNER=lef)
 
-build/fiber/fiber_%.lib: build/fiber/final.odb flow/fiber/abstract.tcl $(FIBER_SDC)
+build/fiber/fiber_%.lib: build/fiber/final.odb build/fiber/final_%.spef flow/fiber/abstract.tcl $(FIBER_SDC)
 	$(call stage,fiber,flow/fiber/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
 
 # CI subset: synthesis through global placement. Each stage stops on a constraint warning,
@@ -252,11 +252,23 @@ build/%/route.png: build/%/final.gds flow/route_image.py
 	klayout -b -r flow/route_image.py -rd gds=$< -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  -rd image=$@ -rd pixels=2000
 
-# Hand-off views of both levels in build/views/LEVEL, from the final databases. Each Liberty
-# view is written in a session of its own, with only its corner loaded. The kit's extraction
-# rules hold one process corner, so the three SPEF files carry the same parasitics.
-VIEW_LEVELS = fiber demod
+# Parasitics of one corner as sign-off reads them. The kit's extraction rules hold one
+# process corner, and sign-off scales their capacitance by 1.12 at the slow corner and by 0.88
+# at the fast one. The Liberty views and the SPEF views of a corner are made from this copy,
+# so a chip timed on them sees the wires that the block was signed off with.
 VIEW_CORNERS = slow typ fast
+capacitance_scale_slow = 1.12
+capacitance_scale_typ = 1.0
+capacitance_scale_fast = 0.88
+define corner_parasitics
+build/%/final_$(1).spef: build/%/final.spef flow/scale_spef.py
+	python3 flow/scale_spef.py $$< $$@ $(capacitance_scale_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_parasitics,$(corner))))
+
+# Hand-off views of both levels in build/views/LEVEL, from the final databases. Each Liberty
+# view is written in a session of its own, with only its corner loaded.
+VIEW_LEVELS = fiber demod
 VIEW_MODES = func shift bist
 view_files = $(addprefix build/views/$(1)/,$(1).gds $(1).lef $(1).v $(1)_supply.v \
   $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -273,7 +285,7 @@ build/%/final.v build/%/final.spef: build/%/final.odb
 build/demod/demod.lef: build/demod/final.odb flow/demod/abstract.tcl
 	$(call stage,demod,flow/demod/abstract.tcl,abstract_lef,FLOW_CORNER=lef)
 
-build/demod/demod_%.lib: build/demod/final.odb build/demod/final.spef build/fiber/fiber_%.lib \
+build/demod/demod_%.lib: build/demod/final.odb build/demod/final_%.spef build/fiber/fiber_%.lib \
   flow/demod/abstract.tcl $(DEMOD_SDC)
 	$(call stage,demod,flow/demod/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
 
@@ -290,18 +302,21 @@ build/views/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-build/views/$(1)/$(1)_%.spef: build/$(1)/final.spef
+build/views/$(1)/$(1)_%.spef: build/$(1)/final_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 build/views/$(1)/$(1).v build/views/$(1)/$(1)_supply.v &: build/$(1)/final.odb build/$(1)/final.v flow/views.tcl
 	$$(call stage,$(1),flow/views.tcl,views_netlist,FLOW_VIEW=netlist)
 
-build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/views.tcl constraints/$(1).sdc \
-  constraints/$(1)_%.sdc
+build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final_slow.spef build/$(1)/final_fast.spef \
+  flow/views.tcl constraints/$(1).sdc constraints/$(1)_%.sdc
 	$$(call stage,$(1),flow/views.tcl,views_$$*,FLOW_VIEW=$$*)
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+
+# The top's constraint views are resolved with the partition's views loaded
+$(foreach mode,$(VIEW_MODES),build/views/demod/demod_$(mode).sdc): build/fiber/fiber_slow.lib build/fiber/fiber_fast.lib
 
 # The top's slow and fast Liberty views against flat timing of the top and its partitions at
 # the same corner: under the conditions that the view is written in, first with its own

@@ -14,11 +14,13 @@ if {$view eq "netlist"} {
   exit
 }
 
-# Both corners are loaded, so that the reference pin of each port budget is the register
-# nearest the mean arrival at both, as in the block's own timing.
+# Both corners are loaded, each with its own parasitics, so that the reference pin of each
+# port budget is the register nearest the mean arrival at both, as in the block's own timing.
 load_stage final
 set ::clock_tree_built 1
-read_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final_$corner.spef
+}
 read_constraints $view
 write_sdc -no_timestamp -digits 4 $out/${level}_$view.sdc
 puts "flow: wrote $out/${level}_$view.sdc"

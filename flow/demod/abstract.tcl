@@ -81,13 +81,14 @@ if {$corner eq "lef"} {
 # The constraints' set_driving_cell is skipped here for that reason.
 # The parasitics are read again after the constraints, to drop the delays that their
 # mean-arrival search leaves behind. Without it every output table counts the 0.02 pF load
-# twice, about 0.09 ns too slow at the slow corner.
+# twice, about 0.09 ns too slow at the slow corner. The corner's parasitics are the extraction
+# scaled as sign-off reads it at that corner.
 load_stage final $corner
 set ::clock_tree_built 1
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_constraints flow
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 write_timing_model -library_name demod_$corner -cell_name demod $build/demod_$corner.lib
 puts "flow: wrote $build/demod_$corner.lib"

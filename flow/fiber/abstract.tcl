@@ -31,12 +31,13 @@ if {$corner eq "lef"} {
 
 # One corner in the session, so each view keeps its own clock to output. The constraints
 # leave the scan pins free, so that the view has the shift arcs too, and carry no drivers.
-# The built tree's latency goes into every arc, so the top balances against it.
+# The built tree's latency goes into every arc, so the top balances against it. The corner's
+# parasitics are the extraction scaled as sign-off reads it at that corner.
 load_stage final $corner
 set ::timing_model_view 1
 set ::clock_tree_built 1
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 read_constraints flow
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 write_timing_model -library_name fiber_$corner -cell_name fiber $build/fiber_$corner.lib
 puts "flow: wrote $build/fiber_$corner.lib"
