@@ -3,9 +3,11 @@ Pachanga-DEMOD integration notes
 
 The figures below come from run r26 (runs/r26_release_1_2.rst), in which one ``make signoff``
 built both levels from an empty ``build/`` at 75fa517. They are read from its sign-off
-records, its own checks, and ``make views``, ``make views-compare`` and ``make port-arrivals`` on
-its final databases. Where a figure still comes from release 1.0 (run r21,
-runs/r21_release.rst), the text says so.
+records, its own checks, and ``make port-arrivals`` on its final databases. The Liberty and
+SPEF views and their figures (clock pin loads and section Views) come from a copy of r26's
+final databases, from which the view scripts of 2fd4b4a wrote the views again without
+rebuilding either level. The release build will write them again from its own databases.
+Where a figure still comes from release 1.0 (run r21, runs/r21_release.rst), the text says so.
 
 
 ``demod`` is a hard block that demodulates the four fibers of the seismic-array interrogator. It
@@ -43,8 +45,9 @@ skew over all registers of all levels is at most 0.7 ns. In r26 the own clock ch
 2.740 ns of insertion at the slow corner (1.007 ns to the partition pins, 1.648 ns inside) and
 1.231 ns at the fast one, with 0.539 ns and 0.272 ns of skew.
 
-The clock pins load the chip's clock nets with 140.9 fF (``core_clk``), 11.8 fF (``reg_clk``)
-and 26.4 fF (``tck``) at the slow corner, as the Liberty views of r26 give them, wire included.
+The clock pins load the chip's clock nets with 153.9 fF (``core_clk``), 12.9 fF (``reg_clk``)
+and 29.2 fF (``tck``) at the slow corner, and with 132.6 fF, 11.1 fF and 23.9 fF at the fast
+one, as the Liberty views give them, wire included.
 
 Pins
 ----
@@ -429,7 +432,7 @@ Views
 ``build/views/demod`` and ``build/views/fiber``. Every view is made from the level's final
 database (``build/LEVEL/final.odb`` with its netlist, extraction and GDS), so it is redone when
 that database changes. The views are build products and are not committed. The figures in this
-section come from views built on the final databases of run r26.
+section come from views that the scripts of 2fd4b4a wrote on a copy of r26's final databases.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +450,7 @@ section come from views built on the final databases of run r26.
    * - ``LEVEL.v``, ``LEVEL_supply.v``
      - gate netlist without and with supply pins. Both contain the fill and antenna cells.
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extracted parasitics
+     - extracted parasitics of each corner, as sign-off reads them (below)
    * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - the constraints of each mode, written out by ``write_sdc`` after reading them
 
@@ -459,8 +462,14 @@ the keep-out too. Its only supply pins are the ten taps.
 The Liberty views carry no port drivers, no derating and no clock uncertainty, so the chip's own
 values apply on top. The top's views are written with the flow's constraints, in which
 ``test_mode`` is low and ``scan_en`` is free, so they hold the functional arcs of all three clocks
-and the scan shift arcs of ``core_clk``. The partition's views are the ones that the top was
-built and timed against.
+and the scan shift arcs of ``core_clk``. In a full build the partition's views are the ones
+that the top is built and timed against. Note that release 1.2's top was built and signed off
+against the partition's earlier views, whose parasitics were not scaled (below). Sign-off's
+timing checks alone (``signoff run signoff/demod.toml --only timing``), run on that top with
+the new partition views, passed with the same worst slacks, +0.086 ns setup and +0.091 ns
+hold. On paths that cross a partition's pins in the functional mode, the worst setup slack falls
+from 0.758 to 0.676 ns at the slow corner, and the worst hold slack from 0.208 to 0.180 ns at
+the fast one.
 
 The written SDC files stand alone. ``make views`` fails if one of them holds a ``source`` command
 or names a file of the project or the tools. Each port budget is written against the reference
@@ -468,59 +477,94 @@ register that the constraints pick, the one nearest the mean arrival at the slow
 so the files time the block's own netlist only. The reasons for the timing exceptions are given
 in the constraints that they are written from.
 
-The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the
-same nominal parasitics, and the Liberty views are timed with them. The sign-off run scales the
-capacitance by 1.12 at the slow corner and by 0.88 at the fast one. At the slow corner that makes
-the views slightly optimistic, by up to 0.14 ns on the paths below.
+The kit's extraction rules hold one process corner. Sign-off scales their capacitance by 1.12
+at the slow corner and by 0.88 at the fast one, and the views do the same. Each corner's SPEF
+file and Liberty view, of the partition and of the top, are made from the extraction scaled for
+that corner (``build/LEVEL/final_CORNER.spef``), so the chip times the block with the wires that
+it was signed off with. The typical corner takes the extraction as it is. Release 1.2's views
+carried the nominal extraction at every corner, which made the top's slow view up to 0.14 ns
+optimistic (``phase_data[16]``) and put the same output 0.06 ns late in the fast view, which
+is optimistic for the chip's hold.
 
-``make views-compare`` times four port paths of the top's slow Liberty view against the flat
-netlists of the top and its four partitions in OpenSTA. Setup is counted from the clock edge at
-the clock pin, like the view's setup arcs, and clock to output is taken at the 0.02 pF load of the
-constraints. The first flat column uses the view's own parasitics and conditions (no drivers,
-derating or uncertainty), the second the same conditions with the sign-off run's parasitics, and
-the last the functional constraints and parasitics as signed off.
+``make views-compare`` times five port paths of the top's slow and fast Liberty views against
+the flat netlists of the top and its four partitions at the same corner in OpenSTA. Setup and
+hold are counted from the clock edge at the clock pin, like the view's arcs, and clock to output
+is taken at the 0.02 pF load of the constraints. The first flat column is timed under the view's
+own conditions (no drivers, derating or uncertainty). It reads the same with the view's SPEF
+files and with those of the sign-off run. The last column is timed with the functional
+constraints and parasitics as signed off. The target fails where a view differs from the first
+flat column by more than 10 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 34 10 18 19 19
 
-   * - Path, slow corner
+   * - Path
+     - Corner
      - Liberty view (ns)
      - Flat, view's conditions (ns)
-     - Flat, sign-off parasitics (ns)
      - Flat, as signed off (ns)
    * - ``adc2_data[2]`` setup to ``core_clk``
-     - 1.111
-     - 1.117
+     - slow
+     - 1.052
      - 1.058
      - 1.293
+   * - 
+     - fast
+     - 0.351
+     - 0.355
+     - 0.613
+   * - ``adc0_data[5]`` hold to ``core_clk``
+     - slow
+     - -0.328
+     - -0.335
+     - 0.136
+   * - 
+     - fast
+     - -0.071
+     - -0.075
+     - 0.126
    * - ``reg_req`` setup to ``reg_clk``
-     - 0.462
-     - 0.462
+     - slow
+     - 0.463
      - 0.463
      - 0.729
+   * - 
+     - fast
+     - 0.165
+     - 0.165
+     - 0.408
    * - ``core_clk`` to ``phase_data[16]``
-     - 3.285
-     - 3.291
+     - slow
+     - 3.414
      - 3.421
      - 3.880
+   * - 
+     - fast
+     - 1.445
+     - 1.447
+     - 1.601
    * - ``tck`` falling to ``tdo``
-     - 1.334
-     - 1.337
+     - slow
+     - 1.355
      - 1.359
      - 1.485
+   * - 
+     - fast
+     - 0.558
+     - 0.559
+     - 0.607
 
-``adc2_data[2]`` and ``phase_data[16]`` are the bits with the largest figures in the view. Under
-the same conditions the view agrees with the flat netlists within 7 ps. Until 312e393 the
-comparison read the kit's re-characterized cell Liberty (0.1.4), and with it the flat figures on
-r21's databases came out 15 to 30 ps larger. The views, the flow and sign-off all read the
-platform's 0.1.3. The sign-off parasitics move the figures by up to 0.14 ns
-(``phase_data[16]``), which the views leave out as described above. The rest of the last
-column is the margin of the sign-off constraints: 0.22 ns of setup uncertainty, 5% derating
-early and late, and a ``sg13g2_buf_4`` driver on every input, the clock pins included. The
-driver on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to that clock's
-arrival, which lengthens its clock-to-output figures. The chip adds its own uncertainty,
-derating and drivers to the view in their place.
+``adc2_data[2]``, ``adc0_data[5]`` and ``phase_data[16]`` are the bits with the largest figures
+in the views at both corners. A negative hold figure means that the data may change that long
+before the clock edge at the pin. Under the same conditions the views agree with the flat
+netlists within 7 ps at the slow corner and 4 ps at the fast one. The views, the flow, sign-off
+and this comparison all read the platform's cell Liberty (0.1.3). The rest of the last column
+is the margin of the sign-off constraints: 0.22 ns of setup uncertainty and 50 ps of hold
+uncertainty, 5% derating early and late, and a ``sg13g2_buf_4`` driver on every input, the clock
+pins included. The driver on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to
+that clock's arrival at the slow corner, which lengthens its clock-to-output and hold figures.
+The chip adds its own uncertainty, derating and drivers to the views in their place.
 
 Scan and test mode
 ------------------
