@@ -87,7 +87,7 @@ build/fiber/reports/timing.txt: $(foreach mode,$(FIBER_MODES),build/fiber/report
 build/fiber/fiber.lef: build/fiber/final.odb flow/fiber/abstract.tcl
 	$(call stage,fiber,flow/fiber/abstract.tcl,abstract_lef,FLOW_CORNER=lef)
 
-build/fiber/fiber_%.lib: build/fiber/final.odb flow/fiber/abstract.tcl $(FIBER_SDC)
+build/fiber/fiber_%.lib: build/fiber/final.odb build/fiber/final_%.spef flow/fiber/abstract.tcl $(FIBER_SDC)
 	$(call stage,fiber,flow/fiber/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
 
 # CI subset: synthesis through global placement. Each stage stops on a constraint warning,
@@ -252,11 +252,23 @@ build/%/route.png: build/%/final.gds flow/route_image.py
 	klayout -b -r flow/route_image.py -rd gds=$< -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  -rd image=$@ -rd pixels=2000
 
-# Hand-off views of both levels in build/views/LEVEL, from the final databases. Each Liberty
-# view is written in a session of its own, with only its corner loaded. The kit's extraction
-# rules hold one process corner, so the three SPEF files carry the same parasitics.
-VIEW_LEVELS = fiber demod
+# Parasitics of one corner as sign-off reads them. The kit's extraction rules hold one
+# process corner, and sign-off scales their capacitance by 1.12 at the slow corner and by 0.88
+# at the fast one. The Liberty views and the SPEF views of a corner are made from this copy,
+# so a chip timed on them sees the wires that the block was signed off with.
 VIEW_CORNERS = slow typ fast
+capacitance_scale_slow = 1.12
+capacitance_scale_typ = 1.0
+capacitance_scale_fast = 0.88
+define corner_parasitics
+build/%/final_$(1).spef: build/%/final.spef flow/scale_spef.py
+	python3 flow/scale_spef.py $$< $$@ $(capacitance_scale_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_parasitics,$(corner))))
+
+# Hand-off views of both levels in build/views/LEVEL, from the final databases. Each Liberty
+# view is written in a session of its own, with only its corner loaded.
+VIEW_LEVELS = fiber demod
 VIEW_MODES = func shift bist
 view_files = $(addprefix build/views/$(1)/,$(1).gds $(1).lef $(1).v $(1)_supply.v \
   $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -273,7 +285,7 @@ build/%/final.v build/%/final.spef: build/%/final.odb
 build/demod/demod.lef: build/demod/final.odb flow/demod/abstract.tcl
 	$(call stage,demod,flow/demod/abstract.tcl,abstract_lef,FLOW_CORNER=lef)
 
-build/demod/demod_%.lib: build/demod/final.odb build/demod/final.spef build/fiber/fiber_%.lib \
+build/demod/demod_%.lib: build/demod/final.odb build/demod/final_%.spef build/fiber/fiber_%.lib \
   flow/demod/abstract.tcl $(DEMOD_SDC)
 	$(call stage,demod,flow/demod/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
 
@@ -290,42 +302,53 @@ build/views/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-build/views/$(1)/$(1)_%.spef: build/$(1)/final.spef
+build/views/$(1)/$(1)_%.spef: build/$(1)/final_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 build/views/$(1)/$(1).v build/views/$(1)/$(1)_supply.v &: build/$(1)/final.odb build/$(1)/final.v flow/views.tcl
 	$$(call stage,$(1),flow/views.tcl,views_netlist,FLOW_VIEW=netlist)
 
-build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/views.tcl constraints/$(1).sdc \
-  constraints/$(1)_%.sdc
+build/views/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final_slow.spef build/$(1)/final_fast.spef \
+  flow/views.tcl constraints/$(1).sdc constraints/$(1)_%.sdc
 	$$(call stage,$(1),flow/views.tcl,views_$$*,FLOW_VIEW=$$*)
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
 
-# The top's slow Liberty view against flat timing of the top and its partitions: under the
-# conditions that the view is written in, first with its own parasitics and then with those of
-# the sign-off run (OWN_DEMOD_OUT, OWN_FIBER_OUT), and last as signed off, with that run's
-# netlists and parasitics and the functional constraints
+# The top's constraint views are resolved with the partition's views loaded
+$(foreach mode,$(VIEW_MODES),build/views/demod/demod_$(mode).sdc): build/fiber/fiber_slow.lib build/fiber/fiber_fast.lib
+
+# The top's slow and fast Liberty views against flat timing of the top and its partitions at
+# the same corner: under the conditions that the view is written in, first with its own
+# parasitics and then with those of the sign-off run (OWN_DEMOD_OUT, OWN_FIBER_OUT), and last as
+# signed off, with that run's netlists and parasitics and the functional constraints. Under
+# the view's conditions the view must agree with the flat figures within VIEWS_TOLERANCE.
 .PHONY: views-compare port-arrivals
-VIEWS_FLAT_views = VIEWS_DEMOD_NETLIST=build/demod/final.v VIEWS_DEMOD_SPEF=build/views/demod/demod_slow.spef \
-  VIEWS_FIBER_NETLIST=build/fiber/final.v VIEWS_FIBER_SPEF=build/views/fiber/fiber_slow.spef
+VIEWS_COMPARE_CORNERS = slow fast
+VIEWS_TOLERANCE = 0.010
+VIEWS_FLAT_views = VIEWS_DEMOD_NETLIST=build/demod/final.v VIEWS_DEMOD_SPEF=build/views/demod/demod_$$corner.spef \
+  VIEWS_FIBER_NETLIST=build/fiber/final.v VIEWS_FIBER_SPEF=build/views/fiber/fiber_$$corner.spef
 VIEWS_FLAT_signoff = VIEWS_DEMOD_NETLIST=$(OWN_DEMOD_OUT)/layout/final.v \
-  VIEWS_DEMOD_SPEF=$(OWN_DEMOD_OUT)/parasitics/slow_1p08V_125C.spef \
-  VIEWS_FIBER_NETLIST=$(OWN_FIBER_OUT)/layout/final.v VIEWS_FIBER_SPEF=$(OWN_FIBER_OUT)/parasitics/slow_1p08V_125C.spef
-views-compare: build/views/demod/demod_slow.lib build/views/demod/demod_slow.spef build/views/fiber/fiber_slow.spef \
+  VIEWS_DEMOD_SPEF=$(OWN_DEMOD_OUT)/parasitics/$$signoff_corner.spef \
+  VIEWS_FIBER_NETLIST=$(OWN_FIBER_OUT)/layout/final.v VIEWS_FIBER_SPEF=$(OWN_FIBER_OUT)/parasitics/$$signoff_corner.spef
+views-compare: $(foreach corner,$(VIEWS_COMPARE_CORNERS),build/views/demod/demod_$(corner).lib \
+  build/views/demod/demod_$(corner).spef build/views/fiber/fiber_$(corner).spef) \
   build/demod/final.v build/fiber/final.v scripts/compare_views.tcl
-	@for session in view,views view,signoff signoff,signoff; do \
-	  constraints=$${session%,*}; parasitics=$${session#*,}; \
-	  log=build/views/compare_$${constraints}_$$parasitics.log; \
-	  if [ $$parasitics = views ]; then flat="$(VIEWS_FLAT_views)"; else flat="$(VIEWS_FLAT_signoff)"; fi; \
-	  env $$flat VIEWS_CONSTRAINTS=$$constraints VIEWS_LABEL=$$constraints/$$parasitics \
-	    sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
-	  status=$$?; \
-	  grep "^views compare" $$log; \
-	  if [ $$status -ne 0 ] || [ $$(grep -c "^views compare" $$log) -ne 5 ]; then \
-	    tail -n 20 $$log; echo "views compare: the $$session session failed, exit $$status"; exit 1; \
-	  fi; \
+	@for corner in $(VIEWS_COMPARE_CORNERS); do \
+	  case $$corner in slow) signoff_corner=slow_1p08V_125C;; fast) signoff_corner=fast_1p32V_m40C;; esac; \
+	  for session in view,views view,signoff signoff,signoff; do \
+	    constraints=$${session%,*}; parasitics=$${session#*,}; \
+	    log=build/views/compare_$${corner}_$${constraints}_$$parasitics.log; \
+	    if [ $$parasitics = views ]; then flat="$(VIEWS_FLAT_views)"; else flat="$(VIEWS_FLAT_signoff)"; fi; \
+	    env $$flat VIEWS_CORNER=$$corner VIEWS_CONSTRAINTS=$$constraints VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
+	      VIEWS_LABEL=$$corner/$$constraints/$$parasitics \
+	      sta -no_init -exit scripts/compare_views.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^views compare" $$log; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c "^views compare" $$log) -ne 6 ]; then \
+	      grep -v "^views compare" $$log | tail -n 5; echo "views compare: the $$corner $$session session failed, exit $$status"; exit 1; \
+	    fi; \
+	  done; \
 	done
 
 # Clock arrival at the top's port registers by port group, at each corner of the sign-off run
