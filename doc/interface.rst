@@ -160,7 +160,9 @@ levels is at most 0.7 ns.
 
 The specification gives the scan ports no budget. They are timed in shift mode only, where the
 flow's shift-mode constraints give each of them 40% of the 40 ns period (16 ns) outside the block,
-in and out. Functional and BIST timing hold ``scan_en`` and ``test_mode`` at 0.
+in and out. Functional and BIST timing hold ``scan_en`` and ``test_mode`` at 0. Shift mode holds
+``test_mode`` at 1 and leaves ``scan_en`` free, so the scan enable and the capture paths are timed
+at the shift period too.
 
 Frames and slots
 ----------------

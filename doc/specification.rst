@@ -832,10 +832,19 @@ give the arrival at each corner.
        and output delay (60% outside, which holds the top's flop and wire)
 
 The scan ports have no budget here. They are timed in shift mode only, with the delays that the
-flow's shift-mode constraints set.
+flow's shift-mode constraints set. Shift mode leaves ``scan_en`` free, so its paths into the scan
+flops and the clock gates' test enables, and the capture paths, are timed at the 40 ns shift
+period.
 
 Clock insertion through the hierarchy is at most 5.1 ns: top to partition pins at most 2.3 ns and
 inside a partition at most 2.8 ns. Skew over all registers of all levels is at most 0.7 ns.
+
+The top's four SRAMs are clocked early on purpose, and this planned skew is not counted in the
+register skew above. Their read paths are among the top's longest, while their inputs have hold
+to spare, so the clock tree aims each SRAM clock 0.3 ns ahead of the mean register arrival. After
+routing, the ECO may move an SRAM's clock by up to 0.5 ns more toward the middle of its read and
+write slack, and only where one side misses. In release 1.2 (r26) the spread over the registers
+and the SRAM clock pins together was 0.782 ns, against 0.539 ns over the registers alone.
 
 Floorplan
 =========
