@@ -10,7 +10,8 @@ is judged against the no-diode limit (Ant.b, Ant.d). The edits are those given i
 fails. No copy of the deck is kept in the repository.
 
 Passes only when KLayout ends normally, the report holds every rule category of the deck, and
-no category holds an item.
+no category holds an item. With --items, every item is also written to a table (rule, cell, and
+the marker's box in microns in the top cell's frame) once the whole report has been read.
 """
 
 import argparse
@@ -61,7 +62,92 @@ def write_deck(out):
     return path
 
 
-def read_report(path):
+# Cell references in a report: "r90 *1 12.5,40" or "m45 *1 12.5,40"
+TRANSFORMS = {
+    "r0": lambda x, y: (x, y), "r90": lambda x, y: (-y, x), "r180": lambda x, y: (-x, -y),
+    "r270": lambda x, y: (y, -x), "m0": lambda x, y: (x, -y), "m45": lambda x, y: (y, x),
+    "m90": lambda x, y: (-x, y), "m135": lambda x, y: (-y, -x),
+}
+
+
+def parse_transform(text, path):
+    match = re.fullmatch(r"\s*(r0|r90|r180|r270|m0|m45|m90|m135)\s+\*([-\d.e]+)\s+([-\d.e]+),([-\d.e]+)\s*", text)
+    if not match:
+        fail(f"report {path}: cell reference '{text}' not understood")
+    rotate = TRANSFORMS[match.group(1)]
+    scale, dx, dy = (float(match.group(i)) for i in (2, 3, 4))
+
+    def apply(x, y):
+        x, y = rotate(x * scale, y * scale)
+        return x + dx, y + dy
+    return apply
+
+
+def cell_frames(root, top, path):
+    """Every way from each cell of the report to the top cell, as point transforms"""
+    parents = {}
+    for cell in root.iter("cell"):
+        name = cell.findtext("name")
+        if name is None:
+            continue
+        variant = cell.findtext("variant") or ""
+        key = f"{name}:{variant}" if variant else name
+        refs = []
+        for ref in cell.iter("ref"):
+            parent = ref.findtext("parent")
+            trans = ref.findtext("trans")
+            if parent is None or trans is None:
+                fail(f"report {path}: a reference of cell {key} without parent or transform")
+            refs.append((parent, parse_transform(trans, path)))
+        parents[key] = refs
+
+    def frames(key, depth=0):
+        if key == top:
+            return [lambda x, y: (x, y)]
+        if depth > 32 or not parents.get(key):
+            fail(f"report {path}: cell {key} does not lead to {top}")
+        found = []
+        for parent, step in parents[key]:
+            for outer in frames(parent, depth + 1):
+                found.append(lambda x, y, step=step, outer=outer: outer(*step(x, y)))
+        return found
+    return frames
+
+
+def marker_boxes(item, frames, path):
+    """The item's marker boxes in the top frame, one for each placement of its cell"""
+    cell = item.findtext("cell") or ""
+    points = []
+    for value in item.iter("value"):
+        text = value.text or ""
+        if re.match(r"\s*(polygon|box|edge|edge-pair|path)\s*:", text):
+            points += [(float(x), float(y)) for x, y in re.findall(r"(-?[\d.]+(?:e-?\d+)?),(-?[\d.]+(?:e-?\d+)?)", text)]
+    if not points:
+        fail(f"report {path}: an item of cell {cell} without a shape")
+    boxes = []
+    for frame in frames(cell):
+        moved = [frame(x, y) for x, y in points]
+        xs, ys = [p[0] for p in moved], [p[1] for p in moved]
+        boxes.append((min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
+# The deck's cumulative ratio behind each rule, as the item's values name it
+RATIO_NAMES = dict(zip(REQUIRED[5:12], ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "sum_m1_m4", "sum_m1_m5",
+                                         "sum_m1_tm1", "sum_m1_tm2"]))
+RATIO_NAMES.update(zip(REQUIRED[12:], ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "sum_v1_tv1", "sum_v1_tv2"]))
+
+
+def item_ratio(item, category):
+    name = RATIO_NAMES.get(category)
+    for value in item.iter("value"):
+        match = re.match(r"\s*\[#(\w+)\]\s*float:\s*(\S+)", value.text or "")
+        if match and match.group(1) == name:
+            return match.group(2)
+    return "-"
+
+
+def read_report(path, top=None, table=None):
     if not os.path.isfile(path):
         fail(f"no report {path}")
     root = ET.parse(path).getroot()
@@ -73,11 +159,22 @@ def read_report(path):
     items = root.find("items")
     if items is None:
         fail(f"report {path} has no items section")
+    rows = []
+    frames = cell_frames(root, top, path) if table else None
     for item in items.iter("item"):
         category = (item.findtext("category") or "").strip("'")
         if not category:
             fail(f"report {path}: an item without a category")
         counts[category] = counts.get(category, 0) + 1
+        if table:
+            cell = item.findtext("cell") or ""
+            for box in marker_boxes(item, frames, path):
+                rows.append(f"{category}\t{cell}\t" + "\t".join(f"{v:.3f}" for v in box)
+                            + f"\t{item_ratio(item, category)}")
+    if table:
+        with open(table, "w") as f:
+            f.write("rule\tcell\tx0\ty0\tx1\ty1\tratio\n")
+            f.write("".join(row + "\n" for row in rows))
     return counts
 
 
@@ -88,6 +185,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the deck, report and log")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400, help="seconds")
+    parser.add_argument("--items", help="table of the items found, written after the report is read")
     args = parser.parse_args()
 
     if not os.path.isfile(args.gds):
@@ -97,8 +195,9 @@ def main():
     # klayout reads a relative report path against the input's folder
     report = os.path.abspath(os.path.join(args.out, f"{args.top}_antenna.lyrdb"))
     log = os.path.join(args.out, f"{args.top}_antenna.log")
-    if os.path.exists(report):
-        os.remove(report)
+    for old in (report, args.items):
+        if old and os.path.exists(old):
+            os.remove(old)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
     try:
@@ -115,7 +214,7 @@ def main():
     if "Executing rule Ant.i" not in text:
         fail(f"the deck's last rule did not run ({log})")
 
-    counts = read_report(report)
+    counts = read_report(report, args.top, args.items)
     found = sum(counts.values())
     for category, count in sorted(counts.items()):
         print(f"antenna: {args.top}: {category}: {count}")
