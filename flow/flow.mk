@@ -27,7 +27,7 @@ FLOW_COMMON = flow/common.tcl
 .PHONY: fiber-route fiber-fill fiber-final fiber-gds fiber-route-image
 .PHONY: demod-synth demod-floorplan demod-scan demod-grid demod-ir demod-global-place
 .PHONY: demod-place demod-timing demod-image demod-cts demod-global-route demod-antenna
-.PHONY: demod-route demod-fill demod-final demod-gds demod-route-image
+.PHONY: demod-route demod-fill demod-antenna-strict demod-final demod-gds demod-route-image
 
 # Partition fiber
 
@@ -111,6 +111,7 @@ demod-global-route: build/demod/8_global_route.odb
 demod-antenna: build/demod/9_antenna.odb
 demod-route: build/demod/10_detail_route.odb
 demod-fill: build/demod/11_fill.odb
+demod-antenna-strict: build/demod/14_antenna.odb
 demod-final: build/demod/final.odb build/demod/reports/final_timing.txt
 demod-gds: build/demod/final.gds
 demod-route-image: build/demod/route.png
@@ -168,7 +169,7 @@ build/%/place.png: build/%/6_place.odb flow/image.tcl flow/image.py
 
 # Every stage keeps its database, the ones that no target names too
 .PRECIOUS: build/%/7_cts.odb build/%/8_global_route.odb build/%/9_antenna.odb build/%/10_detail_route.odb
-.PRECIOUS: build/%/11_fill.odb build/%/routed.odb build/%/12_eco.odb build/%/final.odb
+.PRECIOUS: build/%/11_fill.odb build/%/routed.odb build/%/12_eco.odb build/%/final.odb build/demod/14_antenna.odb
 
 build/demod/7_cts.odb: $(FIBER_VIEWS) flow/demod/clock_sinks.tcl flow/demod/clock_branches.tcl \
   flow/demod/register_latency.tcl
@@ -206,8 +207,18 @@ build/demod/eco1.odb: build/demod/12_eco.odb flow/finish.tcl
 build/demod/13_eco.odb: build/demod/eco1.odb flow/eco.tcl flow/scale_spef.py flow/demod/port_hold.tcl
 	$(call stage,demod,flow/eco.tcl,13_eco,FLOW_ECO_FROM=eco1 FLOW_ECO_NAME=13_eco)
 
-build/demod/final.odb: build/demod/13_eco.odb flow/finish.tcl
-	$(call stage,demod,flow/finish.tcl,final,FLOW_FINISH_FROM=13_eco FLOW_FINISH_NAME=final)
+# Diodes where the stricter antenna deck finds gates, on the second round's extraction and wires
+# (flow/demod/antenna_strict.tcl). Each round streams the database as the gds rule does.
+build/demod/eco2.odb: build/demod/13_eco.odb flow/finish.tcl
+	$(call stage,demod,flow/finish.tcl,eco2,FLOW_FINISH_FROM=13_eco FLOW_FINISH_NAME=eco2)
+
+build/demod/14_antenna.odb: build/demod/eco2.odb flow/demod/antenna_strict.tcl scripts/signoff/antenna_strict.py \
+  flow/gds.py flow/scale_spef.py build/fiber/final.gds build/fiber/final.odb build/fiber/fiber.lef
+	$(call stage,demod,flow/demod/antenna_strict.tcl,14_antenna,FLOW_GDS_LEFS="$(demod_LEFS)" \
+	  FLOW_GDS_FILES="$(demod_GDS)" FLOW_GDS_MAP=$(KIT_MAP) FLOW_ANTENNA_THREADS=$(ANTENNA_THREADS))
+
+build/demod/final.odb: build/demod/14_antenna.odb flow/finish.tcl
+	$(call stage,demod,flow/finish.tcl,final,FLOW_FINISH_FROM=14_antenna FLOW_FINISH_NAME=final)
 
 # Timing of every mode and corner on the extracted final database, one corner a session
 define final_timing

@@ -1,0 +1,295 @@
+# Top demod: diodes where the stricter antenna deck finds gates, after the last ECO round
+# The router's check credits the driver's diffusion to every gate of a net, so it passes SRAM
+# inputs that the stricter deck fails (r26). Diodes placed before routing only moved the
+# failures to other nets (r27), so this stage works from the deck's report on the real wires.
+# Each round streams the database to GDS, runs the deck, puts an sg13g2_antennanp beside each
+# flagged gate and reroutes only the nets that got one.
+source flow/common.tcl
+
+load_stage eco2
+set ::clock_tree_built 1
+set_routing_layers -signal $signal_layers($level)
+set block [ord::get_db_block]
+
+# Timing before, on the ECO's scaled extraction
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 flow/scale_spef.py $build/eco2.spef $build/eco2_$corner.spef $factor
+  read_spef -corner $corner $build/eco2_$corner.spef
+}
+read_constraints flow
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco2_$corner.spef
+}
+puts "flow: timing before the antenna repair"
+report_stage_slack
+
+# One pass of the deck on the database as it stands, returning {rule x0 y0 x1 y1 ratio} for
+# each item. A deck that did not run, or a report that was not read whole, stops the stage.
+set work $build/antenna
+file mkdir $work
+proc strict_deck {round} {
+  global work
+  set def $work/round_$round.def
+  set gds $work/round_$round.gds
+  write_def $def
+  exec klayout -b -r flow/gds.py -rd def_file=$def -rd top_name=demod -rd lefs=$::env(FLOW_GDS_LEFS) \
+    -rd gds_files=$::env(FLOW_GDS_FILES) -rd layer_map=$::env(FLOW_GDS_MAP) -rd out_file=$gds \
+    > $work/round_${round}_gds.log 2>@1
+  set table $work/round_$round.tsv
+  set status [catch {exec python3 scripts/signoff/antenna_strict.py $gds --top demod --out $work/round_$round \
+    --threads $::env(FLOW_ANTENNA_THREADS) --items $table 2>@1} output]
+  puts $output
+  if {$status == 0 && [regexp -line {^ANTENNA PASS: demod} $output]} {
+    set ::deck_items 0
+    return {}
+  }
+  if {![regexp -line {^ANTENNA FAIL: demod: (\d+) items} $output -> count] || ![file exists $table]} {
+    error "stricter antenna deck of round $round did not run to a report"
+  }
+  set file [open $table]
+  set lines [lrange [split [string trim [read $file]] "\n"] 1 end]
+  close $file
+  set items {}
+  foreach line $lines {
+    lassign [split $line "\t"] rule cell x0 y0 x1 y1 ratio
+    lappend items [list $rule [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] $ratio]
+  }
+  if {[llength $items] < $count} {
+    error "round $round: the deck reported $count items, its table holds [llength $items]"
+  }
+  set ::deck_items $count
+  return $items
+}
+
+# Distance from a point to a box, in database units
+proc box_distance {box x y} {
+  set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+  set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# Input pins of an instance, nearest to a point first
+proc inputs_by_distance {inst x y} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
+    lappend found [list $iterm [box_distance [$iterm getBBox] $x $y]]
+  }
+  return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+}
+
+# A point of the top into an instance's own frame
+proc into_instance {inst x y} {
+  lassign [$inst getOrigin] origin_x origin_y
+  set x [expr {$x - $origin_x}]
+  set y [expr {$y - $origin_y}]
+  switch [$inst getOrient] {
+    R0 {return [list $x $y]}
+    R90 {return [list $y [expr {-$x}]]}
+    R180 {return [list [expr {-$x}] [expr {-$y}]]}
+    R270 {return [list [expr {-$y}] $x]}
+    MY {return [list [expr {-$x}] $y]}
+    MX {return [list $x [expr {-$y}]]}
+    MXR90 {return [list $y $x]}
+    MYR90 {return [list [expr {-$y}] [expr {-$x}]]}
+  }
+}
+
+# A gate inside a partition is found in the partition's own database. Its input pins that sit
+# on a net with a port give the partition's pins, nearest first, and the repair goes at the top
+# side of those.
+set fiber_block ""
+proc partition_inputs {partition x y} {
+  global fiber_block
+  if {$fiber_block eq ""} {
+    set fiber_db [odb::dbDatabase_create]
+    odb::read_db $fiber_db build/fiber/final.odb
+    set fiber_block [[$fiber_db getChip] getBlock]
+  }
+  lassign [into_instance $partition $x $y] local_x local_y
+  set found {}
+  foreach inst [$fiber_block getInsts] {
+    set box [$inst getBBox]
+    if {$local_x < [$box xMin] || $local_x > [$box xMax] || $local_y < [$box yMin] || $local_y > [$box yMax]} continue
+    foreach iterm [inputs_by_distance $inst $local_x $local_y] {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        set outer [$partition findITerm [$bterm getName]]
+        if {$outer ne "NULL" && [$outer getNet] ne "NULL"} {
+          lappend found $outer
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Where a diode goes: beside a cell, or just outside the macro edge nearest the pin
+proc diode_spot {iterm} {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] ok x y
+  if {![[$inst getMaster] isBlock]} {
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  set gap [dbu 3.0]
+  set sides [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
+set rounds 3
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set route_drc $build/reports/antenna_route_drc.rpt
+set repaired_nets [dict create]
+set repaired_pins [dict create]
+for {set round 0} {1} {incr round} {
+  set start [clock seconds]
+  set items [strict_deck $round]
+  puts [format "flow: antenna round %d: %d items of the stricter deck (%d s)" $round $deck_items \
+    [expr {[clock seconds] - $start}]]
+  if {![llength $items] || $round == $rounds} break
+
+  # Flagged gates, each once over its rules, with the highest cumulative ratio
+  set gates [dict create]
+  foreach item $items {
+    lassign $item rule x0 y0 x1 y1 ratio
+    set key [list $x0 $y0 $x1 $y1]
+    if {![dict exists $gates $key] || $ratio > [dict get $gates $key]} {
+      dict set gates $key $ratio
+    }
+  }
+
+  # The instance under each gate
+  set owners [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict for {key ratio} $gates {
+      lassign $key x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        dict lappend owners $key $inst
+      }
+    }
+  }
+
+  # One diode for each gate, on the nearest of its pins that this stage has not given one yet.
+  # A gate that still fails after its pin got a diode is then taken to sit on the next pin.
+  set targets [dict create]
+  dict for {key ratio} $gates {
+    lassign $key x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set where [format "(%.2f, %.2f)" [um $x] [um $y]]
+    set candidates {}
+    if {[dict exists $owners $key]} {
+      foreach inst [dict get $owners $key] {
+        if {[[$inst getMaster] getName] eq "fiber"} {
+          lappend candidates {*}[partition_inputs $inst $x $y]
+        } else {
+          lappend candidates {*}[inputs_by_distance $inst $x $y]
+        }
+      }
+    }
+    set target ""
+    foreach iterm $candidates {
+      if {![dict exists $repaired_pins [pin_name $iterm]]} {
+        set target $iterm
+        break
+      }
+    }
+    if {$target eq ""} {
+      puts "flow: antenna round $round: gate at $where (ratio $ratio) has no pin left for a diode"
+      continue
+    }
+    puts "flow: antenna round $round: gate at $where (ratio $ratio) on [pin_name $target],\
+      net [[$target getNet] getName]"
+    dict set targets [pin_name $target] $target
+  }
+  if {![dict size $targets]} {
+    puts "flow: antenna round $round: no gate could take a diode"
+    break
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set added {}
+  set touched [dict create]
+  dict for {name target} $targets {
+    set net [$target getNet]
+    set diode [odb::dbInst_create $block $diode_master antenna_strict_${round}_[llength $added]]
+    lassign [diode_spot $target] spot_x spot_y
+    $diode setLocation [expr {$spot_x - [$diode_master getWidth] / 2}] [expr {$spot_y - [$diode_master getHeight] / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend added $diode
+    dict set touched [$net getName] $net
+    dict set repaired_nets [$net getName] 1
+    dict set repaired_pins $name 1
+  }
+  global_connect
+
+  # Only the new diodes move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {100 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach diode $added name [dict keys $targets] {
+    lassign [$diode getLocation] diode_x diode_y
+    puts [format "flow: %s at (%.2f, %.2f) beside %s" [$diode getName] [um $diode_x] [um $diode_y] $name]
+  }
+
+  # The nets that got a diode are routed again
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $route_drc -verbose 1
+  if {![design_is_routed]} {
+    error "nets left unrouted after antenna round $round"
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
+
+# The router's own report of the last reroute
+if {[file exists $route_drc]} {
+  set file [open $route_drc]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "flow: antenna repair: $violations routing violations in the last reroute"
+}
+puts "flow: antenna repair: [dict size $repaired_pins] diodes on [dict size $repaired_nets] nets:\
+  [dict keys $repaired_nets]"
+check_placement -verbose
+report_design_area
+save_stage 14_antenna
+
+# Timing after, on a fresh extraction scaled as before. Extraction drops the router's patches,
+# so it comes after the database is saved.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $work/after.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 flow/scale_spef.py $work/after.spef $work/after_$corner.spef $factor
+  read_spef -corner $corner $work/after_$corner.spef
+}
+puts "flow: timing after the antenna repair"
+report_stage_slack
