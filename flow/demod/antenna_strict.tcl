@@ -52,7 +52,7 @@ proc strict_deck {round} {
   set items {}
   foreach line $lines {
     lassign [split $line "\t"] rule cell x0 y0 x1 y1 ratio
-    lappend items [list $rule [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] $ratio]
+    lappend items [list $rule [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] $ratio [lrange [split $line "\t"] 7 end]]
   }
   if {[llength $items] < $count} {
     error "round $round: the deck reported $count items, its table holds [llength $items]"
@@ -76,7 +76,57 @@ proc inputs_by_distance {inst x y} {
     if {[[$iterm getNet] getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
     lappend found [list $iterm [box_distance [$iterm getBBox] $x $y]]
   }
-  return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+  return [lsort -real -index 1 $found]
+}
+
+# The input pins within 2 um of the nearest one
+proc nearest_inputs {inst x y} {
+  set found [inputs_by_distance $inst $x $y]
+  set reach [expr {[lindex $found 0 1] + [dbu 2.0]}]
+  set near {}
+  foreach entry $found {
+    if {[lindex $entry 1] <= $reach} {
+      lappend near [lindex $entry 0]
+    }
+  }
+  return $near
+}
+
+# How well a pin's net matches a flagged gate's ratios. The deck gives each metal layer's own
+# ratio, which is either the router's partial ratio for that layer or zero where a diode is
+# reached. From Metal3 up the wires are the top's own, so the score sums the relative misses
+# there over the layers that the deck counts. The router's cumulative ratio breaks ties.
+set metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+proc net_match {iterm profile} {
+  global metal_layers
+  tee -quiet -variable report [list check_antennas -net [[$iterm getNet] getName] -verbose]
+  set partial [dict create]
+  set cumulative 0.0
+  set inside 0
+  set layer ""
+  set last_partial ""
+  set last_cumulative ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set inside [expr {$name eq [pin_name $iterm]}]
+    } elseif {!$inside} {
+      continue
+    } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+    } elseif {[regexp {Partial area ratio:\s+([-\d.]+)} $line -> last_partial]} {
+    } elseif {[regexp {Cumulative area ratio:\s+([-\d.]+)} $line -> last_cumulative]} {
+    } elseif {[regexp {\(Gate area\)} $line] && $last_partial ne "" && ![dict exists $partial $layer]} {
+      dict set partial $layer $last_partial
+    } elseif {[regexp {\(Cumulative area\)} $line] && $last_cumulative ne ""} {
+      set cumulative [expr {max($cumulative, $last_cumulative)}]
+    }
+  }
+  set score 0.0
+  foreach layer [lrange $metal_layers 2 end] deck [lrange $profile 2 end] {
+    if {$deck eq "-" || $deck <= 1.0} continue
+    set router [expr {[dict exists $partial $layer] ? [dict get $partial $layer] : 0.0}]
+    set score [expr {$score + abs($deck - $router) / $deck}]
+  }
+  return [list $score $cumulative]
 }
 
 # A point of the top into an instance's own frame
@@ -112,7 +162,8 @@ proc partition_inputs {partition x y} {
   foreach inst [$fiber_block getInsts] {
     set box [$inst getBBox]
     if {$local_x < [$box xMin] || $local_x > [$box xMax] || $local_y < [$box yMin] || $local_y > [$box yMax]} continue
-    foreach iterm [inputs_by_distance $inst $local_x $local_y] {
+    foreach entry [inputs_by_distance $inst $local_x $local_y] {
+      set iterm [lindex $entry 0]
       foreach bterm [[$iterm getNet] getBTerms] {
         set outer [$partition findITerm [$bterm getName]]
         if {$outer ne "NULL" && [$outer getNet] ne "NULL"} {
@@ -156,14 +207,17 @@ for {set round 0} {1} {incr round} {
     [expr {[clock seconds] - $start}]]
   if {![llength $items] || $round == $rounds} break
 
-  # Flagged gates, each once over its rules, with the highest cumulative ratio
+  # Flagged gates, each once over its rules, with their highest cumulative ratio and each
+  # layer's own ratio
   set gates [dict create]
+  set profiles [dict create]
   foreach item $items {
-    lassign $item rule x0 y0 x1 y1 ratio
+    lassign $item rule x0 y0 x1 y1 ratio profile
     set key [list $x0 $y0 $x1 $y1]
     if {![dict exists $gates $key] || $ratio > [dict get $gates $key]} {
       dict set gates $key $ratio
     }
+    dict set profiles $key $profile
   }
 
   # The instance under each gate
@@ -175,43 +229,55 @@ for {set round 0} {1} {incr round} {
       set x [expr {($x0 + $x1) / 2}]
       set y [expr {($y0 + $y1) / 2}]
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        dict lappend owners $key $inst
+        dict set owners $key $inst
       }
     }
   }
 
-  # One diode for each gate, on the nearest of its pins that this stage has not given one yet.
-  # A gate that still fails after its pin got a diode is then taken to sit on the next pin.
-  set targets [dict create]
+  # Gates of one instance with one ratio sit on one net. Its pin is one of the instance's
+  # inputs nearest the gates (an SRAM's address and BIST address pins of a column lie within
+  # a few tens of nanometres of each other), the one whose wires best match the deck's ratios
+  # (net_match). A pin that this stage gave a diode in an earlier round is passed over.
+  set nets [dict create]
+  set group_profiles [dict create]
   dict for {key ratio} $gates {
     lassign $key x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
-    set where [format "(%.2f, %.2f)" [um $x] [um $y]]
-    set candidates {}
-    if {[dict exists $owners $key]} {
-      foreach inst [dict get $owners $key] {
-        if {[[$inst getMaster] getName] eq "fiber"} {
-          lappend candidates {*}[partition_inputs $inst $x $y]
-        } else {
-          lappend candidates {*}[inputs_by_distance $inst $x $y]
-        }
-      }
-    }
-    set target ""
-    foreach iterm $candidates {
-      if {![dict exists $repaired_pins [pin_name $iterm]]} {
-        set target $iterm
-        break
-      }
-    }
-    if {$target eq ""} {
-      puts "flow: antenna round $round: gate at $where (ratio $ratio) has no pin left for a diode"
+    if {![dict exists $owners $key]} {
+      puts [format "flow: antenna round %d: gate at (%.2f, %.2f) (ratio %s) lies in no instance" $round \
+        [um $x] [um $y] $ratio]
       continue
     }
-    puts "flow: antenna round $round: gate at $where (ratio $ratio) on [pin_name $target],\
-      net [[$target getNet] getName]"
+    dict lappend nets [list [dict get $owners $key] $ratio] [list $x $y]
+    dict set group_profiles [list [dict get $owners $key] $ratio] [dict get $profiles $key]
+  }
+  set targets [dict create]
+  set taken [dict create]
+  foreach group [lsort -real -decreasing -index 1 [dict keys $nets]] {
+    lassign $group inst ratio
+    lassign [lindex [dict get $nets $group] 0] x y
+    set where [join [lmap point [dict get $nets $group] {format "(%.2f, %.2f)" {*}[lmap v $point {um $v}]}]]
+    if {[[$inst getMaster] getName] eq "fiber"} {
+      set candidates [partition_inputs $inst $x $y]
+    } else {
+      set candidates [nearest_inputs $inst $x $y]
+    }
+    set ranked {}
+    foreach iterm $candidates {
+      if {[dict exists $repaired_pins [pin_name $iterm]] || [dict exists $taken [pin_name $iterm]]} continue
+      lappend ranked [list $iterm {*}[net_match $iterm [dict get $group_profiles $group]]]
+    }
+    if {![llength $ranked]} {
+      puts "flow: antenna round $round: gates at $where (ratio $ratio) have no pin left"
+      continue
+    }
+    set ranked [lsort -real -decreasing -index 2 $ranked]
+    lassign [lindex [lsort -real -increasing -index 1 $ranked] 0] target score router_ratio
+    dict set taken [pin_name $target] 1
     dict set targets [pin_name $target] $target
+    puts "flow: antenna round $round: gates at $where (ratio $ratio) on [pin_name $target],\
+      net [[$target getNet] getName] (match [format %.2f $score], router's ratio $router_ratio)"
   }
   if {![dict size $targets]} {
     puts "flow: antenna round $round: no gate could take a diode"

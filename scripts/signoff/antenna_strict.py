@@ -11,7 +11,8 @@ fails. No copy of the deck is kept in the repository.
 
 Passes only when KLayout ends normally, the report holds every rule category of the deck, and
 no category holds an item. With --items, every item is also written to a table (rule, cell, and
-the marker's box in microns in the top cell's frame) once the whole report has been read.
+the marker's box in microns in the top cell's frame, its cumulative ratio and each metal
+layer's own ratio) once the whole report has been read.
 """
 
 import argparse
@@ -138,13 +139,18 @@ RATIO_NAMES = dict(zip(REQUIRED[5:12], ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "s
 RATIO_NAMES.update(zip(REQUIRED[12:], ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "sum_v1_tv1", "sum_v1_tv2"]))
 
 
-def item_ratio(item, category):
-    name = RATIO_NAMES.get(category)
+# Each metal layer's own ratio, for matching an item to its net
+LAYER_RATIOS = ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio", "tm1_ratio", "tm2_ratio"]
+
+
+def item_ratios(item, category):
+    """The item's cumulative ratio for its rule, then each metal layer's own ratio"""
+    values = {}
     for value in item.iter("value"):
         match = re.match(r"\s*\[#(\w+)\]\s*float:\s*(\S+)", value.text or "")
-        if match and match.group(1) == name:
-            return match.group(2)
-    return "-"
+        if match:
+            values[match.group(1)] = match.group(2)
+    return [values.get(RATIO_NAMES.get(category), "-")] + [values.get(name, "-") for name in LAYER_RATIOS]
 
 
 def read_report(path, top=None, table=None):
@@ -169,11 +175,10 @@ def read_report(path, top=None, table=None):
         if table:
             cell = item.findtext("cell") or ""
             for box in marker_boxes(item, frames, path):
-                rows.append(f"{category}\t{cell}\t" + "\t".join(f"{v:.3f}" for v in box)
-                            + f"\t{item_ratio(item, category)}")
+                rows.append("\t".join([category, cell] + [f"{v:.3f}" for v in box] + item_ratios(item, category)))
     if table:
         with open(table, "w") as f:
-            f.write("rule\tcell\tx0\ty0\tx1\ty1\tratio\n")
+            f.write("\t".join(["rule", "cell", "x0", "y0", "x1", "y1", "ratio"] + LAYER_RATIOS) + "\n")
             f.write("".join(row + "\n" for row in rows))
     return counts
 
