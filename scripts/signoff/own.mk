@@ -1,5 +1,6 @@
 # Own checks of the finished levels, beside signoff: flat clock and timing through the
-# hierarchy, keep-out, TopMetal2 spacing, channels and utilization, scan shift, and power
+# hierarchy, keep-out, TopMetal2 spacing, channels and utilization, scan shift, power, and the
+# stricter antenna deck
 
 OWN_BUILD ?= build/own
 OWN_FIBER_OUT ?= build/signoff/fiber_final
@@ -16,7 +17,7 @@ OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 .PHONY: own-scan own-scan-fiber own-scan-demod own-power activity antenna-strict antenna-strict-cases
 
 # Every check runs, and the target fails if any of them did
-OWN_CHECKS = own-clock own-flat-timing own-layout own-scan own-power
+OWN_CHECKS = own-clock own-flat-timing own-layout own-scan own-power antenna-strict
 own:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -106,8 +107,8 @@ activity:
 	[ -z "$$failed" ] || { echo "ACTIVITY FAIL:$$failed"; exit 1; }
 
 # Stricter antenna check of both levels' final GDS (scripts/signoff/antenna_strict.py): a diode
-# counts for a layer only once the net up to that layer reaches it. Not part of 'own'; its own
-# target, with the planted cases that it must fail and pass.
+# counts for a layer only once the net up to that layer reaches it. Both levels run, and the
+# target fails if either did. The planted cases show that it fails a bad gate and passes a good one.
 ANTENNA_THREADS ?= 4
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OWN_FIBER_GDS ?= build/fiber/final.gds
