@@ -146,20 +146,21 @@ proc into_instance {inst x y} {
   }
 }
 
-# A gate inside a partition is found in the partition's own database. Its input pins that sit
-# on a net with a port give the partition's pins, nearest first, and the repair goes at the top
-# side of those.
-set fiber_block ""
+# A gate inside a partition is found in the partition's own final database. Its input pins
+# that sit on a net with a port give the partition's pins, nearest first, and the repair goes
+# at the top side of those.
+set partition_blocks [dict create]
 proc partition_inputs {partition x y} {
-  global fiber_block
-  if {$fiber_block eq ""} {
-    set fiber_db [odb::dbDatabase_create]
-    odb::read_db $fiber_db build/fiber/final.odb
-    set fiber_block [[$fiber_db getChip] getBlock]
+  global partition_blocks
+  set master [[$partition getMaster] getName]
+  if {![dict exists $partition_blocks $master]} {
+    set partition_db [odb::dbDatabase_create]
+    odb::read_db $partition_db build/$master/final.odb
+    dict set partition_blocks $master [[$partition_db getChip] getBlock]
   }
   lassign [into_instance $partition $x $y] local_x local_y
   set found {}
-  foreach inst [$fiber_block getInsts] {
+  foreach inst [[dict get $partition_blocks $master] getInsts] {
     set box [$inst getBBox]
     if {$local_x < [$box xMin] || $local_x > [$box xMax] || $local_y < [$box yMin] || $local_y > [$box yMax]} continue
     foreach entry [inputs_by_distance $inst $local_x $local_y] {
@@ -258,7 +259,8 @@ for {set round 0} {1} {incr round} {
     lassign $group inst ratio
     lassign [lindex [dict get $nets $group] 0] x y
     set where [join [lmap point [dict get $nets $group] {format "(%.2f, %.2f)" {*}[lmap v $point {um $v}]}]]
-    if {[[$inst getMaster] getName] eq "fiber"} {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [lsearch -exact $sram_masters($level) [$master getName]] < 0} {
       set candidates [partition_inputs $inst $x $y]
     } else {
       set candidates [nearest_inputs $inst $x $y]
