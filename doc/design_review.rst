@@ -511,10 +511,11 @@ of the design by another reader.
        310.5 on such a net, but it credits the driver's diffusion to every gate of the net
        (required ratio 96,852), so the flow's repair never sees them.
      - A diode beside each SRAM input before routing cleared the SRAM gates but let eight other
-       nets cross the limit (r27). Next: a repair after routing, driven by the stricter deck's
-       own report, with a diode beside each flagged gate.
-     - ``make antenna-strict``
-     - open
+       nets cross the limit (r27). The top's flow now runs the stricter deck after its last ECO
+       round (stage 14_antenna) and gives each flagged gate's pin a diode, rerouting only those
+       nets, for at most three rounds. On r26's routing one round of six diodes cleared it (r28).
+     - ``make antenna-strict``, now one of the own checks; the stage's ``flow:`` lines
+     - closed
    * - H5
      - moderate
      - Rebuilt on r23's partition, the top's own drop rose (VDD 0.508% to 0.627%, VSS 0.361% to

@@ -411,3 +411,14 @@ in the files named in the first column.
      - n/a (not run)
      - 4.14 mm2 die
      - 7a2db24 + trial
+   * - r28_antenna_repair.rst
+     - demod
+     - the 14_antenna stage on r26's routing: six diodes from the stricter deck's report in one
+       round, its 52 items to none; final timing from the flow (sign-off not run)
+     - +0.327
+     - 0
+     - +0.083
+     - n/a
+     - 0
+     - 4.14 mm2 die
+     - see record

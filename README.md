@@ -53,7 +53,7 @@ clean runs rebuilt unchanged.
 | Clock skew over all registers of all levels | at most 0.7 ns | 0.539 ns slow in func, shift and bist; 0.272 ns fast | r26 (own clock check) |
 | Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.074% VDD and 0.061% VSS at its BIST window (26.68 mW), top 0.511% VDD and 0.476% VSS at the BIST run (109.42 mW, partitions at 15.2 mW each); both fed as in sign-off | r26 |
 | IR through both levels | 2% at 1.25 times | 0.679% VDD, 0.625% VSS | r26 (own power check) |
-| DRC, LVS, antenna, routing | clean | clean at both levels in sign-off; the stricter antenna deck passes the partition and finds six nets into the top's SRAM inputs at cumulative ratios of 200.2 to 237.6 (see Open) | r26 |
+| DRC, LVS, antenna, routing | clean | clean at both levels in sign-off; the stricter antenna deck passes the partition, and the top once the flow's 14_antenna stage has given six nets a diode each (r28; r26 had them at cumulative ratios of 200.2 to 237.6) | r26, r28 |
 | Electrical (slew, load, fanout) | clean | clean at both levels | r26 |
 | Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r26 |
 | Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r26 |
@@ -138,19 +138,18 @@ and two trials that kept buf_16 in the trunk gave back at most 0.02 ns
 (runs/r22_partition_hot_spot.rst). The grids keep the straps that earlier runs placed by query
 at the SRAMs and the top's east edge.
 
+The stricter antenna deck (`make antenna-strict`, a diode counts for a layer only once the net
+up to that layer reaches it) failed r26's top on six nets, which the kit's deck and the
+router's check pass because they credit the driver's diffusion to every gate of the net. Diodes
+placed before routing only moved the failures to other nets (r27). The top's flow now runs that
+deck itself after its last ECO round, in the 14_antenna stage (flow/demod/antenna_strict.tcl),
+and puts a diode beside every gate that the deck flags, on the pin whose wires match the deck's
+ratios, then reroutes only those nets. On r26's routing one round of six diodes cleared the top
+with no routing violation and no change in timing, and `make antenna-strict` now passes both
+levels (runs/r28_antenna_repair.rst).
+
 Open:
 
-* `make antenna-strict` fails the top: six nets into the inputs of all four top SRAMs read
-  cumulative ratios of 200.2 to 237.6 against 200 (Metal1 to TopMetal2, no diode), where r23's
-  routing had two nets at 206.3 and 208.6. The kit's deck in sign-off passes them, and so do
-  the router's check and the flow's repair, because both credit the driving cell's diffusion to
-  every gate of the net, whatever metal joins it. OpenROAD's `check_antennas -verbose` on the
-  final database reads up to 310.5 on Metal3 for dec_a's `A_ADDR[6]`, against a required ratio
-  of 96,852 from that diffusion. The SRAM LEFs do carry the gate areas (ANTENNAGATEAREA
-  0.20085 um2 on each input); the earlier reading that they carry none was wrong. A trial with
-  a diode beside each SRAM input before routing (runs/r27_sram_input_diodes.rst) cleared the
-  SRAM gates, but eight other nets then failed, so the repair has to follow the deck's own
-  report after routing.
 * The partition's `scan_en` path into its clock gates, which no sign-off mode times, reads
   -0.914 ns at the functional period under the flow's own constraints (r21: +0.241 ns).
 
@@ -233,8 +232,9 @@ the own checks of scripts/signoff. From a clean clone of 75fa517, on 8 flow thre
 sign-off cores, the whole target took 2 h 02 min: the partition's flow 20 minutes and its
 sign-off 9, the top's flow 58 minutes (32 of them in detailed routing), its sign-off 19 and the
 own checks 16 (r26). r23's run of 1aa63a2 took 2 h 00 min. r21's run of c9688ea took 2 h 39 min on a busier machine.
-`make antenna-strict` runs the stricter antenna deck on both GDS files (about 10 minutes each)
-and `make antenna-strict-cases` shows it failing a planted bad gate. Other targets: `make bench`,
+`make antenna-strict` runs the stricter antenna deck on both GDS files (about 4 minutes for the
+partition and 10 for the top) and is one of the own checks of `make own`, and
+`make antenna-strict-cases` shows it failing a planted bad gate. Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
 placed levels), `make own-clock`, `make own-power`, `make activity` (SAIF of both levels) and
 `make bist-netlist` (the memory BIST on the final netlists through the TAP, doc/verification.rst).
