@@ -1,9 +1,7 @@
 # Top demod: diodes where the stricter antenna deck finds gates, after the last ECO round
-# The router's check credits the driver's diffusion to every gate of a net, so it passes SRAM
-# inputs that the stricter deck fails (r26). Diodes placed before routing only moved the
-# failures to other nets (r27), so this stage works from the deck's report on the real wires.
-# Each round streams the database to GDS, runs the deck, puts an sg13g2_antennanp beside each
-# flagged gate and reroutes only the nets that got one.
+# The router's check credits a driver's diffusion to every gate of its net, so it passes gates
+# that the stricter deck fails (r26), and diodes placed before routing only moved the failures
+# to other nets (r27). So we work from the deck's own report on the routed top.
 source flow/common.tcl
 
 load_stage eco2
@@ -199,6 +197,7 @@ proc diode_spot {iterm} {
 set rounds 3
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set route_drc $build/reports/antenna_route_drc.rpt
+file delete -force $route_drc
 set repaired_nets [dict create]
 set repaired_pins [dict create]
 for {set round 0} {1} {incr round} {
@@ -335,6 +334,10 @@ for {set round 0} {1} {incr round} {
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+}
+
+if {$deck_items} {
+  puts "flow: antenna repair: $deck_items items of the stricter deck remain after $round repair rounds"
 }
 
 # The router's own report of the last reroute
