@@ -42,24 +42,30 @@ whose net the stricter deck passes.
 Run
 ---
 
-On a copy of r26's build, 4 flow threads. ``eco2`` was made by hand with the stage's command
-(44 s). The stage was then run through a wrapper in /tmp whose round 0 read the items of the
-deck's run on r26's ``final.gds``. That GDS is the same routing as ``eco2``, since both are
-finished from ``13_eco``, and the wrapper saved one 10-minute deck run. From round 1 on the
-stage ran as written. ``make demod-final demod-gds`` then built the final database, timing and
-GDS from the stage's database (2 min 27 s).
+On a copy of r26's build. ``eco2`` was made by hand with the stage's command (44 s). The stage
+first ran on 4 threads through a wrapper in /tmp whose round 0 read the items of the deck's run
+on r26's ``final.gds``, the same routing as ``eco2`` since both are finished from ``13_eco``
+(947 s). It then ran from ``make build/demod/14_antenna.odb FLOW_THREADS=2 ANTENNA_THREADS=2``
+as written, with its own round 0 (1852 s: the deck's rounds 709 and 655 s, DEF and GDS
+included, and 2 min 43 s of detailed routing). Both runs wrote the same database, byte for
+byte (``md5sum`` 68da0e3a...). ``make demod-final demod-gds FLOW_THREADS=2`` then built the
+final database, its timing and the GDS from it (1 min 59 s).
 
 Round 0 mapped the 12 flagged gates to six pins::
 
-    flow: antenna round 0: 52 items of the stricter deck
+    flow: timing before the antenna repair
+    flow: slow setup WNS  -0.321 ns TNS     -6.89 ns, hold WNS   0.253 ns TNS      0.00 ns
+    flow: antenna round 0: 52 items of the stricter deck (709 s)
     flow: antenna round 0: gates at (2324.00, 1008.96) (2324.00, 1010.77) (ratio 237.627582773)
       on u_result_path.u_ratio.u_macro/A_BIST_ADDR[7], net net6528 (match 0.00, router's ratio 332.59)
     ...
     flow: antenna_strict_0_1 at (2323.68, 948.78) beside u_result_path.u_ratio.u_macro/A_BIST_ADDR[6]
     ANTENNA PASS: demod: no item in 18 rules of the stricter deck
-    flow: antenna round 1: 0 items of the stricter deck (606 s)
+    flow: antenna round 1: 0 items of the stricter deck (655 s)
     flow: antenna repair: 0 routing violations in the last reroute
     flow: antenna repair: 6 diodes on 6 nets: net6528 net6531 net7785 net6588 net6583 _13899_
+    flow: timing after the antenna repair
+    flow: slow setup WNS  -0.321 ns TNS     -6.88 ns, hold WNS   0.254 ns TNS      0.00 ns
 
 .. list-table::
    :header-rows: 1
@@ -151,5 +157,8 @@ after. The final timing rows are the flow's ``final_timing.txt``.
 Not run
 -------
 
-The stage has not yet run its round 0 deck itself from ``make``. Sign-off as a whole, the other
-own checks and the views were not run on this build.
+Only one repair round was needed, so the later rounds and the fall-back to a gate's next pin
+have not run on a real report. No gate inside a partition was flagged. Its lookup in the
+partition's database was tried only on a port's own load (``u_fiber1/adc_data[0]`` and four
+more came back right). Sign-off as a whole, the other own checks and the views were not run on
+this build.
