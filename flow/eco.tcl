@@ -269,7 +269,10 @@ eco_repair_design
 # Nets that the repairs change lose their extracted wires and are timed with none (EST-0027),
 # so the top's ECO read setup 0.23 to 0.36 ns better than the extraction after it. Placement
 # estimates cannot be mixed with the extraction here (EST-0104), so the margin covers it.
-set setup_options [list -setup_margin [expr {$level eq "demod" ? 0.3 : 0.15}] -repair_tns 100]
+# The top's second round read the canceller's worst path at +0.287 ns after its repairs, which
+# sign-off put at -0.0001 ns (r29), so its margin covers twice that.
+set setup_margin [expr {$level eq "demod" ? ($first_round ? 0.3 : 0.6) : 0.15}]
+set setup_options [list -setup_margin $setup_margin -repair_tns 100]
 # In the second round the resizer's buffering stopped the stage on a net whose global route
 # reached only one of its two pins after the first round's reroute (RSZ-0074, r19), and in
 # the first round it had failed on every net it tried (RSZ-0075), so the second round only
