@@ -201,6 +201,9 @@ puts "flow: $buffer_count SRAM outputs buffered"
 if {$level eq "demod" && $first_round} {
   source flow/demod/sram_clock_shift.tcl
 }
+if {$level eq "demod" && !$first_round} {
+  source flow/demod/leaf_skew.tcl
+}
 
 # Flops on failing paths that drive a heavy net get a buf_8 beside them. The top's decimator
 # write data start at stage7_index, whose sdfrbpq_2 drove 175 fF at 0.57 ns of slew (0.76 ns
