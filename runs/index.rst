@@ -422,3 +422,24 @@ in the files named in the first column.
      - 0
      - 4.14 mm2 die
      - see record
+   * - r29_top_setup_margin.rst
+     - demod
+     - trials of the top's ECO on r26's routing: scan_en budget (A1), first-round leaf delays
+       (A2), second round at 0.6 ns (A3), both in the second round (A4); timing only
+     - -0.0001 / +0.127 / +0.084 / +0.273
+     - n/a
+     - +0.094 / +0.050 / +0.093 / +0.056
+     - n/a
+     - A2: 31 shorts; others 0 (router)
+     - 4.14 mm2 die
+     - 1244ddc, 3d16f3c
+   * - r30_scan_enable.rst
+     - both
+     - sign-off timing with scan_en free in shift mode, on r26's databases
+     - fiber +0.182, demod +0.086
+     - 0
+     - fiber +0.054, demod +0.091
+     - n/a
+     - n/a (not run)
+     - unchanged
+     - ffaf1f0
