@@ -535,6 +535,21 @@ of the design by another reader.
        period under the flow's own constraints in r23 (r21: +0.241 ns). No sign-off mode times
        it, since each holds ``scan_en`` by case analysis, but the top's ECO spends effort on it at
        ``u_fiber0/scan_en``.
-     - none yet
-     - runs/r23_partition_clock_tree.rst
+     - Shift mode leaves ``scan_en`` free at both levels, so sign-off times the scan-enable and
+       capture paths at the 40 ns shift period, and the flow's constraints give ``scan_en`` the
+       same budget by a multicycle from the port (ffaf1f0). On r26's databases the worst
+       scan-enable path reads +13.19 ns in the partition and +1.97 ns at the top (into the TAP's
+       falling-edge ``tdo_en``) at the slow corner, and the ECO no longer works on it.
+     - sign-off's shift mode; runs/r30_scan_enable.rst
+     - closed
+   * - H7
+     - note
+     - Synthesis merges registers that the RTL duplicates on purpose. The canceller loads
+       ``estimate_ratio`` and ``change_ratio`` alike to give each multiplier its own copy, but
+       ``1_synth.v`` holds only ``change_ratio``, which drives both multipliers through four
+       buffers, and the top's five worst paths in r26 start there. ``(* keep *)`` on the
+       register did not stop the merge in a small test.
+     - The ECO's leaf delays give these paths their room back (r29), so the copies are not
+       needed for timing now.
+     - runs/r29_top_setup_margin.rst
      - open
