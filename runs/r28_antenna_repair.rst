@@ -105,7 +105,8 @@ legaliser moved the SRAM diodes up to 25.4 um from their spots, because the rows
 macros are cut and taken, and they still cleared their gates in one round. The reroute of the
 six nets took 2 min 43 s of detailed routing and ended with no violation.
 
-On the new final GDS, ``make antenna-strict ANTENNA_THREADS=2`` (12 min 41 s)::
+On the new final GDS, ``make antenna-strict ANTENNA_THREADS=2`` (12 min 41 s after the first
+run, 13 min 17 s after the run from make)::
 
     ANTENNA PASS: fiber: no item in 18 rules of the stricter deck
     ANTENNA PASS: demod: no item in 18 rules of the stricter deck
