@@ -117,6 +117,14 @@ run, 13 min 17 s after the run from make)::
     PASS  antenna      1 of 1 items passed, 22 s
             note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of fiber
 
+The drc check of that run had not ended after 1 h 37 min, so it gave no verdict here. Its
+``wells`` and ``front`` decks finished with no marker. The ``back`` deck's report holds 12,288
+``metal1_pin_Offgrid`` markers, all on Metal1 pin shapes of the kit's bit-line driver cells
+(RM_IHPSG13_1P_BLDRV) in the partitions' SRAMs, which neither the partition nor this stage
+changed. The GDS that sign-off assembled for this run keeps 193 cells, while r26's held 50 and
+had no such shape, so the difference lies in how the check built its input, not in the
+routing. Whether the check counts these markers is not known from this run.
+
 Before and after
 ----------------
 
@@ -150,6 +158,9 @@ Before and after
    * - sign-off's antenna check (kit deck)
      - pass
      - pass
+   * - sign-off's drc check
+     - pass
+     - not finished (see above)
 
 The flow's view inside the stage reads the flow's constraints on the ECO's extraction scaled
 by 1.12, as ``flow/eco.tcl`` does. Its negative setup is that view's, and the same before and
