@@ -414,7 +414,7 @@ in the files named in the first column.
    * - r28_antenna_repair.rst
      - demod
      - the 14_antenna stage on r26's routing: six diodes from the stricter deck's report in one
-       round, its 52 items to none; final timing from the flow (sign-off not run)
+       round, its 52 items to none; final timing from the flow; sign-off antenna passes, drc did not finish
      - +0.327
      - 0
      - +0.083
