@@ -117,7 +117,8 @@ run, 13 min 17 s after the run from make)::
     PASS  antenna      1 of 1 items passed, 22 s
             note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of fiber
 
-The drc check of that run had not ended after 1 h 37 min, so it gave no verdict here. Its
+The drc check of that run was stopped unfinished after 1 h 54 min, in the kit's maximal deck
+(single-threaded with -j 2), so it gave no verdict. Its
 ``wells`` and ``front`` decks finished with no marker. The ``back`` deck's report holds 12,288
 ``metal1_pin_Offgrid`` markers, all on Metal1 pin shapes of the kit's bit-line driver cells
 (RM_IHPSG13_1P_BLDRV) in the partitions' SRAMs, which neither the partition nor this stage
@@ -160,7 +161,7 @@ Before and after
      - pass
    * - sign-off's drc check
      - pass
-     - not finished (see above)
+     - stopped unfinished (see above)
 
 The flow's view inside the stage reads the flow's constraints on the ECO's extraction scaled
 by 1.12, as ``flow/eco.tcl`` does. Its negative setup is that view's, and the same before and
