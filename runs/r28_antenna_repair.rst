@@ -105,7 +105,8 @@ legaliser moved the SRAM diodes up to 25.4 um from their spots, because the rows
 macros are cut and taken, and they still cleared their gates in one round. The reroute of the
 six nets took 2 min 43 s of detailed routing and ended with no violation.
 
-On the new final GDS, ``make antenna-strict ANTENNA_THREADS=2`` (12 min 41 s)::
+On the new final GDS, ``make antenna-strict ANTENNA_THREADS=2`` (12 min 41 s after the first
+run, 13 min 17 s after the run from make)::
 
     ANTENNA PASS: fiber: no item in 18 rules of the stricter deck
     ANTENNA PASS: demod: no item in 18 rules of the stricter deck
@@ -115,6 +116,15 @@ On the new final GDS, ``make antenna-strict ANTENNA_THREADS=2`` (12 min 41 s)::
 
     PASS  antenna      1 of 1 items passed, 22 s
             note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of fiber
+
+The drc check of that run was stopped unfinished after 1 h 54 min, in the kit's maximal deck
+(single-threaded with -j 2), so it gave no verdict. Its
+``wells`` and ``front`` decks finished with no marker. The ``back`` deck's report holds 12,288
+``metal1_pin_Offgrid`` markers, all on Metal1 pin shapes of the kit's bit-line driver cells
+(RM_IHPSG13_1P_BLDRV) in the partitions' SRAMs, which neither the partition nor this stage
+changed. The GDS that sign-off assembled for this run keeps 193 cells, while r26's held 50 and
+had no such shape, so the difference lies in how the check built its input, not in the
+routing. Whether the check counts these markers is not known from this run.
 
 Before and after
 ----------------
@@ -149,6 +159,9 @@ Before and after
    * - sign-off's antenna check (kit deck)
      - pass
      - pass
+   * - sign-off's drc check
+     - pass
+     - stopped unfinished (see above)
 
 The flow's view inside the stage reads the flow's constraints on the ECO's extraction scaled
 by 1.12, as ``flow/eco.tcl`` does. Its negative setup is that view's, and the same before and
