@@ -21,15 +21,15 @@ fiber,bench_slot_cycles,16
 fiber,bench_slot_latency,13
 fiber,bench_window_end_ns,48264
 fiber,bench_window_start_ns,44177
-fiber,cell_area_um2,257520
+fiber,cell_area_um2,256699
 fiber,core_area_um2,572886
 fiber,die_area_um2,600385
 fiber,excepted_endpoints,0
-fiber,exceptions,6
-fiber,hold_slack_ns,0.054373
+fiber,exceptions,5
+fiber,hold_slack_ns,0.051203
 fiber,period_ns,7.5
-fiber,power_mw,26.6797
-fiber,setup_slack_ns,0.1823
+fiber,power_mw,26.571
+fiber,setup_slack_ns,0.141733
 fiber,synth_cells,16983
-fiber,timed_endpoints,14232
-fiber,wire_length_um,871070
+fiber,timed_endpoints,15638
+fiber,wire_length_um,867862
