@@ -21,6 +21,10 @@ set_max_fanout 8 [current_design]
 # The flow gives it three functional periods, which leave 19.5 ns after the 3 ns outside, so
 # that repair does not work on it at 7.5 ns. Into the register port and the TAP, whose scan
 # flops run on core_clk in test, it gets the same bound in place of the crossings' one period.
+# The TAP's two falling-edge flops capture at half the shift period in test, only 4 ns after
+# the 16 ns outside, so they keep the crossings' bound. With 22.5 ns there, the release
+# candidate of r31 built a scan_en tree of buf_1 cells that reached tdo_en 0.9 ns late in shift.
 set_multicycle_path -setup 3 -from [get_ports scan_en]
 set_multicycle_path -hold 2 -from [get_ports scan_en]
-set_max_delay -ignore_clock_latency 22.5 -from [get_ports scan_en] -to [get_clocks {reg_clk tck}]
+set_max_delay -ignore_clock_latency 22.5 -from [get_ports scan_en] \
+  -to [all_registers -rise_clock [get_clocks {reg_clk tck}]]
