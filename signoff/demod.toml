@@ -147,6 +147,25 @@ reason = "IEEE 1149.1 counts TCK edges from the release of trst_n, so the TAP ta
 # Scan data outside shift mode
 [[crossing]]
 scheme = "other"
+from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "tms", "tdi"]
+modes = ["shift"]
+reason = "in test the register port and the TAP run on core_clk through their clock muxes, while these inputs keep their budgets against reg_clk and tck, which no register uses then; a scan test holds them or drives them in step with the 25 MHz shift clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.reg_ack", "u_reg_port.reg_rdata", "u_jtag_tap.tdo", "u_jtag_tap.tdo_en"]
+to = ["reg_ack", "reg_rdata", "tdo", "tdo_en"]
+modes = ["shift"]
+reason = "in test these flops run on core_clk, while their ports keep their budgets against reg_clk and tck; a scan test reads them in step with the shift clock or not at all"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test the reset synchronizers are bypassed, so the reset pins reach the registers directly; a scan test holds them inactive through shift and capture"
+
+[[crossing]]
+scheme = "other"
 from = ["scan_in"]
 to = ["u_fiber*.scan_in"]
 modes = ["func", "bist"]
