@@ -526,9 +526,14 @@ of the design by another reader.
        sites of padding (75fa517). Keeping buf_16 in the trunk (r25) did not give the setup
        back, as the top's worst paths trade places by about 0.1 ns from tree to tree. In r26
        the top drops 0.436% VDD and 0.380% VSS, its worst tiles are off the buffer column, and
-       setup is met at +0.086 ns (against +0.213 ns in r23).
-     - runs/r24_top_clock_tree.rst, runs/r25_leaf_buffer_trials.rst, runs/r26_release_1_2.rst
-     - closed, with 0.13 ns less setup slack at the top
+       setup is met at +0.086 ns (against +0.213 ns in r23). The setup came back in the ECO:
+       its second round now repairs to a 0.6 ns margin and delays the early leaves whose
+       registers capture the tightest paths (r29), and the release 1.3 candidate meets setup at
+       +0.359 ns in func and bist with 0.389 ns of skew (r31). Its top drops 0.418% VDD and
+       0.390% VSS at its worst run, 0.010 points over r26 on VSS.
+     - runs/r24_top_clock_tree.rst, runs/r25_leaf_buffer_trials.rst, runs/r26_release_1_2.rst,
+       runs/r29_top_setup_margin.rst, runs/r31_release_candidate.rst
+     - closed; the VSS drop stands in signoff/pending
    * - H6
      - note
      - The partition's ``scan_en`` path into its clock gates reads -0.914 ns at the functional

@@ -1,6 +1,29 @@
 Pachanga-DEMOD release notes
 ============================
 
+Since release 1.2
+-----------------
+
+No release has followed 1.2 yet. The candidate for release 1.3, one ``make signoff`` of 3d16f3c
+from an empty ``build/`` (r31, runs/r31_release_candidate.rst), carries these changes:
+
+* Shift mode leaves ``scan_en`` free at both levels, so sign-off times the scan-enable paths and
+  capture at 25 MHz, and the flow gives ``scan_en`` that budget instead of the functional period
+  (r30).
+* The hand-off views, the partition's that the top reads included, carry sign-off's parasitics
+  at each corner (slow 1.12, fast 0.88 on capacitance), and ``make views-compare`` holds both
+  corners within 10 ps of the flat netlists.
+* ``make own-power`` draws each level's IR maps at the virus run at 1.0 and 1.25 times beside
+  its worst run, on one colour scale a level.
+* The top's 14_antenna stage repairs what the stricter antenna deck finds after routing, and
+  that deck is one of the own checks (r28).
+* The top's second ECO round repairs to a 0.6 ns margin and delays early clock leaves on its
+  tightest capture paths (r29). The candidate meets setup at +0.359 ns in func and bist.
+
+The candidate failed the top's shift-mode setup (-1.231 ns into the TAP's falling-edge
+``tdo_en``) and its crossings in shift mode. Both are mended at 31779d9 and 07365d4 and listed
+in signoff/pending until a ``make signoff`` of them passes.
+
 Release 1.2
 -----------
 

@@ -443,3 +443,26 @@ in the files named in the first column.
      - n/a (not run)
      - unchanged
      - ffaf1f0
+   * - r31_release_candidate.rst
+     - both
+     - make signoff of 3d16f3c from an empty build: fiber failed only its record (taken again,
+       SIGNOFF PASS); the top failed shift setup, shift crossings and its record; own checks
+       but flat timing pass, the stricter antenna deck included
+     - fiber +0.142, demod +0.359 (func) / -1.231 (shift)
+     - demod -2.454 (shift)
+     - fiber +0.051, demod +0.066
+     - 0
+     - 0
+     - 4.14 mm2 die, 389,971 um2 of top cells
+     - 3d16f3c
+   * - r32_tap_scan_enable.rst
+     - demod
+     - the top's ECO rounds again on r31's routing with the narrowed scan_en bound (31779d9);
+       timing only
+     - +0.288 (shift +1.404 into tdo_en)
+     - 0
+     - +0.066
+     - n/a
+     - n/a (not run)
+     - 4.14 mm2 die
+     - 31779d9

@@ -26,6 +26,17 @@ Release 1.1 (1aa63a2, run r23) is tagged `release-1.1` and release 1.0 (c9688ea,
 `release-1.0`.
 doc/release_notes.rst says what is signed off and what stays weak.
 
+**Release 1.3 is not yet signed off.** Its candidate, one `make signoff` of 3d16f3c from an
+empty `build/` (run r31, runs/r31_release_candidate.rst), met the top's setup at +0.359 ns in
+func and bist (release 1.2: +0.086 ns), passed drc, lvs, antenna, IR and power at both levels,
+and cleared the stricter antenna deck at the top in its new 14_antenna stage. It failed the top
+in two places, both mended since in files that the next `make signoff` reads: shift-mode setup
+at the slow corner (-1.231 ns from `scan_en` into the TAP's falling-edge `tdo_en`, fixed in the
+flow's constraints at 31779d9 and checked on r31's routing in r32) and unlisted crossings in
+shift mode (entries added at 07365d4, `signoff run --only crossings` passes on r31). That
+`make signoff`, the records and `signoff run --release` are the next step; signoff/pending lists
+both misses meanwhile. The figures in the table below stay release 1.2's (r26) until then.
+
 ## Targets and results
 
 Every figure marked r26 is from the release build (75fa517, runs/r26_release_1_2.rst): the
