@@ -126,9 +126,9 @@ found none in its second round, with the flow's timing unchanged::
     flow: antenna round 1: 0 items of the stricter deck (596 s)
 
 Run times: the partition's flow 18 minutes and its sign-off 9, the top's flow 1 h 30 min (detailed
-routing 31 minutes, the first ECO round 22, 14_antenna 23), its sign-off 20.
+routing 31 minutes, the first ECO round 22, 14_antenna 23), its sign-off about 21 minutes.
 
-The picture is the top's final GDS (runs/images/demod_route.png, flow/route_image.py).
+The picture is the top's final GDS (runs/images/demod_route_r31.png and demod_route_r31_small.png, flow/route_image.py).
 
 Not run
 -------
