@@ -167,10 +167,25 @@ ratios, then reroutes only those nets. On r26's routing one round of six diodes 
 with no routing violation and no change in timing, and `make antenna-strict` now passes both
 levels (runs/r28_antenna_repair.rst).
 
-Open:
+Since release 1.2 the scan-enable network is timed at the shift clock in sign-off's shift mode
+at both levels, and the flow gives it that budget instead of the functional period
+(runs/r30_scan_enable.rst). The top's setup came back in the ECO's second round, through a
+0.6 ns repair margin and delays on early clock leaves (runs/r29_top_setup_margin.rst): +0.359 ns
+in func and bist in the release 1.3 candidate (r31), with 0.389 ns of skew. The views carry
+sign-off's parasitics, and the IR maps at virus power at 1.0 and 1.25 times are in
+runs/images/ir_r31_*.png.
 
-* The partition's `scan_en` path into its clock gates, which no sign-off mode times, reads
-  -0.914 ns at the functional period under the flow's own constraints (r21: +0.241 ns).
+Open (signoff/pending, from r31):
+
+* The top's shift-mode setup into the TAP's falling-edge `tdo_en` (-1.231 ns) and its shift-mode
+  crossings. Both are mended (31779d9, 07365d4) and checked on r31's layout (r32 and
+  `signoff run --only crossings`), but no `make signoff` has run with them yet. Flat timing in
+  the own checks fails on the same path.
+* The top's record, whose figures r31 moved; it is taken on the next build.
+* The top's own drop at its worst run is 0.390% on VSS in r31, 0.010 points over r26's 0.380%.
+* Not in pending: the partition's VDD drop at the virus run rose from 0.107% to 0.264% in r31, at
+  one tile on its west edge, inside its 0.5% share; synthesis merges the canceller's duplicated
+  ratio register (review row H7).
 
 The RTL was frozen at a709fde. Three changes followed with their report lines in the commits:
 the TAP's busy flop (f8a8d2d, for r08's crossing check), the decimator and canceller retiming
