@@ -164,8 +164,9 @@ placed before routing only moved the failures to other nets (r27). The top's flo
 deck itself after its last ECO round, in the 14_antenna stage (flow/demod/antenna_strict.tcl),
 and puts a diode beside every gate that the deck flags, on the pin whose wires match the deck's
 ratios, then reroutes only those nets. On r26's routing one round of six diodes cleared the top
-with no routing violation and no change in timing, and `make antenna-strict` now passes both
-levels (runs/r28_antenna_repair.rst).
+with no routing violation and no change in timing (runs/r28_antenna_repair.rst). In r31's
+`make signoff` the stage found 54 items on six nets, cleared them in one round, and
+`make antenna-strict`, now one of the own checks, passed both levels.
 
 Since release 1.2 the scan-enable network is timed at the shift clock in sign-off's shift mode
 at both levels, and the flow gives it that budget instead of the functional period
