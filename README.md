@@ -69,7 +69,7 @@ clean runs rebuilt unchanged.
 | Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r26 |
 | Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r26 |
 | Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r26 |
-| CI time | about 20 minutes | 767 s from a fresh clone of 944bcbb with an empty HOME (4 cores for the function checks, 2 flow threads, the release runs and a top trial beside it) | r26 |
+| CI time | about 20 minutes | 527 s from a fresh clone of 3c0bfe7 with an empty HOME (12 cores for the function checks, 2 flow threads) | 3c0bfe7 |
 
 ### Power of the three bench runs
 
