@@ -130,8 +130,19 @@ routing 31 minutes, the first ECO round 22, 14_antenna 23), its sign-off about 2
 
 The picture is the top's final GDS (runs/images/demod_route_r31.png and demod_route_r31_small.png, flow/route_image.py).
 
+Views
+-----
+
+After the run, ``make views`` on this build gave VIEW SDC PASS, and ``make views-compare`` put
+the top's views, written from sign-off's parasitics, within 6 ps of the flat netlists with
+sign-off's SPEF at the slow corner and within 5 ps at the fast one::
+
+    views compare: slow/view/signoff    phase_data[11] clock to output    2.860    2.863    0.003
+    views compare: slow/view/signoff    adc0_data[11] hold                0.069    0.063   -0.006
+    views compare: fast/view/signoff    adc1_data[4] setup                0.058    0.063    0.005
+
 Not run
 -------
 
-``signoff run --release``, ``make views``, ``make bist-netlist`` and ``make activity`` on this
-build, since it does not pass. No release was tagged.
+``signoff run --release``, ``make bist-netlist`` and ``make activity`` on this build, since it
+does not pass. No release was tagged.

@@ -173,8 +173,9 @@ at both levels, and the flow gives it that budget instead of the functional peri
 (runs/r30_scan_enable.rst). The top's setup came back in the ECO's second round, through a
 0.6 ns repair margin and delays on early clock leaves (runs/r29_top_setup_margin.rst): +0.359 ns
 in func and bist in the release 1.3 candidate (r31), with 0.389 ns of skew. The views carry
-sign-off's parasitics, and the IR maps at virus power at 1.0 and 1.25 times are in
-runs/images/ir_r31_*.png.
+sign-off's parasitics; on r31 the top's views lie within 6 ps (slow) and 5 ps (fast) of the flat
+netlists with sign-off's SPEF (`make views-compare`). The IR maps at virus power at 1.0 and
+1.25 times are in runs/images/ir_r31_*.png.
 
 Open (signoff/pending, from r31):
 
