@@ -307,3 +307,11 @@ These are open and listed so they are not lost.
     that reset can run with mixed bits.
   - ``core_rst_n`` clears ``bist_result`` while the TAP's synchronized done level can stay high
     for two more ``tck`` edges, so a capture in that window can read partly cleared fail bits.
+* The own power check's drops come from OpenROAD's grid solver, whose network of a Metal1 rail
+  merged with the cells' pins has pieces of 40 to 340 ohm in series with some rail spans, and
+  gives an empty 0.44 um rail 3.1 ohm a micron where the kit's 0.135 ohm a square gives 0.31
+  (runs/r34_ir_solver_mesh.rst). The worst node of both levels in r31 lies behind such pieces:
+  the span under the top's trunk buffer ``clkbuf_1_0_0_core_clk`` (r26's worst node too) and a
+  rail end on the partition's west edge. The check reports the worst node as the solver gives
+  it, so its Metal1 drops are an upper bound of uneven quality, and a comparison between two
+  builds at their worst nodes can turn on which cells share one such span.
