@@ -173,10 +173,10 @@ reason = "the partitions' scan inputs are read only while scan_en is high, and s
 
 [[crossing]]
 scheme = "other"
-from = ["u_jtag_tap.tdo_en"]
+from = ["u_jtag_tap.tdo"]
 to = ["scan_out"]
 modes = ["func", "bist"]
-reason = "scan_out is read only in shift mode, where the TAP is clocked from core_clk through its clock mux; scan stitching by placement ends chain 19 on one of the TAP's two falling-edge flops, tdo_en here (r11, r19) and tdo in r15, and an entry may name only the one that the layout has"
+reason = "scan_out is read only in shift mode, where the TAP is clocked from core_clk through its clock mux; scan stitching by placement ends chain 19 on one of the TAP's two falling-edge flops, tdo here (r15, r33) and tdo_en in r11, r19, r26 and r31, and an entry may name only the one that the layout has"
 
 # Own checks, each seen to fail on a bad input
 [[fault]]
