@@ -4,19 +4,19 @@ demod,bench_cycles,100601
 demod,bench_first_word_ns,673714
 demod,bench_window_end_ns,192033
 demod,bench_window_start_ns,25053
-demod,cell_area_um2,392694
+demod,cell_area_um2,390052
 demod,core_area_um2,4.1056e+06
 demod,die_area_um2,4.13888e+06
-demod,excepted_endpoints,5804
-demod,exceptions,20
-demod,hold_slack_ns,0.090956
+demod,excepted_endpoints,5806
+demod,exceptions,19
+demod,hold_slack_ns,0.056459
 demod,max_delays_ns,67.5
 demod,period_ns,7.5
-demod,power_mw,109.418
-demod,setup_slack_ns,0.086493
+demod,power_mw,109.332
+demod,setup_slack_ns,0.2839
 demod,synth_cells,23080
-demod,timed_endpoints,23763
-demod,wire_length_um,1.50899e+06
+demod,timed_endpoints,26171
+demod,wire_length_um,1.51858e+06
 fiber,bench_slot_cycles,16
 fiber,bench_slot_latency,13
 fiber,bench_window_end_ns,48264
