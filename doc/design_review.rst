@@ -513,7 +513,9 @@ of the design by another reader.
      - A diode beside each SRAM input before routing cleared the SRAM gates but let eight other
        nets cross the limit (r27). The top's flow now runs the stricter deck after its last ECO
        round (stage 14_antenna) and gives each flagged gate's pin a diode, rerouting only those
-       nets, for at most three rounds. On r26's routing one round of six diodes cleared it (r28).
+       nets, for at most three rounds. On r26's routing one round of six diodes cleared it (r28). In
+       the release 1.3 build (r33) the stage found 66 items, placed 11 diodes on 7 nets in two
+       rounds, and the deck passes both levels with sign-off's antenna, DRC and LVS clean.
      - ``make antenna-strict``, now one of the own checks; the stage's ``flow:`` lines
      - closed
    * - H5
@@ -529,11 +531,15 @@ of the design by another reader.
        setup is met at +0.086 ns (against +0.213 ns in r23). The setup came back in the ECO:
        its second round now repairs to a 0.6 ns margin and delays the early leaves whose
        registers capture the tightest paths (r29), and the release 1.3 candidate meets setup at
-       +0.359 ns in func and bist with 0.389 ns of skew (r31). Its top drops 0.418% VDD and
-       0.390% VSS at its worst run, 0.010 points over r26 on VSS.
+       +0.359 ns in func and bist with 0.389 ns of skew (r31). The release 1.3 build (r33) meets
+       setup at +0.284 ns with 0.533 ns of skew, and the top drops 0.418% VDD and 0.323% VSS at
+       its worst run, under r26's 0.436% and 0.380%. The worst VSS node of r26, r31 and r33 sits
+       on a span under a trunk clock buffer where the own check's solver puts a 38.7 ohm piece in
+       series with the rail (r34), so that figure depends on which cells share the span.
      - runs/r24_top_clock_tree.rst, runs/r25_leaf_buffer_trials.rst, runs/r26_release_1_2.rst,
-       runs/r29_top_setup_margin.rst, runs/r31_release_candidate.rst
-     - closed; the VSS drop stands in signoff/pending
+       runs/r29_top_setup_margin.rst, runs/r31_release_candidate.rst,
+       runs/r33_release_1_3.rst, runs/r34_ir_solver_mesh.rst
+     - closed
    * - H6
      - note
      - The partition's ``scan_en`` path into its clock gates reads -0.914 ns at the functional
@@ -544,8 +550,11 @@ of the design by another reader.
        capture paths at the 40 ns shift period, and the flow's constraints give ``scan_en`` the
        same budget by a multicycle from the port (ffaf1f0). On r26's databases the worst
        scan-enable path reads +13.19 ns in the partition and +1.97 ns at the top (into the TAP's
-       falling-edge ``tdo_en``) at the slow corner, and the ECO no longer works on it.
-     - sign-off's shift mode; runs/r30_scan_enable.rst
+       falling-edge ``tdo_en``) at the slow corner, and the ECO no longer works on it. r31 showed
+       that the bound also reached the TAP's falling-edge flops (-1.231 ns); 31779d9 keeps them at
+       the crossings' bound, and the release 1.3 build (r33) meets shift setup at +2.271 ns.
+     - sign-off's shift mode; runs/r30_scan_enable.rst, runs/r32_tap_scan_enable.rst,
+       runs/r33_release_1_3.rst
      - closed
    * - H7
      - note
@@ -557,4 +566,15 @@ of the design by another reader.
      - The ECO's leaf delays give these paths their room back (r29), so the copies are not
        needed for timing now.
      - runs/r29_top_setup_margin.rst
+     - open
+   * - H8
+     - note
+     - The own power check's worst nodes at both levels lie on Metal1 rail spans where OpenROAD's
+       grid solver, in the network that it inverts, puts pieces of 40 to 340 ohm in series with a
+       continuous 0.44 um rail, and it gives an empty rail about ten times the kit's sheet
+       resistance. The top's worst VSS node in r26, r31 and r33 is such a span under a trunk
+       clock buffer, and the partition's 0.264% VDD at the virus run a rail end on its west edge.
+     - Listed in doc/verification.rst; the check still reports the worst node as the solver
+       gives it. The layout was not changed to move a figure of the solver's network.
+     - runs/r34_ir_solver_mesh.rst
      - open

@@ -1,19 +1,23 @@
 Pachanga-DEMOD integration notes
 ================================
 
-The figures below come from run r26 (runs/r26_release_1_2.rst), in which one ``make signoff``
-built both levels from an empty ``build/`` at 75fa517. They are read from its sign-off
-records, its own checks, and ``make port-arrivals`` on its final databases. The Liberty and
-SPEF views and their figures (clock pin loads and section Views) come from a copy of r26's
-final databases, from which the view scripts of 2fd4b4a wrote the views again without
-rebuilding either level. The release build will write them again from its own databases.
-Where a figure still comes from release 1.0 (run r21, runs/r21_release.rst), the text says so.
+The figures below come from run r33 (release 1.3, runs/r33_release_1_3.rst), in which one
+``make signoff`` built both levels from an empty ``build/`` at e5cd799. They are read from its
+sign-off reports, its own checks, and ``make views``, ``make views-compare`` and
+``make port-arrivals`` on its build. The Liberty and SPEF views and their figures (clock pin
+loads and section Views) come from that build's own final databases. In that ``make signoff``
+the partition's sign-off passed. The top's failed its crossings and slack checks on entries of
+``signoff/demod.toml``, and its record stayed open. Its crossing entry named ``tdo_en``, but
+this layout ends scan chain 19 on ``tdo``, and its pending rows had nothing left under them. At
+8e051fa, which names ``tdo`` and drops those rows, ``signoff run signoff/demod.toml --record``
+gave SIGNOFF PASS on the same build. Where a figure still comes from release 1.2 (run r26,
+runs/r26_release_1_2.rst), the text says so.
 
 
 ``demod`` is a hard block that demodulates the four fibers of the seismic-array interrogator. It
 takes the four ADC buses on its west edge, sends the phase stream from its east edge, and has its
 register port, TAP, scan ports, clocks and resets on its south edge. The outline is a 3:2
-rectangle, 2,491.65 x 1,661.10 um in the final layout of run r26. ``make views`` writes the
+rectangle, 2,491.65 x 1,661.10 um in the final layout of run r33. ``make views`` writes the
 views that the chip needs (section Views). The ports, registers and their rules are given in
 Pachanga-DEMOD interface.
 
@@ -41,13 +45,13 @@ Clocks
 The three clocks are mutually asynchronous, and the block synchronizes every crossing between
 them, so the chip need not relate their phases. Inside the block, clock insertion is at most
 5.1 ns (2.3 ns from the top's pin to the partition pins and 2.8 ns inside a partition), and the
-skew over all registers of all levels is at most 0.7 ns. In r26 the own clock check measures
-2.740 ns of insertion at the slow corner (1.007 ns to the partition pins, 1.648 ns inside) and
-1.231 ns at the fast one, with 0.539 ns and 0.272 ns of skew.
+skew over all registers of all levels is at most 0.7 ns. In r33 the own clock check measures
+2.708 ns of insertion at the slow corner (1.010 ns to the partition pins, 1.656 ns inside) and
+1.236 ns at the fast one, with 0.533 ns and 0.293 ns of skew.
 
-The clock pins load the chip's clock nets with 153.9 fF (``core_clk``), 12.9 fF (``reg_clk``)
-and 29.2 fF (``tck``) at the slow corner, and with 132.6 fF, 11.1 fF and 23.9 fF at the fast
-one, as the Liberty views give them, wire included.
+The clock pins load the chip's clock nets with 152.2 fF (``core_clk``), 10.7 fF (``reg_clk``)
+and 38.6 fF (``tck``) at the slow corner, and with 131.4 fF, 9.3 fF and 31.3 fF at the fast
+one, as r33's Liberty views give them, wire included.
 
 Pins
 ----
@@ -175,8 +179,8 @@ flop clocked 5.1 ns late could launch.
 The table gives, for each port group and corner, the mean arrival and the span of clock arrivals
 at the group's port registers (the first register behind an input and the last one ahead of an
 output), in the functional mode. The last column is the largest distance of a port register from
-the mean. The means are the figures of the sign-off run of the routed top (r26), and the
-spans come from ``make port-arrivals`` (at 75fa517, with the cell Liberty that sign-off reads)
+the mean. The means are the figures of the sign-off run of the routed top (r33), and the
+spans come from ``make port-arrivals`` (at e5cd799, with the cell Liberty that sign-off reads)
 on that run's netlists and parasitics. An arrival is the
 midpoint of the earliest and latest arrival with the 5% derates, counted from the clock edge at
 the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners are slow (1.08 V,
@@ -195,75 +199,75 @@ the pin (the falling edge of ``tck`` for ``tdo`` and ``tdo_en``). The corners ar
    * - sample buses
      - ``core_clk``
      - slow
-     - 2.380
-     - 2.186 to 2.227
-     - 0.194
+     - 2.395
+     - 2.261 to 2.314
+     - 0.134
    * - 
      - 
      - typical
-     - 1.520
-     - 1.389 to 1.417
-     - 0.131
+     - 1.547
+     - 1.448 to 1.481
+     - 0.099
    * - 
      - 
      - fast
-     - 1.038
-     - 0.941 to 0.962
-     - 0.097
+     - 1.068
+     - 0.983 to 1.005
+     - 0.085
    * - phase stream
      - ``core_clk``
      - slow
-     - 2.380
-     - 2.338 to 2.595
-     - 0.215
+     - 2.395
+     - 2.340 to 2.516
+     - 0.121
    * - 
      - 
      - typical
-     - 1.520
-     - 1.508 to 1.682
-     - 0.162
+     - 1.547
+     - 1.525 to 1.639
+     - 0.092
    * - 
      - 
      - fast
-     - 1.038
-     - 1.035 to 1.160
-     - 0.122
+     - 1.068
+     - 1.062 to 1.141
+     - 0.073
    * - register port
      - ``reg_clk``
      - slow
-     - 0.647
-     - 0.642 to 0.652
-     - 0.005
+     - 0.627
+     - 0.619 to 0.635
+     - 0.008
    * - 
      - 
      - typical
-     - 0.408
-     - 0.401 to 0.414
-     - 0.007
+     - 0.396
+     - 0.388 to 0.404
+     - 0.008
    * - 
      - 
      - fast
-     - 0.273
-     - 0.267 to 0.280
-     - 0.007
+     - 0.266
+     - 0.259 to 0.274
+     - 0.008
    * - TAP
      - ``tck``
      - slow
-     - 0.673
-     - 0.666 to 0.756
-     - 0.083
+     - 0.693
+     - 0.690 to 0.774
+     - 0.081
    * - 
      - 
      - typical
-     - 0.424
-     - 0.419 to 0.482
-     - 0.058
+     - 0.437
+     - 0.433 to 0.492
+     - 0.055
    * - 
      - 
      - fast
-     - 0.283
-     - 0.279 to 0.321
-     - 0.038
+     - 0.291
+     - 0.288 to 0.326
+     - 0.035
 
 .. list-table::
    :header-rows: 1
@@ -415,15 +419,17 @@ apart (the kit's rule TM2.bR).
 
 The block's static IR drop at virus power, counted from the taps, is at most 0.5% inside a
 partition and 1.1% in the top, 1.6% in all, which is 2% at 1.25 times virus power. The chip's
-drop up to the taps comes on top of this. On the final netlists of r26 at the typical corner,
-the block draws 99.13 mW in the virus run, 93.45 mW in the sustained workload and 102.80 mW in
-the parallel BIST run (own power check), so 123.91 mW, 116.81 mW and 128.50 mW at 1.25 times.
-The top then drops 0.424% / 0.365% (VDD / VSS) at the virus run and 0.436% / 0.380% at the BIST
-run, a partition 0.107% / 0.120% at the virus run, and both levels together 0.543% / 0.500% at
-their worst runs and 0.679% / 0.625% at 1.25 times (runs/r26_release_1_2.rst). Sign-off's own
-run reads 0.511% / 0.476% for the top at the BIST run (109.42 mW) and 0.074% / 0.061% for the
-partition at its own bench's BIST window. The top's figure from sign-off is the larger one, so of
-the 2% at 1.25 times the top takes at most 0.64% and a partition 0.15%.
+drop up to the taps comes on top of this. On the final netlists of r33 at the typical corner,
+the block draws 98.39 mW in the virus run, 92.77 mW in the sustained workload and 102.21 mW in
+the parallel BIST run (own power check), so 122.99 mW, 115.96 mW and 127.76 mW at 1.25 times.
+The top then drops 0.396% / 0.310% (VDD / VSS) at the virus run and 0.418% / 0.323% at the BIST
+run, a partition 0.264% / 0.083% at the virus run, and both levels together 0.682% / 0.407% at
+their worst runs and 0.852% / 0.508% at 1.25 times (own power check, r33). Solved at 1.25 times
+virus power, the top drops 0.494% / 0.387% and a partition 0.330% / 0.104% (r33). Sign-off's own
+run reads 0.516% / 0.480% for the top at the BIST run (109.33 mW) and 0.067% / 0.062% for the
+partition at its own bench's BIST window (r33). For the top the figure from sign-off is the
+larger one, and for the partition the own check's, so of the 2% at 1.25 times the top takes at
+most 0.645% and a partition 0.330%.
 
 Views
 -----
@@ -432,7 +438,8 @@ Views
 ``build/views/demod`` and ``build/views/fiber``. Every view is made from the level's final
 database (``build/LEVEL/final.odb`` with its netlist, extraction and GDS), so it is redone when
 that database changes. The views are build products and are not committed. The figures in this
-section come from views that the scripts of 2fd4b4a wrote on a copy of r26's final databases.
+section come from the views that ``make views`` wrote on r33's build at e5cd799
+(``VIEW SDC PASS: 6 files stand alone``).
 
 .. list-table::
    :header-rows: 1
@@ -463,13 +470,16 @@ The Liberty views carry no port drivers, no derating and no clock uncertainty, s
 values apply on top. The top's views are written with the flow's constraints, in which
 ``test_mode`` is low and ``scan_en`` is free, so they hold the functional arcs of all three clocks
 and the scan shift arcs of ``core_clk``. In a full build the partition's views are the ones
-that the top is built and timed against. Note that release 1.2's top was built and signed off
-against the partition's earlier views, whose parasitics were not scaled (below). Sign-off's
-timing checks alone (``signoff run signoff/demod.toml --only timing``), run on that top with
-the new partition views, passed with the same worst slacks, +0.086 ns setup and +0.091 ns
-hold. On paths that cross a partition's pins in the functional mode, the worst setup slack falls
-from 0.758 to 0.676 ns at the slow corner, and the worst hold slack from 0.208 to 0.180 ns at
-the fast one.
+that the top is built and timed against. In r33 the partition's views were written from its
+scaled extraction (below) before the top was built, and the top was built and timed in sign-off
+against them. Its worst slacks in sign-off are +0.284 ns setup and +0.056 ns hold (r33).
+Release 1.2's top (r26) was built and signed off against the partition's earlier views, whose
+parasitics were not scaled. Sign-off's timing checks alone
+(``signoff run signoff/demod.toml --only timing``), run on r26's top with the scaled partition
+views, passed with r26's worst slacks, +0.086 ns setup and +0.091 ns hold. On paths that cross
+a partition's pins in the functional mode, the worst setup slack fell from 0.758 to 0.676 ns at
+the slow corner, and the worst hold slack from 0.208 to 0.180 ns at the fast one (r26; not
+measured again on r33).
 
 The written SDC files stand alone. ``make views`` fails if one of them holds a ``source`` command
 or names a file of the project or the tools. Each port budget is written against the reference
@@ -484,7 +494,8 @@ that corner (``build/LEVEL/final_CORNER.spef``), so the chip times the block wit
 it was signed off with. The typical corner takes the extraction as it is. Release 1.2's views
 carried the nominal extraction at every corner, which made the top's slow view up to 0.14 ns
 optimistic (``phase_data[16]``) and put the same output 0.06 ns late in the fast view, which
-is optimistic for the chip's hold.
+is optimistic for the chip's hold (r26, on a copy of its databases; not measured again on
+r33).
 
 ``make views-compare`` times five port paths of the top's slow and fast Liberty views against
 the flat netlists of the top and its four partitions at the same corner in OpenSTA. Setup and
@@ -504,65 +515,65 @@ flat column by more than 10 ps.
      - Liberty view (ns)
      - Flat, view's conditions (ns)
      - Flat, as signed off (ns)
-   * - ``adc2_data[2]`` setup to ``core_clk``
+   * - ``adc3_data[10]`` setup to ``core_clk``
      - slow
-     - 1.052
-     - 1.058
-     - 1.293
+     - 0.520
+     - 0.526
+     - 0.738
    * - 
      - fast
-     - 0.351
-     - 0.355
-     - 0.613
-   * - ``adc0_data[5]`` hold to ``core_clk``
+     - 0.100
+     - 0.103
+     - 0.348
+   * - ``adc3_data[4]`` hold to ``core_clk``
      - slow
-     - -0.328
-     - -0.335
-     - 0.136
+     - 0.015
+     - 0.009
+     - 0.507
    * - 
      - fast
-     - -0.071
-     - -0.075
-     - 0.126
+     - 0.048
+     - 0.045
+     - 0.257
    * - ``reg_req`` setup to ``reg_clk``
      - slow
-     - 0.463
-     - 0.463
-     - 0.729
+     - 0.441
+     - 0.441
+     - 0.709
    * - 
      - fast
-     - 0.165
-     - 0.165
-     - 0.408
-   * - ``core_clk`` to ``phase_data[16]``
+     - 0.158
+     - 0.158
+     - 0.401
+   * - ``core_clk`` to ``phase_data[10]``
      - slow
-     - 3.414
-     - 3.421
-     - 3.880
+     - 2.905
+     - 2.909
+     - 3.347
    * - 
      - fast
-     - 1.445
-     - 1.447
-     - 1.601
+     - 1.313
+     - 1.314
+     - 1.467
    * - ``tck`` falling to ``tdo``
      - slow
-     - 1.355
-     - 1.359
-     - 1.485
+     - 1.353
+     - 1.356
+     - 1.498
    * - 
      - fast
-     - 0.558
-     - 0.559
-     - 0.607
+     - 0.556
+     - 0.557
+     - 0.609
 
-``adc2_data[2]``, ``adc0_data[5]`` and ``phase_data[16]`` are the bits with the largest figures
-in the views at both corners. A negative hold figure means that the data may change that long
-before the clock edge at the pin. Under the same conditions the views agree with the flat
-netlists within 7 ps at the slow corner and 4 ps at the fast one. The views, the flow, sign-off
-and this comparison all read the platform's cell Liberty (0.1.3). The rest of the last column
-is the margin of the sign-off constraints: 0.22 ns of setup uncertainty and 50 ps of hold
-uncertainty, 5% derating early and late, and a ``sg13g2_buf_4`` driver on every input, the clock
-pins included. The driver on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to
+The table gives r33's figures. ``adc3_data[10]``, ``adc3_data[4]`` and ``phase_data[10]`` are
+the bits with the largest figures in r33's views at both corners. A hold figure is counted after
+the clock edge at the pin; a negative one would mean that the data may change that long before
+the edge. Under the same conditions r33's views agree with the flat netlists within 6 ps at the
+slow corner and 3 ps at the fast one. The views, the flow, sign-off and this comparison all read
+the platform's cell Liberty (0.1.3). The rest of the last column is the margin of the sign-off
+constraints: 0.22 ns of setup uncertainty and 50 ps of hold uncertainty, 5% derating early and
+late, and a ``sg13g2_buf_4`` driver on every input, the clock pins included. The driver on ``core_clk``, whose pin carries a large load, adds about 0.2 ns to
 that clock's arrival at the slow corner, which lengthens its clock-to-output and hold figures.
 The chip adds its own uncertainty, derating and drivers to the views in their place.
 
@@ -571,7 +582,7 @@ Scan and test mode
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``: chains 4f to 4f + 3 run through
 ``u_fiber<f>`` and chains 16 to 19 through the top's own flops. Shift runs at 25 MHz on
-``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r26) chains 0 to
+``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r33) chains 0 to
 15 hold 351 or 352 flops each (even chains 351, odd 352), and chains 16 to 19 hold 600, 601, 601
 and 601 flops; chain 19 has two flops on the falling edge, so it shifts in 600 cycles.
 

@@ -1,28 +1,95 @@
 Pachanga-DEMOD release notes
 ============================
 
-Since release 1.2
------------------
+Release 1.3
+-----------
 
-No release has followed 1.2 yet. The candidate for release 1.3, one ``make signoff`` of 3d16f3c
-from an empty ``build/`` (r31, runs/r31_release_candidate.rst), carries these changes:
+Release 1.3 is the build of commit e5cd799 (run r33, runs/r33_release_1_3.rst). Its flow
+differs from release 1.2 in these places:
 
 * Shift mode leaves ``scan_en`` free at both levels, so sign-off times the scan-enable paths and
-  capture at 25 MHz, and the flow gives ``scan_en`` that budget instead of the functional period
-  (r30).
+  capture at the 40 ns shift period, and the flow gives ``scan_en`` that budget by a multicycle
+  instead of the functional period, with the TAP's falling-edge flops kept at the crossings'
+  bound (r30, r32).
+* The top's second ECO round repairs to a 0.6 ns margin and delays early clock leaves on its
+  tightest capture paths (r29).
+* The top's 14_antenna stage repairs what the stricter antenna deck finds after the last ECO
+  round, and that deck is one of the own checks (r28).
 * The hand-off views, the partition's that the top reads included, carry sign-off's parasitics
-  at each corner (slow 1.12, fast 0.88 on capacitance), and ``make views-compare`` holds both
-  corners within 10 ps of the flat netlists.
+  at each corner (slow 1.12, fast 0.88 on capacitance).
 * ``make own-power`` draws each level's IR maps at the virus run at 1.0 and 1.25 times beside
   its worst run, on one colour scale a level.
-* The top's 14_antenna stage repairs what the stricter antenna deck finds after routing, and
-  that deck is one of the own checks (r28).
-* The top's second ECO round repairs to a 0.6 ns margin and delays early clock leaves on its
-  tightest capture paths (r29). The candidate meets setup at +0.359 ns in func and bist.
 
-The candidate failed the top's shift-mode setup (-1.231 ns into the TAP's falling-edge
-``tdo_en``) and its crossings in shift mode. Both are mended at 31779d9 and 07365d4 and listed
-in signoff/pending until a ``make signoff`` of them passes.
+In a fresh clone with an empty ``build/``, one ``make signoff`` built both levels from RTL to
+GDS in 3 h 50 min (13,816 s) and gave::
+
+    fiber_build: passed
+    fiber_signoff: SIGNOFF PASS fiber: 31 passed; not applicable: frozen, rebuilt, levels
+    demod_build: passed
+    demod_signoff: SIGNOFF FAIL demod (not signed off): 29 passed; failed: crossings, slack; open: record; not applicable: frozen, rebuilt
+    own: OWN PASS: own-clock own-flat-timing own-layout own-scan own-power antenna-strict
+
+The top's misses were bookkeeping. The pending rows of the first candidate (r31) had nothing
+under them any more, and this layout ends scan chain 19 on the TAP's ``tdo``, where the
+crossing entry to ``scan_out`` named ``tdo_en``. 8e051fa names ``tdo`` and empties the pending
+rows, which changes nothing that the build reads. The top's record was taken on that build
+(``signoff run --record``, SIGNOFF PASS, 31 checks) and committed at 1b348c7. At 1b348c7
+``signoff run signoff/fiber.toml --release`` and ``signoff run signoff/demod.toml --release``
+gave SIGNOFF PASS (fiber 31 checks, demod 32, records 18 of 18 and 20 of 20) on the same build. The tag ``release-1.3`` is on 1b348c7.
+signoff/pending is empty.
+
+Signed off in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``fiber``: setup +0.142 ns (func and bist, slow corner, the slot gate's ``slot[4]`` to the
+  NCO's ``cos_out[4]``), hold +0.051 ns (fast corner, ``cfg_addr_in[4]`` to the state SRAM's
+  address), 26.57 mW at its BIST window, static drop 0.0665% (VDD) and 0.0618% (VSS), 16,983
+  cells after synthesis, 600,380 um2. Its database is byte for byte that of the first
+  candidate (r31), whose record it keeps.
+* ``demod``: setup +0.284 ns (func and bist, slow corner, ``phase_ready`` to the output's
+  ``occupancy[8]``), +2.271 ns in shift (``scan_en`` to the TAP's ``tdo_en``), hold +0.056 ns
+  (fast corner, the ratio collar's ``bist_address[0]`` to the output buffer SRAM's
+  ``A_BIST_ADDR[0]``), 109.33 mW at the parallel BIST run, static drop 0.516% (VDD) and 0.480%
+  (VSS), core_clk port skew 0.128 ns at the slow corner, 4,138,900 um2 with its four
+  partitions and 16 SRAMs.
+* Own checks on that build: core_clk skew over all registers of both levels 0.533 ns slow in
+  every mode and 0.293 ns fast (limit 0.7 ns), insertion 2.708 ns (limit 5.1 ns); flat timing
+  through the hierarchy +0.142 ns setup and +0.042 ns hold; keep-out clear in the database and
+  the GDS, TM2.bR spacing met; every scan chain shifts; the stricter antenna deck finds nothing
+  at either level; static drop of the top 0.418% (VDD) and 0.323% (VSS) at its worst run,
+  through both levels 0.682% and 0.407%, 0.852% and 0.508% at 1.25 times (limit 2%).
+* On the same build: ``make views`` (VIEW SDC PASS), ``make views-compare`` (the top's views
+  within 6 ps of the flat netlists with sign-off's parasitics at the slow corner and 3 ps at the
+  fast one) and ``make port-arrivals``; doc/integration.rst gives their figures. ``make
+  bist-netlist``: BIST PASS on the final netlists, 43 cases, the fault-free run at both corners and four
+  fault cases with SDF, ``bist_en`` high for 10,568 core cycles. ``make activity`` wrote the SAIF of both levels, now in
+  runs/activity (the BIST runs draw most: 26.10 mW in the partition, 102.21 mW at the top).
+
+Open in release 1.3 (signoff/pending)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing: signoff/pending is empty.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The own power check's worst nodes lie on Metal1 rail spans where OpenROAD's grid solver puts
+  pieces of 40 to 340 ohm in series with a continuous rail (runs/r34_ir_solver_mesh.rst). Its
+  figures are upper bounds of uneven quality, and two builds compared at their worst nodes can
+  differ by which cells share one such span. The partition's 0.264% VDD at the virus run is a
+  rail end on its west edge read that way.
+* Scan stitching by placement decides whether chain 19 ends on the TAP's ``tdo`` or ``tdo_en``,
+  and the crossing entry to ``scan_out`` has to name the one that the layout has, so a new
+  layout can need that entry changed.
+* Synthesis merges the canceller's two ratio registers into one (review row H7); the ECO's leaf
+  delays give its paths their room.
+* The port budgets count from the register nearest the mean clock arrival, which sign-off and
+  the own flat check pick apart. The top's ECO allows for both (flow/demod/port_hold.tcl), with
+  30 ps of margin.
+* The top's sign-off counts each partition at 15.2 mW (from r11's own check); r33's own check
+  reads 13.48 mW in the same BIST run, so the figure is pessimistic.
+* Mutant survivors and the other weaknesses of the verification are listed in
+  doc/verification.rst.
 
 Release 1.2
 -----------

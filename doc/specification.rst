@@ -843,8 +843,10 @@ The top's four SRAMs are clocked early on purpose, and this planned skew is not 
 register skew above. Their read paths are among the top's longest, while their inputs have hold
 to spare, so the clock tree aims each SRAM clock 0.3 ns ahead of the mean register arrival. After
 routing, the ECO may move an SRAM's clock by up to 0.5 ns more toward the middle of its read and
-write slack, and only where one side misses. In release 1.2 (r26) the spread over the registers
-and the SRAM clock pins together was 0.782 ns, against 0.539 ns over the registers alone.
+write slack, and only where one side misses. In release 1.3 (r33, runs/r33_release_1_3.rst)
+the own clock check put the spread over the registers and the SRAM clock pins together at
+0.744 ns at the slow corner, against 0.533 ns over the registers alone, and at 0.362 ns against
+0.293 ns at the fast corner. Release 1.2 (r26) read 0.782 ns and 0.539 ns at the slow corner.
 
 Floorplan
 =========

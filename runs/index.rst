@@ -466,3 +466,27 @@ in the files named in the first column.
      - n/a (not run)
      - 4.14 mm2 die
      - 31779d9
+   * - r33_release_1_3.rst
+     - both
+     - make signoff of e5cd799 from an empty build: fiber SIGNOFF PASS; the top failed only on
+       pending rows with nothing under them and the chain-end crossing entry (mended at
+       8e051fa); record, then --release at both levels on the same build; release 1.3
+     - fiber +0.142, demod +0.284 (func) / +2.271 (shift)
+     - 0
+     - fiber +0.051, demod +0.056
+     - 0
+     - 0
+     - 4.14 mm2 die, 390,052 um2 of top cells
+     - e5cd799
+   * - r34_ir_solver_mesh.rst
+     - both
+     - reading: the own power check's worst nodes in the solver's network on r26's and r31's
+       databases (a 38.7 ohm piece under the top's trunk buffer; pieces on the partition's west
+       rail end); no build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0df6e72

@@ -8,186 +8,181 @@ and is placed four times. The top level `demod` cancels the laser phase noise wi
 interferometer, decimates each sensor by 32 with a triangular window and streams 256 words every
 32,768 cycles.
 
-![demod routed: four partitions stacked on the west, the top column east, keep-out north-east](runs/images/demod_route_small.png)
+![demod routed: four partitions stacked on the west, the top column east, keep-out north-east](runs/images/demod_route_r33_small.png)
 
-(r26's routed top, drawn by flow/route_image.py at 800 pixels; runs/images/demod_route.png is the
-same picture at 2000.)
+(r33's routed top, drawn by flow/route_image.py at 800 pixels; runs/images/demod_route_r33.png is
+the same picture at 2000, and runs/images/fiber_route_r33.png the partition's.)
 
-**Release 1.2** is the build of commit **75fa517** (run r26, runs/r26_release_1_2.rst).
-One `make signoff` in a fresh clone with an empty `build/` built both levels from RTL to GDS in
-2 h 02 min on 8 flow threads. The partition gave SIGNOFF PASS and every own check passed. The
-top failed only its record check, because its new clock tree of smaller buffers draws 5.1 mW
-less than the record of release 1.1. The top's record was taken again on that build and
-committed at 72f5c26, which changes nothing that the build reads. At 944bcbb (tag
-`release-1.2`, adding only a fix to the stricter antenna script) `signoff run --release` gave
-SIGNOFF PASS at both levels on the same build (fiber 31 checks, demod 32). signoff/pending is
-empty. Commits after 944bcbb change documentation and run records only.
-Release 1.1 (1aa63a2, run r23) is tagged `release-1.1` and release 1.0 (c9688ea, run r21)
-`release-1.0`.
+**Release 1.3** is the build of commit **e5cd799** (run r33, runs/r33_release_1_3.rst). One
+`make signoff` in a fresh clone with an empty `build/` built both levels from RTL to GDS in
+3 h 50 min (13,816 s) on 8 flow threads. The partition gave SIGNOFF PASS, and the own checks OWN PASS, the stricter antenna deck
+included. The top failed
+only on bookkeeping: its pending rows for release 1.3's candidate (r31) no longer had anything
+under them, and this layout ends scan chain 19 on the TAP's `tdo`, where the crossing entry
+named `tdo_en`. 8e051fa names `tdo` and drops those rows, which changes nothing that the build
+reads, and the top's record was taken on that build (SIGNOFF PASS, 31 checks, committed at
+1b348c7). At 1b348c7 (tag `release-1.3`) `signoff run --release` gave SIGNOFF PASS at both levels (fiber 31 checks, demod 32) on the same
+build. signoff/pending is empty. Commits after 1b348c7 change documentation and run records
+only.
+Release 1.2 (944bcbb, run r26) is tagged `release-1.2`, release 1.1 (1aa63a2, run r23)
+`release-1.1` and release 1.0 (c9688ea, run r21) `release-1.0`.
 doc/release_notes.rst says what is signed off and what stays weak.
-
-**Release 1.3 is not yet signed off.** Its candidate, one `make signoff` of 3d16f3c from an
-empty `build/` (run r31, runs/r31_release_candidate.rst), met the top's setup at +0.359 ns in
-func and bist (release 1.2: +0.086 ns), passed drc, lvs, antenna, IR and power at both levels,
-and cleared the stricter antenna deck at the top in its new 14_antenna stage. It failed the top
-in two places, both mended since in files that the next `make signoff` reads: shift-mode setup
-at the slow corner (-1.231 ns from `scan_en` into the TAP's falling-edge `tdo_en`, fixed in the
-flow's constraints at 31779d9 and checked on r31's routing in r32) and unlisted crossings in
-shift mode (entries added at 07365d4, `signoff run --only crossings` passes on r31). That
-`make signoff`, the records and `signoff run --release` are the next step; signoff/pending lists
-both misses meanwhile. The figures in the table below stay release 1.2's (r26) until then.
 
 ## Targets and results
 
-Every figure marked r26 is from the release build (75fa517, runs/r26_release_1_2.rst): the
+Every figure marked r33 is from the release build (e5cd799, runs/r33_release_1_3.rst): the
 sign-off runs and records on that build, their `figures:` lines and report.json, and `make own`
-in its make signoff. The partition's database is byte for byte r23's, so its figures are r23's
-too. r15 figures are from commit 273b68c, whose netlist the later
-clean runs rebuilt unchanged.
+in its make signoff. The partition's database is byte for byte r31's. r15 figures are from
+commit 273b68c, whose netlist the later clean runs rebuilt unchanged.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r26 (bench) |
-| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r26 (bench) |
-| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r26 (bench) |
-| Partition size | about 16,000 cells | 16,983 cells after synthesis, 15,864 in the layout, buffers and ties aside (sign-off counts) | r26 |
-| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off counts) | r26 |
-| Partition starting utilization | 53% | 53.0% at the floorplan (r15); 52.9% with the hold cells in the own layout check, 61.1% finished | r15, r26 |
-| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r26 |
-| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r26 |
-| Channels | at most 30 um | 29.82 um (29.76 um to the west edge and the top column) | r26 (own layout check) |
-| Partition setup / hold, every mode and corner | met | +0.182 ns (CORDIC stage 0 to stage 1) / +0.054 ns (cfg_addr_in[3] to the config SRAM) | r26 |
-| Top setup, slow corner | met | +0.086 ns (func and bist; canceller change_ratio[2] to estimate_product[30]) | r26 |
-| Top hold, every mode and corner | met | +0.091 ns worst (shift, fast corner, TAP ready to the BIST controller's synchronizer) | r26 |
-| Flat timing through the hierarchy | met | setup +0.086 ns, hold +0.047 ns | r26 (own flat check) |
-| Clock insertion through the hierarchy | at most 5.1 ns | 2.740 ns slow (the same in shift), 1.231 ns fast (1.007 ns to the partition pins, 1.648 ns inside at slow) | r26 (own clock check) |
-| Clock skew over all registers of all levels | at most 0.7 ns | 0.539 ns slow in func, shift and bist; 0.272 ns fast | r26 (own clock check) |
-| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.074% VDD and 0.061% VSS at its BIST window (26.68 mW), top 0.511% VDD and 0.476% VSS at the BIST run (109.42 mW, partitions at 15.2 mW each); both fed as in sign-off | r26 |
-| IR through both levels | 2% at 1.25 times | 0.679% VDD, 0.625% VSS | r26 (own power check) |
-| DRC, LVS, antenna, routing | clean | clean at both levels in sign-off; the stricter antenna deck passes the partition, and the top once the flow's 14_antenna stage has given six nets a diode each (r28; r26 had them at cumulative ratios of 200.2 to 237.6) | r26, r28 |
-| Electrical (slew, load, fanout) | clean | clean at both levels | r26 |
-| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r26 |
-| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r26 |
-| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r26 |
-| CI time | about 20 minutes | 527 s from a fresh clone of 3c0bfe7 with an empty HOME (12 cores for the function checks, 2 flow threads) | 3c0bfe7 |
+| Slot throughput (`bench_slot_cycles`) | 16 cycles | 16 | r33 (bench) |
+| Slot latency (`bench_slot_latency`) | at most 17 cycles | 13 (N = 12) | r33 (bench) |
+| Block throughput (`bench_block_cycles`) | 32,768 cycles for 256 words | 32,768 | r33 (bench) |
+| Partition size | about 16,000 cells | 16,983 cells after synthesis, 15,864 in the layout, buffers and ties aside (sign-off counts) | r33 |
+| Top size, own cells | about 13,000 (ceiling 26,000) | 21,823 cells, buffers and ties aside (23,080 after synthesis, sign-off counts) | r33 |
+| Partition starting utilization | 53% | 53.0% at the floorplan (r15); 52.9% with the hold cells in the own layout check, 60.9% finished | r15, r33 |
+| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um (4,138,900 um2) | r33 |
+| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um (600,380 um2) | r33 |
+| Channels | at most 30 um | 29.82 um (29.76 um to the west edge and the top column) | r33 (own layout check) |
+| Partition setup / hold, every mode and corner | met | +0.142 ns (slot gate `slot[4]` to the NCO's `cos_out[4]`) / +0.051 ns (cfg_addr_in[4] to the state SRAM's address) | r33 |
+| Top setup, slow corner | met; at least +0.213 ns in func and bist for release 1.3 | +0.284 ns (func and bist; `phase_ready` to the output's `occupancy[8]`); shift +2.271 ns (`scan_en` to the TAP's `tdo_en`) | r33 |
+| Top hold, every mode and corner | met | +0.056 ns worst (fast corner, func, shift and bist; ratio collar's `bist_address[0]` to the output buffer SRAM's `A_BIST_ADDR[0]`) | r33 |
+| Flat timing through the hierarchy | met | setup +0.142 ns (inside a partition), hold +0.042 ns; shift setup +2.306 ns | r33 (own flat check) |
+| Clock insertion through the hierarchy | at most 5.1 ns | 2.708 ns slow (the same in shift and bist), 1.236 ns fast (1.010 ns to the partition pins, 1.656 ns inside at slow) | r33 (own clock check) |
+| Clock skew over all registers of all levels | at most 0.7 ns | 0.533 ns slow in func, shift and bist; 0.293 ns fast (0.744 ns slow with the top SRAMs' clock pins, which are clocked early on purpose, doc/specification.rst) | r33 (own clock check) |
+| Static IR per rail, at the largest bench run | 0.5% partition, 1.1% top | partition 0.0665% VDD and 0.0618% VSS at its BIST window (26.57 mW), top 0.516% VDD and 0.480% VSS at the BIST run (109.33 mW, partitions at 15.2 mW each); both fed as in sign-off | r33 |
+| IR through both levels | 2% at 1.25 times | 0.852% VDD, 0.508% VSS (0.682% and 0.407% at the worst runs) | r33 (own power check) |
+| DRC, LVS, antenna, routing | clean | clean at both levels in sign-off; the stricter antenna deck passes both levels, the top after its 14_antenna stage gave 7 nets 11 diodes in two rounds (66 items before it) | r33 |
+| Electrical (slew, load, fanout) | clean | clean at both levels | r33 |
+| Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r33 |
+| Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r33 |
+| Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r33 |
+| CI time | about 20 minutes | 565 s from a fresh clone of 0df6e72 with an empty HOME (12 cores for the function checks, 2 flow threads) while the partition's flow of r33 ran beside it | 0df6e72 |
 
 ### Power of the three bench runs
 
-Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r26's final netlists
-and their extraction, over each run's own window (own power check, r26). The parallel BIST run
+Flat in OpenSTA at the typical corner (platform cell Liberty 0.1.3), with r33's final netlists
+and their extraction, over each run's own window (own power check, r33). The parallel BIST run
 draws most, so the top's sign-off takes its power and IR from that run, with each partition at
-15.2 mW (signoff/demod.toml, from r11's own check; r26 reads 13.61 mW). The partitions draw most
+15.2 mW (signoff/demod.toml, from r11's own check; r33 reads 13.48 mW). The partitions draw most
 in the virus run.
 
 | Run | Window | Total | Top | Each partition | Top SRAMs | IR, top (VDD / VSS) | IR, partition (VDD / VSS) |
 |---|---|---|---|---|---|---|---|
-| virus | 181.9 to 689.1 us | 99.1 mW | 41.1 mW | 14.5 mW | 18.0 mW | 0.424% / 0.365% | 0.107% / 0.120% |
-| sustained workload | 181.9 to 934.9 us | 93.5 mW | 37.9 mW | 13.9 mW | 17.8 mW | 0.404% / 0.353% | 0.107% / 0.111% |
-| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 102.8 mW | 48.4 mW | 13.6 mW | 36.2 mW | 0.436% / 0.380% | 0.107% / 0.112% |
+| virus | 181.9 to 689.1 us | 98.4 mW | 40.9 mW | 14.4 mW | 18.0 mW | 0.396% / 0.310% | 0.264% / 0.083% |
+| sustained workload | 181.9 to 934.9 us | 92.8 mW | 37.7 mW | 13.8 mW | 17.8 mW | 0.379% / 0.296% | 0.216% / 0.073% |
+| parallel BIST (first BIST pulse) | 88.2 to 167.4 us | 102.2 mW | 48.3 mW | 13.5 mW | 36.2 mW | 0.418% / 0.323% | 0.210% / 0.075% |
 
-Both levels together drop 0.543% (VDD) and 0.500% (VSS) at their worst runs, and 0.679% and
-0.625% at 1.25 times, against 2%. Sign-off's own figures are 0.511% (VDD) and 0.476% (VSS) for
-the top at the BIST run (109.42 mW, r26; worst at a hold buffer beside dec_b and at a placement
-buffer west of it) and 0.074% (VDD) and 0.061% (VSS) for the partition at its own bench's BIST
-window (26.68 mW). The maps are in runs/images/ir_*.png. runs/r26_release_1_2.rst sets the top's
-beside r23's on one scale, and runs/r23_partition_clock_tree.rst does the same for the
-partition's against r21's.
+Both levels together drop 0.682% (VDD) and 0.407% (VSS) at their worst runs, and 0.852% and
+0.508% at 1.25 times, against 2%. Sign-off's own figures are 0.516% (VDD) and 0.480% (VSS) for
+the top at the BIST run (109.33 mW, r33; worst at a hold buffer at dec_a's west edge on VDD and
+at a clock buffer of the register tree west of it on VSS) and 0.0665% (VDD) and 0.0618% (VSS) for the partition
+at its own bench's BIST window (26.57 mW). The own check's worst nodes at both levels lie on
+Metal1 rail spans where the solver's network has pieces of 40 to 340 ohm in series with a
+continuous rail (runs/r34_ir_solver_mesh.rst): under a trunk clock buffer of the top and at a
+rail end on the partition's west edge.
 
 `make own-power` draws each level's maps into build/own/power, all on one colour scale for the
 level: the virus run at 1.0 and at 1.25 times its power (ir_LEVEL_RAIL_virus_x1.00.png and
 ir_LEVEL_RAIL_virus_x1.25.png) and the run where the level draws most (ir_LEVEL_RAIL_RUN_x1.00.png,
 the BIST run at the top). The 1.25 times maps come from a solve of their own, whose drop at every
 node must be 1.25 times that of the 1.0 solve within 2 uV, and the check fails when a map cannot
-be drawn. On the release 1.2 databases the virus run at 1.25 times drops 6.356 mV / 5.474 mV
-(0.530% / 0.456%, VDD / VSS) at the top and 1.610 mV / 1.796 mV (0.134% / 0.150%) in a partition.
+be drawn. r33's ten maps are in runs/images/ir_r33_*.png: the virus run at 1.25 times drops
+5.934 mV / 4.650 mV (0.494% / 0.388%, VDD / VSS) at the top and 3.958 mV / 1.249 mV (0.330% /
+0.104%) in a partition. runs/r26_release_1_2.rst sets the top's release 1.2 maps beside r23's,
+and runs/r23_partition_clock_tree.rst the partition's against r21's.
 
 ### Activity of both levels
 
 `make activity` runs each level's own bench on its final netlist and writes the SAIF of the
 virus, workload and BIST runs into build/activity/LEVEL, with power at the typical corner and
-toggle rates by unit. On r26's final netlists (at 75fa517), windows as in
+toggle rates by unit. On r33's final netlists (at e5cd799), windows as in
 runs/r16_virus_activity.rst:
 
 | Level | Run | Window | Power | Macros |
 |---|---|---|---|---|
-| fiber | virus | traffic, 16,441 cycles | 14.58 mW | 3.03 mW |
-| fiber | sustained workload | traffic, 16,441 cycles | 13.09 mW | 1.88 mW |
-| fiber | BIST, second memory test | 545 cycles | 26.21 mW | 13.90 mW |
-| demod | virus | 67,634 cycles | 99.13 mW (14.50 mW a partition) | 18.01 mW |
-| demod | sustained workload | 100,402 cycles | 93.45 mW (13.90 mW a partition) | 17.84 mW |
-| demod | parallel BIST | 10,568 cycles | 102.80 mW (13.61 mW a partition) | 36.22 mW |
+| fiber | virus | traffic, 16,441 cycles | 14.44 mW | 3.03 mW |
+| fiber | sustained workload | traffic, 16,441 cycles | 12.95 mW | 1.88 mW |
+| fiber | BIST, second memory test | 545 cycles | 26.10 mW | 13.90 mW |
+| demod | virus | 67,634 cycles | 98.39 mW (14.37 mW a partition) | 18.02 mW |
+| demod | sustained workload | 100,402 cycles | 92.77 mW (13.77 mW a partition) | 17.84 mW |
+| demod | parallel BIST | 10,568 cycles | 102.21 mW (13.48 mW a partition) | 36.22 mW |
 
 Toggle rates, in % of a unit's nets a cycle (virus, workload, BIST), from the same run: at the
-partition the mixer 38.4 / 34.3 / 33.7 and the NCO 30.3 / 32.7 / 31.1, all but the clock tree
-11.8 / 11.1 / 12.0; at the top the canceller 19.5 / 11.2 / 12.7, the decimator 22.6 / 19.5 /
-14.4, the output buffer 1.3 / 1.4 / 20.7, all but the clock tree 14.2 / 11.6 / 6.5. The rates
-are r23's within 0.1 points, since the RTL and the benches are the same. The top draws about
-5 mW less than in r23 because its clock tree is built from smaller buffers.
+partition the mixer 38.5 / 34.4 / 33.8 and the NCO 30.5 / 32.7 / 31.0, all but the clock tree
+11.8 / 11.1 / 12.0; at the top the canceller 19.3 / 11.1 / 12.6, the decimator 22.6 / 19.5 /
+14.4, the output buffer 2.1 / 2.2 / 19.3, all but the clock tree 14.2 / 11.6 / 6.5. The RTL and
+the benches are those of r26; the differences come from the netlists (scan enable, repair and
+the ECO's cells).
 
 The virus draws more than the sustained workload at both levels. Each level signs off on the
 run that draws most. The top takes the parallel BIST run (signoff/demod.toml). The partition
 takes its own bench's BIST run over the second memory test, where all three macros take one
-access a cycle (signoff/fiber.toml: 26.68 mW and 0.074% static drop in sign-off's own run on r26).
-The SAIF files of r26 are kept xz-compressed in runs/activity/ (5.6 MB in all).
+access a cycle (signoff/fiber.toml: 26.57 mW and 0.0665% static drop in sign-off's own run on
+r33). The SAIF files of r33 are kept xz-compressed in runs/activity/.
 
 ## What is closed and what is open
 
-Closed, on the release build (r26): the full sign-off of both levels (SIGNOFF PASS, fiber and
+Closed, on the release build (r33): the full sign-off of both levels (SIGNOFF PASS, fiber and
 demod) with their records and release runs, and every own check on that layout: the clock check
-(core_clk skew 0.539 ns slow, 0.272 ns fast, against 0.7 ns; insertion 2.740 ns against
-5.1 ns), flat timing through the hierarchy (setup +0.086 ns, hold +0.047 ns), power and IR of
-both levels in all three bench runs (largest top drop 0.436% VDD at the BIST run, 0.543%
-through both levels), the layout checks (keep-out in the database and the GDS, TopMetal2
-spacing, channels, utilization) and the scan shift through every chain. On the same build: the
-hand-off views (`make views`, VIEW SDC PASS; the top's slow view within 7 ps of the flat
-netlists under its own conditions, `make views-compare`), the port arrivals, and the BIST
-through the TAP on the final netlists (`make bist-netlist`: BIST PASS, 43 cases, the fault-free
-run at both corners and four fault cases with SDF, `bist_en` high for 10,568 core cycles).
+(core_clk skew 0.533 ns slow, 0.293 ns fast, against 0.7 ns; insertion 2.708 ns against
+5.1 ns), flat timing through the hierarchy (setup +0.142 ns, hold +0.042 ns; shift +2.306 ns),
+power and IR of both levels in all three bench runs (largest top drop 0.418% VDD at the BIST
+run, 0.682% through both levels), the layout checks (keep-out in the database and the GDS,
+TopMetal2 spacing, channels, utilization), the scan shift through every chain and the stricter
+antenna deck at both levels. On the same build: the hand-off views (`make views`, VIEW SDC
+PASS; the top's views, written from sign-off's parasitics, within 6 ps of the flat netlists at
+the slow corner and 3 ps at the fast one, `make views-compare`), the port arrivals, the
+activity of both levels, and the BIST through the TAP on the final netlists (`make
+bist-netlist`: BIST PASS, 43 cases, the fault-free run at both corners and four fault cases with SDF,
+`bist_en` high for 10,568 core cycles).
 
-The hot spots of both levels are cleared by spreading the clock current. Both clock trees now
-use buf_4 and buf_8 below a buf_16 root with two sites of padding (flow/cts.tcl). In the
-partition (r23) the five buf_16 buffers at the VSS hot spot between the SRAM strips are gone,
-its worst VSS drop at the virus run fell from 0.215% to 0.120%, and its setup slack rose by
-36 ps. At the top (r26) the worst tiles left the column of buf_16 buffers beside dec_b, and its
-drop at the BIST run fell from 0.627% to 0.436% (VDD) and from 0.535% to 0.380% (VSS). The top
-paid 0.13 ns of setup slack for it (+0.213 to +0.086 ns, still met in every mode and corner),
-and two trials that kept buf_16 in the trunk gave back at most 0.02 ns
-(runs/r25_leaf_buffer_trials.rst). An extra antenna round with a 30% margin after the ECO
+Release 1.3 closes these since release 1.2, each with its run record:
+
+* The top's setup margin: the ECO's second round repairs to a 0.6 ns margin and delays the
+  early clock leaves whose registers capture its tightest paths (runs/r29_top_setup_margin.rst).
+  In r33 the top meets setup at +0.284 ns in func and bist at the slow corner (release 1.2:
+  +0.086 ns; the bar was r23's +0.213 ns), with 0.533 ns of skew, 2.708 ns of insertion, hold
+  met everywhere, and its own drop at its worst run at 0.418% VDD and 0.323% VSS, under release
+  1.2's 0.436% and 0.380%. The top SRAMs' early clocks are planned skew, stated with their
+  figures in doc/specification.rst.
+* Antennas under the stricter deck (`make antenna-strict`, a diode counts for a layer only once
+  the net up to that layer reaches it), which the kit's deck and the router's check pass because
+  they credit the driver's diffusion to every gate of the net. Diodes placed before routing only
+  moved the failures to other nets (r27). The top's flow runs that deck after its last ECO round,
+  in the 14_antenna stage (flow/demod/antenna_strict.tcl), and puts a diode beside every gate
+  that it flags, then reroutes only those nets (runs/r28_antenna_repair.rst). In r33 the stage
+  found 66 items, placed 11 diodes on 7 nets in two rounds with no routing violation and no
+  change in timing, and the deck passes both levels as one of the own checks.
+* Scan enable: shift mode leaves `scan_en` free at both levels, so sign-off times the
+  scan-enable paths and capture at the 40 ns shift period, and the flow's constraints give
+  `scan_en` that budget by a multicycle, with the TAP's falling-edge flops kept at the
+  crossings' bound (runs/r30_scan_enable.rst, runs/r32_tap_scan_enable.rst). In r33 shift setup
+  is +2.271 ns at the slow corner.
+* Views at sign-off's parasitics: each corner's SPEF and Liberty view, the partition's that the
+  top reads included, come from the extraction scaled as sign-off reads it (doc/integration.rst).
+* IR maps at virus power at 1.0 and 1.25 times beside each level's worst run, on one scale a
+  level (runs/images/ir_r33_*.png).
+
+The hot spots of both levels are cleared by spreading the clock current. Both clock trees use
+buf_4 and buf_8 below a buf_16 root with two sites of padding (flow/cts.tcl; r23 in the
+partition, r26 at the top). An extra antenna round with a 30% margin after the ECO
 (flow/eco.tcl) mends the net that the kit's deck failed in the partition's first trial
 (runs/r22_partition_hot_spot.rst). The grids keep the straps that earlier runs placed by query
 at the SRAMs and the top's east edge.
 
-The stricter antenna deck (`make antenna-strict`, a diode counts for a layer only once the net
-up to that layer reaches it) failed r26's top on six nets, which the kit's deck and the
-router's check pass because they credit the driver's diffusion to every gate of the net. Diodes
-placed before routing only moved the failures to other nets (r27). The top's flow now runs that
-deck itself after its last ECO round, in the 14_antenna stage (flow/demod/antenna_strict.tcl),
-and puts a diode beside every gate that the deck flags, on the pin whose wires match the deck's
-ratios, then reroutes only those nets. On r26's routing one round of six diodes cleared the top
-with no routing violation and no change in timing (runs/r28_antenna_repair.rst). In r31's
-`make signoff` the stage found 54 items on six nets, cleared them in one round, and
-`make antenna-strict`, now one of the own checks, passed both levels.
+Open: signoff/pending is empty. Not in pending, and listed here and in doc/verification.rst:
 
-Since release 1.2 the scan-enable network is timed at the shift clock in sign-off's shift mode
-at both levels, and the flow gives it that budget instead of the functional period
-(runs/r30_scan_enable.rst). The top's setup came back in the ECO's second round, through a
-0.6 ns repair margin and delays on early clock leaves (runs/r29_top_setup_margin.rst): +0.359 ns
-in func and bist in the release 1.3 candidate (r31), with 0.389 ns of skew. The views carry
-sign-off's parasitics; on r31 the top's views lie within 6 ps (slow) and 5 ps (fast) of the flat
-netlists with sign-off's SPEF (`make views-compare`). The IR maps at virus power at 1.0 and
-1.25 times are in runs/images/ir_r31_*.png.
-
-Open (signoff/pending, from r31):
-
-* The top's shift-mode setup into the TAP's falling-edge `tdo_en` (-1.231 ns) and its shift-mode
-  crossings. Both are mended (31779d9, 07365d4) and checked on r31's layout (r32 and
-  `signoff run --only crossings`), but no `make signoff` has run with them yet. Flat timing in
-  the own checks fails on the same path.
-* The top's record, whose figures r31 moved; it is taken on the next build.
-* The top's own drop at its worst run is 0.390% on VSS in r31, 0.010 points over r26's 0.380%.
-* Not in pending: the partition's VDD drop at the virus run rose from 0.107% to 0.264% in r31, at
-  one tile on its west edge, inside its 0.5% share; synthesis merges the canceller's duplicated
-  ratio register (review row H7).
+* The own power check's worst nodes at both levels lie on Metal1 rail spans where OpenROAD's
+  grid solver puts pieces of 40 to 340 ohm in series with a continuous 0.44 um rail, and it gives
+  the rails about ten times the kit's sheet resistance (runs/r34_ir_solver_mesh.rst). Its
+  figures are upper bounds of uneven quality. The partition's 0.264% VDD at the virus run comes
+  from a rail end on its west edge read that way (r31 and r33; 0.107% in r26).
+* Synthesis merges the canceller's duplicated ratio register (review row H7).
+* Scan stitching by placement decides whether chain 19 ends on the TAP's `tdo` or `tdo_en`, and
+  the crossing entry to `scan_out` has to name the one that the layout has (r33: `tdo`).
 
 The RTL was frozen at a709fde. Three changes followed with their report lines in the commits:
 the TAP's busy flop (f8a8d2d, for r08's crossing check), the decimator and canceller retiming
@@ -202,11 +197,14 @@ partitions' mean register arrival, which closed the own clock check, and fixed t
 weaknesses at their causes (runs/r20_clock_skew.rst); r21 is release 1.0's build. r22 tried
 two cures for the partition's hot spot, and r23 took the smaller clock buffers into the flow
 and is release 1.1's build. r24 and r25 tried them at the top, and r26, with r24's settings,
-is release 1.2's build.
+is release 1.2's build. r27 to r30 worked on the stricter antenna deck, the top's setup margin
+and scan enable; r31 was release 1.3's first candidate and failed two of the top's shift-mode
+items, which r32 checked mended on its routing; r33 is release 1.3's build, and r34 reads the
+own power check's worst nodes in the solver's network.
 
 The BIST through the TAP on the final netlists, with SRAM fault models of each class and the
 slow and fast SDF (`make bist-netlist`, runs/r13_bist_netlist.rst), passed all 43 cases on r11's,
-r15's, r19's, r20's, r21's, r23's and r26's netlists (since r23 with SDF written from the
+r15's, r19's, r20's, r21's, r23's, r26's and r33's netlists (since r23 with SDF written from the
 platform's cell Liberty, 6995c75), with `bist_en` high for 10,568 core cycles. Mutant survivors,
 reset-window hazards found by reading and other known weaknesses are in doc/verification.rst.
 
@@ -238,6 +236,10 @@ The partition's checks of an unconstrained endpoint, a constraint that matches n
 macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
 keep-out check on the CI database (runs/r14_ci_subset.rst).
 
+From a fresh clone of 0df6e72, with an empty HOME and the default settings (12 cores for the
+function checks, 2 flow threads), `.ci/run` passed in 565 s while the partition's flow of r33
+ran beside it on 8 threads (later commits change the sign-off records, documentation and run
+records, which CI does not read).
 From a fresh clone of 944bcbb, with an empty HOME, 4 cores for the function checks and 2 flow
 threads, `.ci/run` passed in 767 s while the release runs of r26 and a top-level flow ran beside
 it. From a fresh clone of 484232b, in the same settings, it passed in 754 s while the
@@ -264,12 +266,12 @@ in 502 s while the BIST netlist simulation ran beside it.
 
 rebuilds both levels from RTL to GDS with their ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks of scripts/signoff. From a clean clone of 75fa517, on 8 flow threads and 4
-sign-off cores, the whole target took 2 h 02 min: the partition's flow 20 minutes and its
-sign-off 9, the top's flow 58 minutes (32 of them in detailed routing), its sign-off 19 and the
-own checks 16 (r26). r23's run of 1aa63a2 took 2 h 00 min. r21's run of c9688ea took 2 h 39 min on a busier machine.
-`make antenna-strict` runs the stricter antenna deck on both GDS files (about 4 minutes for the
-partition and 10 for the top) and is one of the own checks of `make own`, and
+the own checks of scripts/signoff. From a fresh clone of e5cd799, on 8 flow threads and 4
+sign-off cores, the whole target took 3 h 50 min (13,816 s): the partition's flow 17 minutes and its
+sign-off 7, the top's flow 2 h 32 min (72 minutes in detailed routing, 41 in the 14_antenna
+stage), its sign-off 20 and the own checks 34 minutes (r33). r31's run of 3d16f3c took 2 h 47 min,
+r26's of 75fa517 2 h 02 min and r23's of 1aa63a2 2 h 00 min. r21's run of c9688ea took 2 h 39 min on a busier machine.
+`make antenna-strict` runs the stricter antenna deck on both GDS files (4 minutes for the partition and 12 for the top in r33's own checks) and is one of the own checks of `make own`, and
 `make antenna-strict-cases` shows it failing a planted bad gate. Other targets: `make bench`,
 `make xcheck`, `make fiber-final`, `make demod-final`, `make floorplan-check` (on the full flow's
 placed levels), `make own-clock`, `make own-power`, `make activity` (SAIF of both levels) and
