@@ -59,7 +59,7 @@ commit 273b68c, whose netlist the later clean runs rebuilt unchanged.
 | Keep-out (own GDS check) | nothing below TopMetal2 in the quarter | clear | r33 |
 | Coverage | 90% lines and branches | fiber 100% / 100%, demod 99.69% / 99.56% | r33 |
 | Mutants | 26 of 30, 14 of 20 in control | fiber 30/30, 19/20; demod 28/30, 17/20 | r33 |
-| CI time | about 20 minutes | 565 s from a fresh clone of 0df6e72 with an empty HOME (12 cores for the function checks, 2 flow threads) while the partition's flow of r33 ran beside it | 0df6e72 |
+| CI time | about 20 minutes | 539 s from a fresh clone of 9ed379b with an empty HOME (12 cores for the function checks, 2 flow threads) | 9ed379b |
 
 ### Power of the three bench runs
 
@@ -236,10 +236,10 @@ The partition's checks of an unconstrained endpoint, a constraint that matches n
 macro and an unconnected supply were each seen to fail on a planted fault, and so was the top's
 keep-out check on the CI database (runs/r14_ci_subset.rst).
 
-From a fresh clone of 0df6e72, with an empty HOME and the default settings (12 cores for the
-function checks, 2 flow threads), `.ci/run` passed in 565 s while the partition's flow of r33
-ran beside it on 8 threads (later commits change the sign-off records, documentation and run
-records, which CI does not read).
+From a fresh clone of 9ed379b (release 1.3's documentation, over the tag's sign-off files),
+with an empty HOME and the default settings (12 cores for the function checks, 2 flow threads),
+`.ci/run` passed in 539 s on an otherwise idle machine. From 0df6e72 it passed in 565 s while
+the partition's flow of r33 ran beside it on 8 threads.
 From a fresh clone of 944bcbb, with an empty HOME, 4 cores for the function checks and 2 flow
 threads, `.ci/run` passed in 767 s while the release runs of r26 and a top-level flow ran beside
 it. From a fresh clone of 484232b, in the same settings, it passed in 754 s while the
