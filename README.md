@@ -15,15 +15,16 @@ the same picture at 2000, and runs/images/fiber_route_r33.png the partition's.)
 
 **Release 1.3** is the build of commit **e5cd799** (run r33, runs/r33_release_1_3.rst). One
 `make signoff` in a fresh clone with an empty `build/` built both levels from RTL to GDS in
-3 h 50 min (13,816 s) on 8 flow threads. The partition gave SIGNOFF PASS, and the own checks OWN PASS, the stricter antenna deck
-included. The top failed
-only on bookkeeping: its pending rows for release 1.3's candidate (r31) no longer had anything
-under them, and this layout ends scan chain 19 on the TAP's `tdo`, where the crossing entry
-named `tdo_en`. 8e051fa names `tdo` and drops those rows, which changes nothing that the build
-reads, and the top's record was taken on that build (SIGNOFF PASS, 31 checks, committed at
-1b348c7). At 1b348c7 (tag `release-1.3`) `signoff run --release` gave SIGNOFF PASS at both levels (fiber 31 checks, demod 32) on the same
-build. signoff/pending is empty. Commits after 1b348c7 change documentation and run records
-only.
+3 h 50 min (13,816 s) on 8 flow threads. The partition gave SIGNOFF PASS, and the own checks
+OWN PASS, the stricter antenna deck included. The top failed only on bookkeeping: its pending
+rows for release 1.3's first candidate (r31) no longer had anything under them, and this layout
+ends scan chain 19 on the TAP's `tdo`, where the crossing entry named `tdo_en`. 8e051fa names
+`tdo` and drops those rows, which changes nothing that the build reads, and the top's record was
+taken on that build (SIGNOFF PASS, 31 checks, committed at 1b348c7). At 1b348c7 (tag
+`release-1.3`) `signoff run --release` gave SIGNOFF PASS at both levels (fiber 31 checks,
+demod 32) on the same build. The top meets setup at +0.284 ns in func and bist at the slow
+corner (release 1.2: +0.086 ns) and hold at +0.056 ns. signoff/pending is empty. Commits after
+1b348c7 change documentation and run records only.
 Release 1.2 (944bcbb, run r26) is tagged `release-1.2`, release 1.1 (1aa63a2, run r23)
 `release-1.1` and release 1.0 (c9688ea, run r21) `release-1.0`.
 doc/release_notes.rst says what is signed off and what stays weak.
