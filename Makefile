@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/ci.mk
 include scripts/signoff/own.mk
 include scripts/bist/bist.mk
+include eco/eco.mk
 
 .PHONY: signoff restamp ci records-cases function bench mutants coverage xcheck early floorplan-check floorplan-check-fiber floorplan-check-demod
 
