@@ -6,7 +6,8 @@ word per sensor every 32 frames on a valid/ready stream. Software configures it 
 four-phase register port and can start and read the memory BIST from that port or from an
 IEEE 1149.1 TAP. The partition ``fiber`` is described at the end as its own testbench sees it.
 The numbers are the specification's. The few points that it leaves free are said to be not
-specified, and a testbench must accept either outcome there.
+specified, and a testbench must accept either outcome there. This is revision 2 of the top level,
+and the specification's section Revision 2 lists what differs from revision 1 (release 1.3).
 
 The three clocks are mutually asynchronous: ``core_clk`` (7.5 ns, 40 ns in scan shift),
 ``reg_clk`` (20 ns) and ``tck`` (50 ns). The resets ``core_rst_n``, ``reg_rst_n`` and ``trst_n``
@@ -229,8 +230,9 @@ accepts any order among the words of one slot index.
 
 ``outbuf`` holds 256 words, counting the words in its ring, the reads in flight and its prefetch
 queue, and the stream register holds one more. With ``phase_ready`` low, 257 words can therefore
-wait. A word that finds the buffer full is dropped and ``outbuf_overflow`` is set, one cycle
-after the drop. The words already held are not affected.
+wait. A word that finds the buffer full is dropped. One cycle after the drop
+``outbuf_overflow`` is set and the dropped-word count in 0x004 steps. The words already held are
+not affected.
 
 Register port
 -------------
@@ -283,7 +285,7 @@ sweep after ``core_rst_n`` has ended, which is the earliest any access is served
      - Content
    * - 0x000
      - R
-     - 0x44454D31
+     - 0x44454D32
      - identification
    * - 0x001
      - W
@@ -298,6 +300,10 @@ sweep after ``core_rst_n`` has ended, which is the earliest any access is served
      - R
      - 0
      - BIST result: bits 15:0 fail per macro (below)
+   * - 0x004
+     - below
+     - 0
+     - dropped-word count (below)
    * - 0x100 + n
      - R/W
      - 0
@@ -365,6 +371,48 @@ The BIST fail bits, in 0x003 and in the TAP's ``BIST_RESULT``, are ordered as fo
 2 fiber 0 (``config``, ``state_a``, ``state_b``), 3 to 5 fiber 1, 6 to 8 fiber 2, 9 to 11 fiber
 3, 12 ``ratio``, 13 ``dec_a``, 14 ``dec_b`` and 15 ``outbuf``. The result register changes only
 when a run ends, and ``core_rst_n`` clears it.
+
+Dropped-word count (0x004):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 14 8 48
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 15:0
+     - ``dropped_words``
+     - R, any write clears
+     - 0
+     - words dropped at a full ``outbuf`` since the last clear, saturating at 65,535
+   * - 31:16
+     -
+     - R
+     - 0
+     - zero
+
+The count steps at the ``core_clk`` edge that ends the cycle after a drop, which is the edge that
+sets ``outbuf_overflow``. A drop at saturation leaves the count there. A write to 0x004 clears it
+whatever the data. Clearing ``outbuf_overflow`` leaves the count alone, and clearing the count
+leaves the status bit alone. Only the register port reaches 0x004.
+
+Each access to 0x004 acts at one ``core_clk`` edge, its access edge, which lies after the rise of
+``reg_req`` and before the rise of ``reg_ack``. A read returns the count as it stood just before
+that edge. After a clear, the count holds the steps made at the access edge and later, so a step
+on the access edge itself leaves 1. A testbench at the ports cannot see the access edge, and with
+no other clear or core reset in between it checks these bounds:
+
+* A read returns at least the count at the rise of ``reg_req`` and at most the count at the rise
+  of ``reg_ack``.
+* After a clear, the count is at least the number of steps made after the rise of ``reg_ack``
+  and at most the number made after the rise of ``reg_req``.
+
+For example, with the count at 3, a clear that is in flight when one drop steps the count leaves
+0 or 1. With no further drop, a later read returns 1 exactly when the step fell on or after the
+clear's access edge.
 
 Partition words
 ~~~~~~~~~~~~~~~
@@ -508,7 +556,7 @@ register's shift stage, the 01 in the two low bits that IEEE 1149.1 requires and
      - Data register
    * - ``IDCODE``
      - 0001, also after reset
-     - 32 bits, 0x1DE30001
+     - 32 bits, 0x2DE30001
    * - ``BIST_START``
      - 1000
      - 1 bit that captures 0. Update-DR starts a run whatever bit was shifted in.
@@ -581,6 +629,17 @@ waits until the core side's acknowledge is low and is then served once, never ac
 earlier access. After ``core_rst_n`` it waits for the clear sweep. After ``trst_n``, ``tms`` 0, 1,
 1, 0, 0 on the first five rising edges of ``tck`` reaches Shift-IR.
 
+``core_rst_n`` clears the dropped-word count at assertion, and ``reg_rst_n`` and ``trst_n``
+leave it unchanged. A read or clear of 0x004 in the first cycle after each reset ends is served
+as follows:
+
+* After ``core_rst_n`` it waits for the clear sweep and is then served. A read returns 0, because
+  ``outbuf`` starts empty and no word can be dropped before the first access.
+* After ``reg_rst_n`` it waits until the core side's acknowledge is low and is then served once,
+  with the count as the reset left it. A clear cut by ``reg_rst_n`` may or may not have been
+  done.
+* After ``trst_n`` it is served as at any other time, because the TAP has no path to 0x004.
+
 In ``test_mode`` every reset synchronizer is bypassed by its reset pin.
 
 Requests that meet
@@ -639,10 +698,10 @@ Requests that meet
        clear sweep after the release is kept and starts a run when the sweep ends. A control
        write waits for the sweep and then starts a run.
    * - Register access during a BIST run
-     - ID, status and BIST result are served during the drain and the march, so ``bist_busy``
-       can be polled. A control write there is acknowledged and starts nothing. Partition words
-       and ratios wait until the run has ended. Every access waits while the clear sweep at the
-       end of the run is active (265 cycles with its guards).
+     - ID, status, BIST result and the dropped-word count are served during the drain and the
+       march, so ``bist_busy`` can be polled. A control write there is acknowledged and starts
+       nothing. Partition words and ratios wait until the run has ended. Every access waits
+       while the clear sweep at the end of the run is active (265 cycles with its guards).
    * - Strobe during an open slot
      - On any of samples 2 to 16 of the slot, the slot is dropped (no result, no loop update), the
        count restarts at the strobe's sample and ``strobe_drop`` is set. Slot 0 can open on that
@@ -660,12 +719,37 @@ Requests that meet
      - The event wins and the bit stays set. This holds for the top's sticky bits and for
        ``strobe_drop``.
    * - ``outbuf`` full
-     - The new word is dropped and ``outbuf_overflow`` is set.
+     - The new word is dropped. One cycle later ``outbuf_overflow`` is set and the count in 0x004
+       steps, unless it has saturated.
+   * - Clear of 0x004 and a drop
+     - The count steps at the edge after the drop's cycle. A clear at that edge leaves 1, because
+       the event wins as with the sticky bits, and this holds for a saturated count too. A clear
+       at the edge that ends the drop's own cycle leaves 0, and the step then makes it 1. A clear
+       at any later edge leaves 0. A drop is therefore never lost to a clear at either of the
+       first two edges.
+   * - Read of 0x004 and a drop
+     - A read at the edge at which the count steps, or at the edge before it, returns the count
+       without this drop. The next read includes it.
+   * - Read of 0x004 followed by a clear
+     - These are two accesses, and a drop whose step falls on or after the read's access edge
+       and before the clear's is in neither value. Software that needs every drop does not clear
+       between reads and takes the difference of successive reads, which is exact until the count
+       saturates.
+   * - Access to 0x004 during a BIST run
+     - A read or clear is served during the drain and the march, and one that arrives during the
+       run's clear sweep waits for its end. The run does not clear the count. Words dropped at a
+       full ``outbuf`` during the drain are counted, and nothing is dropped from the discard at
+       BIST entry to the end of the run.
+   * - Access to 0x004 while the TAP is active
+     - The TAP cannot read or clear the count, and neither its scans nor ``trst_n`` change it. A
+       register access to 0x004 is served as usual during a TAP scan. A BIST run started from the
+       TAP acts on the count like one started from the register port.
    * - ``phase_ready`` low at BIST entry
      - The word in the stream register stays valid and is sent when the receiver takes it,
        during or after the run. The words in the ring, the reads in flight and the prefetch queue
        are discarded, and so is a word that reaches ``outbuf`` in the discard cycle.
-       ``words_discarded`` is set if at least one word was discarded.
+       ``words_discarded`` is set if at least one word was discarded. Discarded words are not
+       counted in 0x004.
 
 Memory BIST
 -----------

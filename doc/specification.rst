@@ -15,6 +15,11 @@ failing test, named in its commit. Three changes followed: the TAP's busy bit fr
 crossing check of the top's first full sign-off, r08, f8a8d2d), the retiming of the decimator's
 cycle 6 and of the canceller's change product (the setup misses of r11, b8ad944), and the
 decimator's write-back at cycle 9 (the setup misses of r15, 3c26532).
+
+This document describes revision 2, which changes the top level only and is made as an ECO on
+release 1.3's routed database. Its RTL is release 1.3's ``rtl/`` with ``eco/revision2.patch``
+applied to a copy, and the section Revision 2 lists what differs from release 1.3.
+
 Widths are in bits. ``wrapN(x)`` is ``x`` reduced modulo 2^N into the two's complement range.
 ``>>>`` is an arithmetic (floor) shift. All arithmetic wraps at the stated width unless said
 otherwise.
@@ -646,7 +651,9 @@ Output buffer and stream
 and keeps a small prefetch queue so that it can send one word per cycle. The capacity of 256 words
 counts the words in the ring, the reads in flight and the prefetch queue, and the stream register
 holds one more. A word that finds the buffer full is dropped, and the sticky status bit
-``outbuf_overflow`` is set one cycle later.
+``outbuf_overflow`` is set one cycle later. At the same edge the drop steps ``dropped_words``
+(register 0x004), so the readout software knows how many words an overflow cost and can keep
+each sensor's 32-frame sequence aligned.
 
 Register map
 ------------
@@ -659,7 +666,7 @@ Register map
      - Content
    * - 0x000
      - R
-     - identification, 0x44454D31
+     - identification, 0x44454D32
    * - 0x001
      - W
      - control: bit 0 starts the memory BIST (reads as zero)
@@ -673,6 +680,9 @@ Register map
    * - 0x003
      - R
      - BIST result: bits 15:0 fail per macro (below)
+   * - 0x004
+     - R, write clears
+     - ``dropped_words``, bits 15:0 (below)
    * - 0x100 + n
      - R/W
      - ``ratio[n]``, bits 15:0, Q2.14 (reads return bits 31:16 as zero)
@@ -689,6 +699,27 @@ it.
 
 BIST fail bit order: 0 to 2 fiber 0 (``config``, ``state_a``, ``state_b``), 3 to 5 fiber 1, 6 to 8
 fiber 2, 9 to 11 fiber 3, 12 ``ratio``, 13 ``dec_a``, 14 ``dec_b``, 15 ``outbuf``.
+
+``dropped_words`` counts the words dropped at a full ``outbuf`` since the last clear. It sits in
+the register block on ``core_clk`` and steps at the edge that sets ``outbuf_overflow``, one cycle
+after the drop. Once at 65,535 it stays there. A write of any value to 0x004 clears it. When the
+clear and a step fall on the same edge the count becomes 1, because the event wins, as with the
+sticky status bits. A read returns the count as it stood before the read's own edge. The count
+and ``outbuf_overflow`` are independent, so clearing one leaves the other as it is. Only the
+register port reaches 0x004, because the TAP's instructions do not touch the register block.
+
+Note that a read and a following clear are two accesses, and a drop that steps the count between
+them is lost from it. Software that needs every drop keeps the count running and takes the
+difference of successive reads, which stays exact until the count saturates.
+
+Each reset alone does the following to the count:
+
+* ``core_rst_n`` clears it at assertion through the core reset synchronizer, like the rest of the
+  register block. Register accesses wait for the clear sweep after the release, and ``outbuf``
+  starts empty, so the first access reads zero.
+* ``reg_rst_n`` leaves it alone. A clear cut short by this reset may or may not have been done,
+  like any access cut by it.
+* ``trst_n`` leaves it alone, and a TAP reset never starts a BIST run.
 
 Register crossing
 -----------------
@@ -734,6 +765,13 @@ The run:
    counted);
 4. runs the march, then the clear sweep (below), then lowers ``bist_en``;
 5. records the fail bits, sets ``bist_done`` and ``bist_pass``, and sets ``reload_needed``.
+
+A run does not clear ``dropped_words``. Words dropped at a full ``outbuf`` during the drain are
+counted as in normal operation. The words discarded in step 3 set ``words_discarded`` instead,
+and ``outbuf`` drops nothing from the discard to the end of the run, because the canceller is
+held, the decimator is idle before the discard, and the sweep holds the buffer in its clear.
+Like the status register, 0x004 can be read and cleared during the drain and the march, and an
+access to it waits during the sweep.
 
 Clear sweep. After ``core_rst_n`` and after each BIST run, a 256-cycle sweep writes zero to every
 address of all 16 macros through the BIST bus, the output buffer pointers, partition frame
@@ -790,7 +828,7 @@ TAP
      - Data register
    * - ``IDCODE``
      - 0001 (also after reset)
-     - 32 bits, 0x1DE30001
+     - 32 bits, 0x2DE30001 (version 2, part 0xDE30)
    * - ``BIST_START``
      - 1000
      - 1 bit, captures 0; Update-DR starts a run whatever bit was shifted in
@@ -895,3 +933,26 @@ Full scan covers every flop. In ``test_mode`` the ``reg_clk`` and ``tck`` domain
 ``core_clk`` through clock muxes, reset synchronizers are bypassed by the reset pins, and clock
 gates are held open by their test enable. Clock gates use ``clock_gate`` (sg13g2_slgcp_1), clock
 muxes ``clock_mux`` and synchronizers ``sync_2ff`` and ``reset_sync``.
+
+Revision 2
+==========
+
+Revision 2 adds the dropped-word count and new identification values, and nothing else changes.
+The partition, the BIST, the stream and ``outbuf_overflow`` behave as in release 1.3, and the
+floorplan, clocks and budgets above are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1 (release 1.3)
+     - Revision 2
+   * - Register 0x004
+     - reads zero, writes ignored
+     - ``dropped_words`` in bits 15:0, bits 31:16 read zero, a write of any value clears it
+   * - Identification (0x000)
+     - 0x44454D31
+     - 0x44454D32
+   * - TAP ``IDCODE``
+     - 0x1DE30001 (version 1)
+     - 0x2DE30001 (version 2)
