@@ -50,7 +50,7 @@ diff -ruN a/rtl/demod/reg_block.v b/rtl/demod/reg_block.v
      end
    end
  
-+  // Dropped-word count, saturating; a drop in the same cycle as a clear counts
++  // Dropped-word count, saturating at 65,535. A drop in the same cycle as a clear counts.
 +  wire dropped_full = &dropped_words;
 +
 +  always @(posedge clk or negedge rst_n) begin
