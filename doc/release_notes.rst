@@ -1,6 +1,17 @@
 Pachanga-DEMOD release notes
 ============================
 
+Revision 2
+----------
+
+Revision 2 is an ECO of release 1.3's routed top. Its RTL is that of rtl/ with
+eco/revision2.patch applied: register 0x004 (``dropped_words``) counts the words dropped at a
+full output buffer, the identification register reads 0x44454D32 (0x44454D31 in revision 1) and
+the TAP's IDCODE is 0x2DE30001 (0x1DE30001 in revision 1). The make rules in eco/ apply the patch
+to a copy of the RTL and testbench and run the ECO's stages on release 1.3's routed database,
+and signoff/demod_eco.toml is its sign-off configuration. No run of revision 2 is recorded yet,
+so none of its figures exist and nothing of it is signed off.
+
 Release 1.3
 -----------
 
@@ -10,15 +21,25 @@ differs from release 1.2 in these places:
 * Shift mode leaves ``scan_en`` free at both levels, so sign-off times the scan-enable paths and
   capture at the 40 ns shift period, and the flow gives ``scan_en`` that budget by a multicycle
   instead of the functional period, with the TAP's falling-edge flops kept at the crossings'
-  bound (r30, r32).
-* The top's second ECO round repairs to a 0.6 ns margin and delays early clock leaves on its
-  tightest capture paths (r29).
-* The top's 14_antenna stage repairs what the stricter antenna deck finds after the last ECO
-  round, and that deck is one of the own checks (r28).
+  bound (runs/r30_scan_enable.rst, runs/r32_tap_scan_enable.rst). In r33 shift setup is
+  +2.271 ns at the slow corner.
+* The top's second ECO round repairs to a 0.6 ns margin and delays the early clock leaves whose
+  registers capture its tightest paths (runs/r29_top_setup_margin.rst). In r33 the top meets
+  setup at +0.284 ns in func and bist at the slow corner, against release 1.2's +0.086 ns and
+  the bar of r23's +0.213 ns. The top SRAMs' early clocks are planned skew, given with their
+  figures in doc/specification.rst.
+* The top's 14_antenna stage (flow/demod/antenna_strict.tcl) runs the stricter antenna deck
+  after the last ECO round, puts a diode beside every gate that it flags and reroutes only those
+  nets (runs/r28_antenna_repair.rst). That deck (``make antenna-strict``) counts a diode for a
+  layer only once the net up to that layer reaches it. The kit's deck and the router's check
+  pass these nets, because they credit the driver's diffusion to every gate of the net. Diodes
+  placed before routing only moved the failures to other nets (r27). In r33 the stage found 66
+  items and placed 11 diodes on 7 nets in two rounds, with no routing violation and no change
+  in timing. The deck is now one of the own checks and passes both levels.
 * The hand-off views, the partition's that the top reads included, carry sign-off's parasitics
-  at each corner (slow 1.12, fast 0.88 on capacitance).
+  at each corner (slow 1.12, fast 0.88 on capacitance, doc/integration.rst).
 * ``make own-power`` draws each level's IR maps at the virus run at 1.0 and 1.25 times beside
-  its worst run, on one colour scale a level.
+  its worst run, on one colour scale a level (runs/images/ir_r33_*.png).
 
 In a fresh clone with an empty ``build/``, one ``make signoff`` built both levels from RTL to
 GDS in 3 h 50 min (13,816 s) and gave::
@@ -36,7 +57,10 @@ rows, which changes nothing that the build reads. The top's record was taken on 
 (``signoff run --record``, SIGNOFF PASS, 31 checks) and committed at 1b348c7. At 1b348c7
 ``signoff run signoff/fiber.toml --release`` and ``signoff run signoff/demod.toml --release``
 gave SIGNOFF PASS (fiber 31 checks, demod 32, records 18 of 18 and 20 of 20) on the same build. The tag ``release-1.3`` is on 1b348c7.
-signoff/pending is empty.
+signoff/pending is empty. The commits after 1b348c7 up to 30777f8 change documentation and run
+records only. 78a1ce8 adds the files of revision 2 (eco/, designs/demod_eco.json,
+signoff/demod_eco.toml and the Makefile line that includes eco/eco.mk), which the release build
+does not read.
 
 Signed off in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,6 +88,12 @@ Signed off in release 1.3
   bist-netlist``: BIST PASS on the final netlists, 43 cases, the fault-free run at both corners and four
   fault cases with SDF, ``bist_en`` high for 10,568 core cycles. ``make activity`` wrote the SAIF of both levels, now in
   runs/activity (the BIST runs draw most: 26.10 mW in the partition, 102.21 mW at the top).
+* Hot spots: both levels clear theirs by spreading the clock current. Both clock trees use
+  buf_4 and buf_8 below a buf_16 root with two sites of padding (flow/cts.tcl, r23 in the
+  partition, r26 at the top). An extra antenna round with a 30% margin after the ECO
+  (flow/eco.tcl) mends the net that the kit's deck failed in the partition's first trial
+  (runs/r22_partition_hot_spot.rst). The grids keep the straps that earlier runs placed by query
+  at the SRAMs and the top's east edge.
 
 Open in release 1.3 (signoff/pending)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +226,8 @@ again::
     own: OWN PASS: own-clock own-flat-timing own-layout own-scan own-power
 
 and ``signoff run signoff/fiber.toml --release`` and ``signoff run signoff/demod.toml
---release`` both gave SIGNOFF PASS. signoff/pending is empty.
+--release`` both gave SIGNOFF PASS. signoff/pending is empty. The tag ``release-1.1`` marks this
+release.
 
 Signed off in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +296,7 @@ with an empty ``build/``, one ``make signoff`` built the partition ``fiber`` and
 
 In the same clone, ``signoff run signoff/fiber.toml --release`` and ``signoff run
 signoff/demod.toml --release`` both gave SIGNOFF PASS with the release bars and the record
-check. The commits after c9688ea change documentation, run records and the committed activity
+check. The tag ``release-1.0`` marks this release. The commits after c9688ea change documentation, run records and the committed activity
 files, add the stricter antenna check (scripts/signoff/antenna_strict.py, its own make
 target), and make ``make views-compare`` and ``make port-arrivals`` read the cell Liberty that
 sign-off reads (312e393); the flow, the constraints, the RTL and the sign-off configurations are
@@ -321,3 +352,106 @@ Known weaknesses of release 1.0
   doc/verification.rst.
 * The top's sign-off counts each partition at 15.2 mW (from r11's own check); r21's own check
   reads 15.06 mW in the same BIST run, so the figure is slightly pessimistic.
+
+
+Run times
+---------
+
+One ``make signoff`` from an empty ``build/``, on 8 flow threads and 4 sign-off cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Time
+     - Note
+   * - r33 (release 1.3)
+     - e5cd799
+     - 3 h 50 min (13,816 s)
+     - partition flow 17 min, its sign-off 7; top flow 2 h 32 min (72 min in detailed routing,
+       41 in the 14_antenna stage), its sign-off 20; own checks 34 min, of which the stricter
+       antenna deck took 4 min for the partition and 12 for the top
+   * - r31 (release 1.3 candidate)
+     - 3d16f3c
+     - 2 h 47 min
+     -
+   * - r26 (release 1.2)
+     - 75fa517
+     - 2 h 02 min
+     -
+   * - r23 (release 1.1)
+     - 1aa63a2
+     - 2 h 00 min
+     -
+   * - r21 (release 1.0)
+     - c9688ea
+     - 2 h 39 min
+     - on a busier machine
+
+``.ci/run`` from a fresh clone with an empty HOME, unless the note says otherwise. The cores are
+those of the function checks (``FUNCTION_CORES``), the threads those of the flow
+(``FLOW_THREADS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cores / threads
+     - Beside it
+     - Time
+     - Note
+   * - 9ed379b
+     - 12 / 2, recorded as the defaults
+     - nothing (idle machine)
+     - 539 s
+     - release 1.3's documentation over the tag's sign-off files
+   * - 0df6e72
+     - 12 / 2, recorded as the defaults
+     - the partition's flow of r33 on 8 threads
+     - 565 s
+     -
+   * - 944bcbb
+     - 4 / 2
+     - the release runs of r26 and a flow of the top
+     - 767 s
+     -
+   * - 484232b
+     - 4 / 2
+     - the partition's flow of r23 on 8 threads
+     - 754 s
+     -
+   * - e0fbac1
+     - 8 / 4
+     - the BIST netlist simulation on 3 threads (r21)
+     - 872 s
+     - when this was recorded, the commits after e0fbac1 did not touch what CI runs
+   * - de98b11
+     - 4 / 4
+     - the BIST netlist simulation and the top's activity on 12 threads (r19)
+     - 775 s
+     -
+   * - 35be050
+     - 6 / 4
+     - the top's ECO (r19)
+     - 578 s
+     -
+   * - 96f26c7
+     - 8 / 4
+     - the top's detailed routing (r18)
+     - 707 s
+     - 633 s at aa66491
+   * - 7a0bd0f
+     - 4 / 4, and 4 sign-off cores
+     - other runs, load average 7 to 10 (r14)
+     - 532 s
+     - the top's mutants took 288 s and the flow of both levels with its checks 182 s
+   * - 9f6d831
+     - 8 / 4
+     - the BIST netlist simulation
+     - 502 s
+     - a fresh clone; HOME not recorded
+
+The two runs recorded with the default settings give 2 flow threads, where flow/flow.mk sets
+``FLOW_THREADS`` to 8 by default, so their thread count is not certain. The Makefiles' defaults
+(12 cores for the function checks, 8 flow threads) were not timed in r14.

@@ -490,3 +490,23 @@ in the files named in the first column.
      - n/a
      - n/a
      - 0df6e72
+
+How the closure went
+--------------------
+
+r18's ``make signoff`` from a clean clone stalled in the top's detailed routing where the
+channel between fiber 2 and fiber 1 meets the east channel. r19 closed that channel to cells
+(f6e7469) and gave the top's ECO its own gate buffering and a second round on a fresh
+extraction. r20 trimmed the top's clock tree to the partitions' mean register arrival, which
+closed the own clock check, and fixed three weaknesses of the ECO at their causes. r21 is
+release 1.0's build.
+
+r22 tried two cures for the partition's hot spot, and r23 took the smaller clock buffers into the
+flow and is release 1.1's build. r24 and r25 tried them at the top, and r26, with r24's settings,
+is release 1.2's build.
+
+r27 to r30 worked on the stricter antenna deck, the top's setup margin and scan enable. r31 was
+release 1.3's first candidate and failed two of the top's shift-mode items, which r32 found
+mended on r31's routing. r33 is release 1.3's build, and r34 reads the own power check's worst
+nodes in the solver's network.
+

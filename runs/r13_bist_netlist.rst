@@ -161,3 +161,8 @@ Not run
 
 Rerun on the final netlists of r15 (commit 273b68c's layouts, same cases and make target):
 ``BIST PASS: 43 cases, bist_en high for 10568 core cycles``.
+
+The same target, with the same 43 cases, has since passed on the final netlists of r19, r20,
+r21, r23, r26 and r33, each recorded in its run. From r23 on, the SDF is written with the
+platform's cell Liberty (6995c75), the one that sign-off reads. ``bist_en`` stays high for
+10,568 core cycles in every one of them.

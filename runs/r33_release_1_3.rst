@@ -134,6 +134,10 @@ r31's ``clkbuf_1_0_0_core_clk``. ``write_pg_spice -net VSS`` on r33's database, 
 way, shows the same 38.7 ohm piece in series with that rail
 (``R19289 Node_Metal1_1653835_828315 Node_Metal1_1653870_827325``), so the figure turns on that
 one span of the solver's network. Its worst VDD node is the neighbouring row under ``clkbuf_1_0_0_core_clk`` at (1651.2, 453.1).
+Sign-off's IR check, which builds its own network, puts the top's worst drop at the BIST run
+(109.33 mW) at a hold buffer at dec_a's west edge on VDD (0.516%) and at a clock buffer of the
+register tree west of it on VSS (0.480%). The partition drops 0.0665% (VDD) and 0.0618% (VSS)
+there at its own bench's BIST window (26.57 mW).
 
 Own checks
 ----------
@@ -144,6 +148,11 @@ Clock (``core_clk`` over the registers of both levels)::
     clock: func   fast   core_clk       7873      1.236  0.293
     clock: func   slow      1.010   1.656            0.744     2.608    0.052/0.595      13642  liberty
     CLOCK PASS: 6 mode and corner sessions, insertion, skew and clock-tree slew within limits
+
+Insertion is 2.708 ns at the slow corner (1.010 ns to the partition pins and 1.656 ns inside)
+and 1.236 ns at the fast one, and skew 0.533 ns slow and 0.293 ns fast, the same in shift and
+bist. Counting the top SRAMs' clock pins, which are clocked early on purpose
+(doc/specification.rst), the slow spread is 0.744 ns.
 
 Flat timing through the hierarchy::
 
@@ -171,6 +180,176 @@ end on its west edge that runs/r34_ir_solver_mesh.rst reads. Layout (channels 29
     ANTENNA PASS: fiber: no item in 18 rules of the stricter deck
     ANTENNA PASS: demod: no item in 18 rules of the stricter deck
 
+Bench, size and coverage
+------------------------
+
+These figures are from the sign-off runs and records on this build (their ``figures:`` lines
+and report.json).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fiber
+     - demod
+   * - Bench
+     - a slot every 16 cycles, slot latency 13 cycles (N = 12)
+     - 256 words every 32,768 cycles
+   * - Cells after synthesis
+     - 16,983
+     - 23,080 (own cells)
+   * - Cells in the layout, buffers and ties aside
+     - 15,864
+     - 21,823 (own cells)
+   * - Outline
+     - 1588.32 x 378.00 um (600,380 um2)
+     - 2491.65 x 1661.10 um (4,138,900 um2)
+   * - Coverage, lines / branches
+     - 100% / 100%
+     - 99.69% / 99.56%
+   * - Mutants caught, all / control
+     - 30 of 30 / 19 of 20
+     - 28 of 30 / 17 of 20
+   * - Slew, capacitance, fanout
+     - clean
+     - clean
+
+Power of the three bench runs
+-----------------------------
+
+The own power check times both levels flat in OpenSTA at the typical corner (the platform's cell
+Liberty 0.1.3), with the final netlists and their extraction, over each run's own window. The
+parallel BIST run draws most, so the top's sign-off takes its power and IR from that run, with
+each partition at 15.2 mW (signoff/demod.toml, from r11's own check). This build reads 13.48 mW.
+The partitions draw most in the virus run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Total
+     - Top
+     - Each partition
+     - Top SRAMs
+     - IR, top (VDD / VSS)
+     - IR, partition (VDD / VSS)
+   * - virus
+     - 181.9 to 689.1 us
+     - 98.4 mW
+     - 40.9 mW
+     - 14.4 mW
+     - 18.0 mW
+     - 0.396% / 0.310%
+     - 0.264% / 0.083%
+   * - sustained workload
+     - 181.9 to 934.9 us
+     - 92.8 mW
+     - 37.7 mW
+     - 13.8 mW
+     - 17.8 mW
+     - 0.379% / 0.296%
+     - 0.216% / 0.073%
+   * - parallel BIST (first BIST pulse)
+     - 88.2 to 167.4 us
+     - 102.2 mW
+     - 48.3 mW
+     - 13.5 mW
+     - 36.2 mW
+     - 0.418% / 0.323%
+     - 0.210% / 0.075%
+
+``make own-power`` draws each level's maps into build/own/power on one colour scale for the
+level: the virus run at 1.0 and 1.25 times its power (``ir_LEVEL_RAIL_virus_x1.00.png`` and
+``ir_LEVEL_RAIL_virus_x1.25.png``) and the run where the level draws most
+(``ir_LEVEL_RAIL_RUN_x1.00.png``, the BIST run at the top). The 1.25 times maps come from a solve
+of their own, whose drop at every node must be 1.25 times that of the 1.0 solve within 2 uV, and
+the check fails when a map cannot be drawn. The ten maps of this build are
+runs/images/ir_r33_*.png. runs/r26_release_1_2.rst sets the top's release 1.2 maps beside r23's,
+and runs/r23_partition_clock_tree.rst the partition's against r21's.
+
+Activity
+--------
+
+``make activity`` ran each level's own bench on the final netlists of this build and wrote the
+SAIF of the virus, workload and BIST runs (now in runs/activity), with power at the typical
+corner and toggle rates by unit. The windows are those of runs/r16_virus_activity.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Window
+     - Power
+     - Macros
+   * - fiber
+     - virus
+     - traffic, 16,441 cycles
+     - 14.44 mW
+     - 3.03 mW
+   * - fiber
+     - sustained workload
+     - traffic, 16,441 cycles
+     - 12.95 mW
+     - 1.88 mW
+   * - fiber
+     - BIST, second memory test
+     - 545 cycles
+     - 26.10 mW
+     - 13.90 mW
+   * - demod
+     - virus
+     - 67,634 cycles
+     - 98.39 mW (14.37 mW a partition)
+     - 18.02 mW
+   * - demod
+     - sustained workload
+     - 100,402 cycles
+     - 92.77 mW (13.77 mW a partition)
+     - 17.84 mW
+   * - demod
+     - parallel BIST
+     - 10,568 cycles
+     - 102.21 mW (13.48 mW a partition)
+     - 36.22 mW
+
+Toggle rates from the same runs, in percent of a unit's nets a cycle (virus / workload / BIST):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Toggle rate
+   * - fiber
+     - mixer
+     - 38.5 / 34.4 / 33.8
+   * - fiber
+     - NCO
+     - 30.5 / 32.7 / 31.0
+   * - fiber
+     - all but the clock tree
+     - 11.8 / 11.1 / 12.0
+   * - demod
+     - canceller
+     - 19.3 / 11.1 / 12.6
+   * - demod
+     - decimator
+     - 22.6 / 19.5 / 14.4
+   * - demod
+     - output buffer
+     - 2.1 / 2.2 / 19.3
+   * - demod
+     - all but the clock tree
+     - 14.2 / 11.6 / 6.5
+
+The RTL and the benches are those of r26, so the differences from r26 come from the netlists
+(scan enable, repair and the ECO's cells). The virus draws more than the sustained workload at
+both levels. Each level signs off on the run that draws most: the top on the parallel BIST run
+(signoff/demod.toml), the partition on its own bench's BIST run over the second memory test,
+where all three macros take one access a cycle (signoff/fiber.toml).
+
 The flow
 --------
 
@@ -195,8 +374,9 @@ cleared the deck.
 Run times: the partition's flow 17 minutes and its sign-off 7; the top's flow 2 h 32 min; its
 sign-off 20 minutes; the own checks 34 minutes. In all 3 h 50 min (13,816 s).
 
-The pictures are the final GDS of both levels (runs/images/demod_route_r33.png,
-demod_route_r33_small.png and fiber_route_r33.png, flow/route_image.py).
+The pictures are the final GDS of both levels, drawn by flow/route_image.py: the top at 2000
+pixels wide (runs/images/demod_route_r33.png) and at 800 (demod_route_r33_small.png), and the
+partition at 2000 (fiber_route_r33.png).
 
 On the same build
 -----------------
