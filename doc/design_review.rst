@@ -578,3 +578,113 @@ of the design by another reader.
        gives it. The layout was not changed to move a figure of the solver's network.
      - runs/r34_ir_solver_mesh.rst
      - open
+
+Review of revision 2
+--------------------
+
+Revision 2 adds the dropped-word count at 0x004 and new identification values (0x44454D32 at
+0x000, IDCODE 0x2DE30001). We read the specification and the interface for them against the
+requirements and worked cases through the text: overflow, clear, read and saturation of the
+count, each reset alone, a BIST run (drain, discard and sweep), the register crossing, what the
+readout software can learn from the count, and the identification fields. The outcomes where a
+clear or a read meets a step on one edge, a clear of a saturated count, the count across
+``core_rst_n``, ``trst_n`` and a BIST run, and the read and clear bounds that a testbench checks
+are stated, and the two documents agree on them. The rows below are the faults that we could
+show. High means that the count fails its purpose or a requirement is broken, medium a case
+without a stated outcome or a likely misuse, and low a matter of wording. Fixes and tests are
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - high
+     - Software that needs every drop is told to keep the count running and take the difference
+       of successive reads, but the count saturates. At the worst rate (``phase_ready`` held low,
+       all 256 sensors, 256 words every 32,768 cycles) it goes from 0 to 65,535 in 8,388,480
+       cycles (62.9 ms), and in a long run it gets there after 256 lost rounds in all, such as
+       256 receiver stalls of one round each. From then on every difference reads 0. The only
+       way back is a clear, and a read followed by a clear loses every step between their access
+       edges. These are two handshakes through the crossing, at least about 150 ns (20 core
+       cycles) apart, in which a round's words can drop at four per 16 cycles. After saturation
+       no sequence of accesses gives the exact number of lost words.
+     - open
+     - open
+     - open
+   * - E2
+     - high
+     - The count is one total for all sensors, and a stream word carries no round number. When
+       the drops between two reads fall in two stalls and add up to at least the number of
+       enabled sensors, their split between the stalls is ambiguous. With all 256 sensors
+       enabled and started together, and reads 1 ms apart: in case X the first stall drops all of
+       round k+1 and words 0 to 9 of round k+2, and the second drops words 100 to 109 of round
+       k+3. In case Y the first drops words 0 to 9 of round k+1, and the second drops words 100
+       to 255 of round k+2 and 0 to 109 of round k+3. Both add 276 to the count and give the
+       same sensor sequence on the stream, yet the 346 words received between the stalls belong
+       to rounds k+2 and k+3 in X and to k+1 and k+2 in Y, 32 frames apart. The specification
+       says that the count keeps each sensor's 32-frame sequence aligned, but it gives no longest
+       time between reads (32 frames would exclude this case) and no other way to tell X from Y.
+     - open
+     - open
+     - open
+   * - E3
+     - medium
+     - The count needs new flops (16 at least), while the specification says that nothing but
+       the count and the identification changes and that full scan covers every flop. If the ECO
+       stitches them into chains 16 to 19, the chain lengths in the integration notes (600, 601,
+       601 and 601 flops) and the tester's shift count change. If it leaves them out, full scan
+       is broken. Neither document says which, so the scan shift simulation of the ECO netlist
+       has no chain length to check against.
+     - open
+     - open
+     - open
+   * - E4
+     - medium
+     - The integration notes still give the IDCODE as 0x1DE30001, in the TAP's instruction table
+       and in the example that shifts it out after ``trst_n``, and they say nothing of 0x004.
+       A board test or BSDL file written from them rejects every revision 2 part.
+     - open
+     - open
+     - open
+   * - E5
+     - medium
+     - 0x2DE30001 splits into version 2 (bits 31:28), part 0xDE30 (bits 27:12), manufacturer
+       0x000 (bits 11:1) and bit 0 at 1. Bit 0, the version and the part are right, but IEEE
+       1149.1 puts the manufacturer's JEP106 code in bits 11:1, and 0x000 (bank 1, code 0) is
+       assigned to no manufacturer. The specification names only the version and the part, so a
+       testbench or a BSDL file cannot tell whether 0x000 is meant, although this ECO rewrites
+       the constant anyway.
+     - open
+     - open
+     - open
+   * - E6
+     - medium
+     - A clear of 0x004 cut by ``reg_rst_n`` "may or may not have been done", with no latest edge
+       at which it may act. With the count at 3 and drops stepping through an 80 ns reset, a
+       design that applies the cut clear at the release of ``reg_rst_n``, or with the first
+       access after it, erases the drops counted during the reset, and the stated outcome
+       accepts it. As the crossing is specified, the core side acts within a few core cycles of
+       the assertion if it had already seen the request (or at the end of a sweep, when nothing
+       can drop), or never. The count after such a reset cannot be checked until that bound is
+       stated.
+     - open
+     - open
+     - open
+   * - E7
+     - low
+     - Step 3 of the BIST run in the specification says that a word reaching ``outbuf`` in the
+       discard cycle "is dropped and counted", which now reads as a step of 0x004. The
+       interface says that such a word is discarded and that discarded words are not counted in
+       0x004. The specification's own BIST paragraph says that the decimator is idle before the
+       discard, so no word can arrive in that cycle at all. A testbench cannot tell which of the
+       three holds.
+     - open
+     - open
+     - open
