@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes tests/cases/demod_<run>.hex, the stimulus settings and expected words of tb/demod_tb.sv."""
+"""Writes tests/cases/demod_<run>.hex, the stimulus settings and expected words of tb/demod_tb.sv.
+With --revision 2 it writes the cases of revision 2's bench (eco/revision2.patch) that differ."""
 
 import argparse
 import math
@@ -30,6 +31,9 @@ PARAMETERS = [
     "cycles", "drain", "hold_until", "extra_fiber", "extra_strobe",
 ]
 
+# Revision 2's bench reads five more: the drop bursts of the dropped run and its access sweep
+REVISION2_PARAMETERS = PARAMETERS + ["burst_first", "burst_period", "burst_drops", "sweep_from", "sweep_steps"]
+
 # Register window of a timed access, in core cycles from its issue
 WINDOW = 120
 MARGIN = 8
@@ -54,8 +58,10 @@ class Recipe:
     """The bench's integer ADC recipe: a carrier from the NCO table whose phase per 16-sample slot
     follows the sensor's own ramp plus its coupling times the laser phase, with xorshift32 noise."""
 
-    def __init__(self, **settings):
-        self.settings = {name: 0 for name in PARAMETERS}
+    def __init__(self, revision=1, **settings):
+        self.names = PARAMETERS if revision == 1 else REVISION2_PARAMETERS
+        self.revision = revision
+        self.settings = {name: 0 for name in self.names}
         self.settings.update(period=1024, frames=66, amplitude=6000, carrier=16384, noise_bits=5, seed=1,
                       spacing=16, interpolate=1, drain=6000, extra_fiber=-1, extra_strobe=-1)
         for name, value in settings.items():
@@ -70,7 +76,7 @@ class Recipe:
         return self.settings[name]
 
     def values(self):
-        return [self.settings[name] & 0xFFFFFFFF for name in PARAMETERS]
+        return [self.settings[name] & 0xFFFFFFFF for name in self.names]
 
     def reference(self, k):
         value = self["ref_rate"] * k
@@ -144,8 +150,8 @@ class Recipe:
 class RecordingTop(Top):
     """The model's top, keeping every served result and reference for the interpolation check."""
 
-    def __init__(self):
-        super().__init__()
+    def __init__(self, revision=1):
+        super().__init__(revision=revision)
         self.served = []
         self.references = []
 
@@ -219,8 +225,19 @@ class Segment:
         self.top = None
         self.simulate_top = RecordingTop
 
+    def ready(self, c):
+        """phase_ready as the bench drives it in traffic cycle c."""
+        recipe = self.recipe
+        if c < recipe["hold_until"]:
+            return False
+        if recipe["ready_period"] > 0:
+            position = c % recipe["period"]
+            if recipe["ready_from"] <= position < recipe["ready_to"] and c % recipe["ready_period"] < recipe["ready_low"]:
+                return False
+        return True
+
     def simulate(self):
-        top = self.simulate_top()
+        top = self.simulate_top(revision=self.recipe.revision)
         setup = []
         for op, address, data in self.setup:
             if op == OP_WRITE:
@@ -243,7 +260,7 @@ class Segment:
                     data = top.read_register(address)
                 timed.append((issue, op, address, data, self.window))
                 index += 1
-            top.step([samples[f][c] for f in range(4)], [strobes[f][c] for f in range(4)])
+            top.step([samples[f][c] for f in range(4)], [strobes[f][c] for f in range(4)], self.ready(c))
         self.timed = timed
         self.words = [(sensor << 24) | phase for sensor, phase in top.words]
         self.top = top
@@ -268,7 +285,8 @@ class Segment:
         crc = 0
         for word in self.words[:head]:
             crc = zlib.crc32(word.to_bytes(4, "little"), crc)
-        out = [f"{SEGMENT_MAGIC:08x}", f"// parameters: {' '.join(PARAMETERS)}", f"{len(PARAMETERS):08x}"]
+        names = self.recipe.names
+        out = [f"{SEGMENT_MAGIC:08x}", f"// parameters: {' '.join(names)}", f"{len(names):08x}"]
         out += [f"{value:08x}" for value in self.recipe.values()]
         out.append(f"// setup accesses: op address data")
         out.append(f"{len(self.setup):08x}")
@@ -484,14 +502,14 @@ def check_interpolation(segment):
     print(f"interpolation: {len(segment.words)} words within {worst:.2f} units of the exact interpolation")
 
 
-def run_registers():
+def run_registers(revision=1):
     period = 256
     offsets = [32 * s for s in range(8)]
     couplings = dict(coupling0=12288, coupling1=16056, coupling2=-9830, coupling3=20000)
     # A strobe inside slot 1 of fiber 3 in frame 100 drops that slot and sets its strobe_drop
     recipe = Recipe(period=period, frames=120, amplitude=5000, noise_bits=5, seed=71, rate_unit=45,
                     ref_rate=900, spacing=32, drain=6000, extra_fiber=3, extra_strobe=100 * period + 40,
-                    **couplings)
+                    revision=revision, **couplings)
     setup = [
         (OP_READ, 0x000, 0),
         (OP_WRITE, 0x004, 0xFFFFFFFF),
@@ -588,14 +606,41 @@ def run_registers():
     missing = [w for w in segment.words if (w >> 24) == 67]
     print(f"registers: {len(timed)} timed accesses, sensor 67 gives {len(missing)} word(s) after its gap")
 
-    # Overflow: 16 sensors, the receiver held off until 17 blocks of 16 words are due
-    recipe, setup = short_frames(72, period=64, slots=4, frames=640)
-    recipe.settings["hold_until"] = 600 * 64
-    overflow = Segment(recipe, setup).simulate()
-    write_case("registers", [segment, overflow, restart_segment()])
+    if revision == 1:
+        # Overflow: 16 sensors, the receiver held off until 17 blocks of 16 words are due
+        recipe, setup = short_frames(72, period=64, slots=4, frames=640)
+        recipe.settings["hold_until"] = 600 * 64
+        overflow = Segment(recipe, setup).simulate()
+        write_case("registers", [segment, overflow, restart_segment()])
+    else:
+        write_case("registers_revision2", [segment, overflow_segment(), restart_segment(revision)])
 
 
-def restart_segment():
+def overflow_segment():
+    """Revision 2's overflow: the receiver held off over 18 blocks of 16 words, so that the 17th
+    and 18th find outbuf full (15 and 16 words dropped), with dropped_words read between them."""
+    period = 64
+    recipe, setup = short_frames(72, period=period, slots=4, frames=680, revision=2)
+    recipe.settings["hold_until"] = 630 * period
+    # Sensor 0 at a ratio of 1.0 gives words of zero, and the bench finds the end of the gap by value
+    setup.append((OP_WRITE, 0x100, 15000))
+    timed = [(frame * period, OP_READ, 0x004, 0) for frame in (560, 590, 620, 660)]
+    segment = Segment(recipe, setup, timed)
+    segment.simulate_top = TimedTop
+    segment.simulate()
+
+    # Reads well clear of the words, which reach outbuf within a frame of the model's emit cycle
+    for issue, *_ in timed:
+        if any(abs(cycle - issue) < 2 * period for cycle in segment.top.word_cycles):
+            raise SystemExit(f"registers: read of dropped_words at {issue} meets a block of words")
+    counts = [data for _, _, _, data, _ in segment.timed]
+    if counts != [0, 15, 31, 31] or len(segment.top.lost) != 31:
+        raise SystemExit(f"registers: dropped_words reads {counts}, {len(segment.top.lost)} words lost")
+    print(f"registers: dropped_words reads {counts} during and after the stall")
+    return segment
+
+
+def restart_segment(revision=1):
     """Configuration rewrites during traffic. Slots 3 and 6 of every fiber get their own word
     again every 16 frames up to frame 100, and each high-half write restarts that sensor, while
     the other 24 sensors run on. Fibers lag by 0, 2, 5 and 9 cycles, so the results of the other
@@ -604,7 +649,7 @@ def restart_segment():
     rewritten = (3, 6)
     window = 64
     lags = {f"lag{f}": lag for f, lag in enumerate((0, 2, 5, 9))}
-    recipe, setup = short_frames(81, period=period, slots=8, frames=170, **lags)
+    recipe, setup = short_frames(81, period=period, slots=8, frames=170, revision=revision, **lags)
     offsets = [16 * s for s in range(8)]
 
     # The high half goes in clear of the sensor's own result, which the restart must not race;
@@ -640,8 +685,8 @@ def restart_segment():
 class TimedTop(RecordingTop):
     """The model's top, noting the cycle of every word."""
 
-    def __init__(self):
-        super().__init__()
+    def __init__(self, revision=1):
+        super().__init__(revision=revision)
         self.word_cycles = []
 
     def emit(self, sensor, phase):
@@ -707,6 +752,93 @@ def run_restart_race():
     write_case("restart_race", [segment])
 
 
+class LossTop(Top):
+    """The model's top, noting the cycle of every word dropped at a full outbuf. Results are not
+    kept, to hold a run of millions of cycles in memory."""
+
+    def __init__(self, revision=1):
+        super().__init__(revision=revision)
+        self.lost_cycles = []
+
+    def emit(self, sensor, phase):
+        lost = len(self.lost)
+        super().emit(sensor, phase)
+        if len(self.lost) > lost:
+            self.lost_cycles.append(self.cycle)
+
+    def step(self, samples, strobes, ready=True):
+        super().step(samples, strobes, ready)
+        for fiber in self.fibers:
+            fiber.results.clear()
+
+
+# Dropped run: 16-cycle frames of one slot a fiber, so four words are due every 512 cycles
+DROPPED_PERIOD = 16
+BURST_PERIOD = 32 * DROPPED_PERIOD
+BURST_DROPS = 4
+SWEEP_FROM = -6
+SWEEP_STEPS = 24
+# Room after the last timed read for the resets, a BIST run and a refill of outbuf
+DROPPED_TAIL = 80000
+
+
+def dropped_recipe(frames, **settings):
+    return Recipe(period=DROPPED_PERIOD, frames=frames, amplitude=3000, noise_bits=3, seed=95, rate_unit=0,
+                  ref_rate=700, interpolate=0, revision=2, **settings)
+
+
+def run_dropped():
+    """The receiver held off for the whole run. After 257 words wait, each burst of four words is
+    lost. The bench sweeps its own status and dropped_words accesses over 3 x sweep_steps bursts
+    from burst_first on, and the model's timed accesses then clear the count and read it as it
+    climbs to 65,535 and stays there. The bench's resets and BIST run come after the last read."""
+    offsets = [0]
+
+    # Bursts of lost words in a short stall
+    recipe = dropped_recipe(4096)
+    recipe.settings["hold_until"] = recipe["cycles"] + 400
+    probe = Segment(recipe, slot_setup(recipe, 1, offsets))
+    probe.simulate_top = LossTop
+    probe.simulate()
+    bursts = []
+    for cycle in probe.top.lost_cycles:
+        if bursts and cycle - bursts[-1][0] < DROPPED_PERIOD:
+            bursts[-1].append(cycle)
+        else:
+            bursts.append([cycle])
+    full = [burst for burst in bursts if len(burst) == BURST_DROPS]
+    if len(full) < 8 or any(b[0] - a[0] != BURST_PERIOD or b[-1] - b[0] > 8 for a, b in zip(full, full[1:])):
+        raise SystemExit(f"dropped: bursts of lost words are not {BURST_DROPS} every {BURST_PERIOD} cycles")
+    burst_first = full[1][0]
+
+    # Clear after the sweep, then reads of the climbing count in the middle of the gaps
+    def gap(index):
+        return burst_first + index * BURST_PERIOD + BURST_PERIOD // 2
+
+    cleared = 3 * SWEEP_STEPS
+    timed = [(gap(cleared), OP_WRITE, 0x004, 0)]
+    climb = [8192, 16383, 16384, 16386]
+    timed += [(gap(cleared + bursts), OP_READ, 0x004, 0) for bursts in climb]
+    frames = (timed[-1][0] + DROPPED_TAIL) // DROPPED_PERIOD
+    recipe = dropped_recipe(frames, burst_first=burst_first, burst_period=BURST_PERIOD, burst_drops=BURST_DROPS,
+                            sweep_from=SWEEP_FROM, sweep_steps=SWEEP_STEPS)
+    recipe.settings["hold_until"] = recipe["cycles"] + 400
+    setup = [(OP_READ, 0x000, 0)] + slot_setup(recipe, 1, offsets, ratios=pattern_ratios(recipe, 1))
+    segment = Segment(recipe, setup, timed, listed=0)
+    segment.simulate_top = LossTop
+    segment.simulate()
+
+    counts = [data for _, op, _, data, _ in segment.timed if op == OP_READ]
+    expected = [min(BURST_DROPS * bursts, 0xFFFF) for bursts in climb]
+    if counts != expected:
+        raise SystemExit(f"dropped: dropped_words reads {counts}, expected {expected}")
+    if segment.top.lost_cycles[:BURST_DROPS * 8] != probe.top.lost_cycles[:BURST_DROPS * 8]:
+        raise SystemExit("dropped: the long run loses its first words at other cycles than the short one")
+    print(f"dropped: bursts from cycle {burst_first}, dropped_words reads {counts}, "
+          f"{len(segment.top.lost)} of {len(segment.words)} words lost in {recipe['cycles']} cycles")
+    write_case("dropped", [segment])
+
+
 RUNS = {
     "workload": run_workload,
     "virus": run_virus,
@@ -720,15 +852,25 @@ RUNS = {
 }
 
 
+# Revision 2 changes the cases of these runs only
+REVISION2_RUNS = {
+    "registers": lambda: run_registers(revision=2),
+    "dropped": run_dropped,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="*", help=f"runs to write, of {', '.join(RUNS)} (default: all)")
+    parser.add_argument("--revision", type=int, choices=(1, 2), default=1)
+    parser.add_argument("runs", nargs="*", help=f"runs to write, of {', '.join(RUNS)} or, in revision 2, "
+                        f"{', '.join(REVISION2_RUNS)} (default: all)")
     arguments = parser.parse_args()
-    unknown = [name for name in arguments.runs if name not in RUNS]
+    runs = RUNS if arguments.revision == 1 else REVISION2_RUNS
+    unknown = [name for name in arguments.runs if name not in runs]
     if unknown:
-        parser.error(f"unknown run {unknown[0]}")
-    for name in arguments.runs or RUNS:
-        RUNS[name]()
+        parser.error(f"unknown run {unknown[0]} in revision {arguments.revision}")
+    for name in arguments.runs or runs:
+        runs[name]()
 
 
 if __name__ == "__main__":

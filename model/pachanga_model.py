@@ -1,6 +1,7 @@
 # Bit-exact reference model of the fiber partition and the demod top.
 # Entry points: Partition (write/read, step once per sample, results), Top (write_register, step, sweep,
 # words), run_top(samples, strobes, registers) -> [(sensor, phase)] in stream order, Stimulus (ADC recipe).
+# Top(revision=2) describes revision 2: identification 0x44454D32 and the dropped-word count at 0x004.
 
 import math
 
@@ -36,6 +37,14 @@ def sine(phase):
 def cosine(phase):
     return sine((phase + (128 << 7)) & 0xFFFF)
 
+
+# Identification register and TAP IDCODE of each revision
+IDENTIFICATION = {1: 0x44454D31, 2: 0x44454D32}
+IDCODE = {1: 0x1DE30001, 2: 0x2DE30001}
+
+# Words that can wait with phase_ready low (outbuf and the stream register), and the count's ceiling
+WAITING_WORDS = 257
+DROPPED_WORDS_MAX = 0xFFFF
 
 # CORDIC_ITERATIONS of the built partition (rtl/fiber/fiber.v)
 BUILT_ITERATIONS = 12
@@ -319,17 +328,22 @@ class Partition:
 
 
 class Top:
-    """The demod result path. Feed step(samples[4], strobes[4]) per core_clk cycle after the clear
-    sweep; words collects (sensor, phase) in stream order. Order between fibers is exact when
-    their results arrive in the same cycle or at least two cycles apart."""
+    """The demod result path. Feed step(samples[4], strobes[4], ready) per core_clk cycle after the
+    clear sweep; words collects (sensor, phase) in stream order, the words dropped at a full outbuf
+    included, and lost collects those. Order between fibers is exact when their results arrive in
+    the same cycle or at least two cycles apart."""
 
-    def __init__(self, cordic_iterations=BUILT_ITERATIONS):
+    def __init__(self, cordic_iterations=BUILT_ITERATIONS, revision=1):
+        if revision not in IDENTIFICATION:
+            raise ValueError(f"no revision {revision}")
+        self.revision = revision
         self.fibers = [Partition(cordic_iterations) for _ in range(4)]
         self.ratio = [0] * 256
         self.cycle = 0
         self.words = []
-        self.dropped = 0
-        self.outbuf_capacity = 256
+        self.lost = []
+        self.waiting = 0
+        self.dropped_words = 0
         self.clear()
 
     def clear(self):
@@ -347,7 +361,9 @@ class Top:
         self.next_serve = 0
 
     def sweep(self):
-        """Clear sweep after core reset or a memory test: every macro reads zero afterwards."""
+        """Clear sweep after core reset or a memory test: every macro reads zero afterwards. The
+        dropped-word count stays, as a memory test leaves it; core_rst_n clears it, so a core reset
+        takes a new Top."""
         for fiber in self.fibers:
             fiber.reset()
             fiber.clear_memories()
@@ -355,7 +371,9 @@ class Top:
         self.clear()
 
     def write_register(self, address, data):
-        if 0x100 <= address <= 0x1FF:
+        if address == 0x004 and self.revision >= 2:
+            self.dropped_words = 0
+        elif 0x100 <= address <= 0x1FF:
             self.ratio[address - 0x100] = data & 0xFFFF
         elif 0x200 <= address <= 0x9FF:
             fiber = (address - 0x200) >> 9
@@ -366,7 +384,9 @@ class Top:
 
     def read_register(self, address):
         if address == 0:
-            return 0x44454D31
+            return IDENTIFICATION[self.revision]
+        if address == 0x004 and self.revision >= 2:
+            return self.dropped_words
         if 0x100 <= address <= 0x1FF:
             return self.ratio[address - 0x100]
         if 0x200 <= address <= 0x9FF:
@@ -388,8 +408,10 @@ class Top:
         self.reference.pop((self.generation - 3) & 63, None)
         self.last_reference = ref
 
-    def step(self, samples, strobes):
+    def step(self, samples, strobes, ready=True):
         c = self.cycle
+        if ready and self.waiting:
+            self.waiting -= 1
         arrivals = []
         for f in range(4):
             for _, slot, phase in self.fibers[f].step(samples[f], strobes[f]):
@@ -456,8 +478,14 @@ class Top:
         s["pending"] = 1
         s["i"] = (s["i"] + 1) & 31
 
+    # A write of 0x004 is applied before the cycle's step, so a drop in the clear's own cycle counts
     def emit(self, sensor, phase):
         self.words.append((sensor, phase))
+        if self.waiting < WAITING_WORDS:
+            self.waiting += 1
+        else:
+            self.lost.append((sensor, phase))
+            self.dropped_words = min(self.dropped_words + 1, DROPPED_WORDS_MAX)
 
 
 def run_top(samples, strobes, registers=(), cordic_iterations=BUILT_ITERATIONS):
