@@ -24,10 +24,11 @@ records-cases:
 	  echo "RECORDS CASES FAIL: slack_table.py read an unparsed slack item"; exit 1; fi; \
 	echo "RECORDS CASES PASS: slack_table.py stops on an unparsed slack item"
 
-# Lock, design, bench, coverage and mutants at both levels
-function:
+# Lock, design, bench, coverage and mutants at both levels, and of revision 2 on the patched copy
+function: eco-copy
 	signoff run signoff/fiber.toml --only lock,design,bench,coverage,mutants --out build/signoff/fiber_function -j $(FUNCTION_CORES)
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/demod_function -j $(FUNCTION_CORES)
+	signoff run signoff/demod_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/demod_eco_function -j $(FUNCTION_CORES)
 
 # Constraints of every mode at both levels, on the full flow's placed databases
 early: fiber-ci demod-place

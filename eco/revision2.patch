@@ -64,3 +64,281 @@ diff -ruN a/rtl/demod/reg_block.v b/rtl/demod/reg_block.v
 +  end
 +
  endmodule
+diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
+--- a/tb/demod_tb.sv
++++ b/tb/demod_tb.sv
+@@ -5,7 +5,7 @@
+ 
+   // Case file layout
+   localparam int CASE_DEPTH = 24576;
+-  localparam int PARAM_COUNT = 40;
++  localparam int PARAM_COUNT = 48;
+   localparam int MAX_SETUP = 2048;
+   localparam int MAX_TIMED = 256;
+   localparam int MAX_LISTED = 2048;
+@@ -42,13 +42,20 @@
+   localparam int PRM_HOLD_UNTIL = 34;
+   localparam int PRM_EXTRA_FIBER = 35;
+   localparam int PRM_EXTRA_STROBE = 36;
++  localparam int PRM_BURST_FIRST = 37;
++  localparam int PRM_BURST_PERIOD = 38;
++  localparam int PRM_BURST_DROPS = 39;
++  localparam int PRM_SWEEP_FROM = 40;
++  localparam int PRM_SWEEP_STEPS = 41;
+ 
+   // Register map
+   localparam logic [11:0] ADDR_ID = 12'h000;
+   localparam logic [11:0] ADDR_CONTROL = 12'h001;
+   localparam logic [11:0] ADDR_STATUS = 12'h002;
+   localparam logic [11:0] ADDR_BIST_RESULT = 12'h003;
+-  localparam logic [31:0] ID_VALUE = 32'h44454D31;
++  localparam logic [11:0] ADDR_DROPPED = 12'h004;
++  localparam logic [31:0] ID_VALUE = 32'h44454D32;
++  localparam logic [31:0] DROPPED_MAX = 32'd65535;
+   localparam int STATUS_RELOAD = 0;
+   localparam int STATUS_OVERFLOW = 1;
+   localparam int STATUS_DISCARDED = 2;
+@@ -61,7 +68,7 @@
+   localparam logic [3:0] IR_BIST_START = 4'b1000;
+   localparam logic [3:0] IR_BIST_RESULT = 4'b1001;
+   localparam logic [3:0] IR_BYPASS = 4'b1111;
+-  localparam logic [31:0] IDCODE_VALUE = 32'h1DE30001;
++  localparam logic [31:0] IDCODE_VALUE = 32'h2DE30001;
+ 
+   // Timed operation codes
+   localparam int OP_WRITE = 1;
+@@ -130,6 +137,7 @@
+ 
+   // Run control
+   string       test_name = "";
++  string       case_name = "";
+   real         core_period = 7.5;
+   real         reg_period = 20.0;
+   real         tck_period = 50.0;
+@@ -165,6 +173,8 @@
+   initial begin
+     if ($value$plusargs("test=%s", test_name) == 0)
+       test_name = "workload";
++    if ($value$plusargs("cases=%s", case_name) == 0)
++      case_name = test_name;
+     if ($value$plusargs("period_ns=%f", core_period) == 0)
+       core_period = 7.5;
+ 
+@@ -225,7 +235,7 @@
+     string path;
+     int    index;
+     int    length;
+-    path = {"tests/cases/demod_", test_name, ".hex"};
++    path = {"tests/cases/demod_", case_name, ".hex"};
+     for (int i = 0; i < CASE_DEPTH; i++)
+       case_mem[i] = END_MAGIC;
+     $readmemh(path, case_mem);
+@@ -1641,6 +1651,8 @@
+   endtask
+ 
+   task automatic run_registers();
++    reg_expect(ADDR_DROPPED, 32'd0, 32'hFFFFFFFF, "dropped_words after power-up");
++
+     // Map checks are in segment 0's setup; traffic with timed accesses follows
+     run_segment(0);
+     check_status(32'h00000000, 32'h00000006, "no overflow in the register run");
+@@ -1653,6 +1665,9 @@
+     if (skipped == 0 || gap_at < 256 || gap_at > 264)
+       fail($sformatf("overflow: %0d words dropped after word %0d, expected a gap after 256 to 264 words", skipped,
+                      gap_at));
++    reg_expect(ADDR_DROPPED, skipped, 32'hFFFFFFFF, "dropped_words against the words missing from the stream");
++    reg_write_word(ADDR_DROPPED, 32'h0000A5A5);
++    reg_expect(ADDR_DROPPED, 32'd0, 32'hFFFFFFFF, "dropped_words cleared");
+     check_status(32'h00000002, 32'h00000006, "outbuf_overflow after the stall");
+     reg_write_word(ADDR_STATUS, 32'h00000002);
+     check_status(32'h00000000, 32'h00000002, "outbuf_overflow cleared");
+@@ -1670,6 +1685,173 @@
+     check_status(32'h00000000, 32'h00000006, "no overflow and no discard with racing rewrites");
+   endtask
+ 
++  // Dropped-word count
++  // The dropped run holds phase_ready low throughout, so after 257 words every burst of the
++  // case's bursts (burst_drops words, burst_period cycles apart from burst_first, in the model's
++  // cycles) is lost. No word may move, and the monitor stays off.
++  task automatic access_at(input longint cycle, input logic write, input logic [11:0] address,
++                           input logic [31:0] data, output logic [31:0] value);
++    logic ok;
++    wait_traffic_cycle(cycle);
++    if (traffic_cycle > cycle || reg_busy)
++      fail($sformatf("access to %03x due at cycle %0d could not start on time", address, cycle));
++    reg_busy = 1'b1;
++    reg_access(write, address, data, value, ok);
++    reg_busy = 1'b0;
++    if (!ok)
++      fail($sformatf("%s of %03x at cycle %0d was not done", write ? "write" : "read", address, cycle));
++  endtask
++
++  function automatic longint burst_cycle(input longint index);
++    return longint'(prm[PRM_BURST_FIRST]) + index * longint'(prm[PRM_BURST_PERIOD]);
++  endfunction
++
++  // First burst whose cycle is at or after the given one
++  function automatic longint next_burst(input longint cycle);
++    longint index;
++    index = (cycle - longint'(prm[PRM_BURST_FIRST]) + longint'(prm[PRM_BURST_PERIOD]) - 1) /
++            longint'(prm[PRM_BURST_PERIOD]);
++    return burst_cycle(index);
++  endfunction
++
++  // Status, count and clear swept over a burst, one access a burst, three bursts an offset. At one
++  // offset the three accesses reach the core in the same cycle, so the overflow bit and a nonzero
++  // count must agree, and the drops before a read plus those left by a clear must make the whole
++  // burst, which holds only if a drop in the clear's own cycle is counted.
++  task automatic dropped_sweep();
++    int          drops;
++    int          period;
++    longint      burst;
++    logic [31:0] value;
++    logic [31:0] after;
++    logic        status_set;
++    int          read_count;
++    int          left_count;
++    int          partial;
++    string       line;
++    drops = prm[PRM_BURST_DROPS];
++    period = prm[PRM_BURST_PERIOD];
++    partial = 0;
++    line = "";
++    for (int j = 0; j < prm[PRM_SWEEP_STEPS]; j++) begin
++      for (int m = 0; m < 3; m++) begin
++        burst = burst_cycle(3 * j + m);
++        wait_traffic_cycle(burst - period / 2);
++        if (m == 0)
++          reg_write_word(ADDR_STATUS, 32'h00000002);
++        if (m < 2)
++          reg_write_word(ADDR_DROPPED, 32'hFFFFFFFF);
++        access_at(burst + prm[PRM_SWEEP_FROM] + j, m == 2, m == 0 ? ADDR_STATUS : ADDR_DROPPED,
++                  32'h00010000 * j + m, value);
++        wait_traffic_cycle(burst + period / 4);
++        reg_read_word(ADDR_DROPPED, after);
++        if (m == 0)
++          status_set = value[STATUS_OVERFLOW];
++        else if (m == 1)
++          read_count = int'(value);
++        else
++          left_count = int'(after);
++        if (m < 2 && after != drops)
++          fail($sformatf("sweep offset %0d: %0d words counted over a burst of %0d drops", j, after, drops));
++      end
++      if (status_set != (read_count != 0))
++        fail($sformatf("sweep offset %0d: outbuf_overflow reads %0d where dropped_words reads %0d", j, status_set,
++                       read_count));
++      if (read_count + left_count != drops)
++        fail($sformatf("sweep offset %0d: %0d drops before a read and %0d after a clear there, the burst has %0d", j,
++                       read_count, left_count, drops));
++      if (read_count > 0 && read_count < drops)
++        partial++;
++      line = {line, $sformatf(" %0d/%0d", read_count, left_count)};
++    end
++    $display("note: dropped_words read / left by a clear, at each sweep offset:%s", line);
++    if (partial == 0)
++      fail("the sweep never reached the core within a burst");
++  endtask
++
++  task automatic dropped_resets();
++    logic [31:0] value;
++    logic [31:0] status;
++    longint      burst;
++    int          drops;
++    int          period;
++    drops = prm[PRM_BURST_DROPS];
++    period = prm[PRM_BURST_PERIOD];
++
++    // reg_rst_n and trst_n alone leave the saturated count, and so do other writes
++    reg_rst_n = 1'b0;
++    #(80.0);
++    reg_rst_n = 1'b1;
++    reg_expect(ADDR_DROPPED, DROPPED_MAX, 32'hFFFFFFFF, "first access after reg_rst_n");
++    trst_n = 1'b0;
++    #(200.0);
++    release_trst();
++    reg_expect(ADDR_DROPPED, DROPPED_MAX, 32'hFFFFFFFF, "dropped_words after trst_n");
++    tap_after_release("trst_n with the count saturated");
++    reg_write_word(ADDR_STATUS, 32'h00000002);
++    reg_write_word(12'h005, 32'hFFFFFFFF);
++    reg_write_word(12'h0E04, 32'hFFFFFFFF);
++    reg_expect(ADDR_DROPPED, DROPPED_MAX, 32'hFFFFFFFF, "dropped_words after writes to 002, 005 and E04");
++
++    // reg_rst_n, then a clear as the first access, between two bursts
++    burst = next_burst(traffic_cycle + 64);
++    wait_traffic_cycle(burst + 64);
++    reg_rst_n = 1'b0;
++    #(80.0);
++    reg_rst_n = 1'b1;
++    reg_write_word(ADDR_DROPPED, 32'h0000BEEF);
++    reg_expect(ADDR_DROPPED, 32'd0, 32'hFFFFFFFF, "clear as the first access after reg_rst_n");
++    if (traffic_cycle > burst + period - 32)
++      fail("the clear after reg_rst_n ran into the next burst");
++    wait_traffic_cycle(burst + 2 * period + period / 4);
++    reg_expect(ADDR_DROPPED, 2 * drops, 32'hFFFFFFFF, "count of two bursts after a clear");
++
++    // A BIST run with the receiver stalled discards the buffer, not the count
++    burst = next_burst(traffic_cycle + 64);
++    wait_traffic_cycle(burst + 64);
++    reg_read_word(ADDR_DROPPED, value);
++    reg_write_word(ADDR_CONTROL, 32'd1);
++    wait_bist_by_register(100000, 1'b0, status);
++    check_status(32'h00000604, 32'h00000604, "words discarded by the BIST run");
++    reg_expect(ADDR_DROPPED, value, 32'hFFFFFFFF, "dropped_words after a BIST run");
++
++    // Reload: outbuf fills again and words are lost once more
++    run_setup();
++    wait_traffic_cycle(traffic_cycle + 72 * period);
++    reg_read_word(ADDR_DROPPED, status);
++    if (status <= value)
++      fail($sformatf("dropped_words stays at %0d after the reload, was %0d", status, value));
++
++    // core_rst_n alone in mid-traffic, then a read and a clear as the first access
++    core_rst_n = 1'b0;
++    #(200.0);
++    core_rst_n = 1'b1;
++    reg_expect(ADDR_DROPPED, 32'd0, 32'hFFFFFFFF, "first access after core_rst_n");
++    check_status(32'h00000001, 32'h00000707, "status after core_rst_n");
++    core_rst_n = 1'b0;
++    #(200.0);
++    core_rst_n = 1'b1;
++    reg_write_word(ADDR_DROPPED, 32'h00000001);
++    reg_expect(ADDR_DROPPED, 32'd0, 32'hFFFFFFFF, "clear as the first access after core_rst_n");
++  endtask
++
++  task automatic run_dropped();
++    reg_expect(ADDR_DROPPED, 32'd0, 32'hFFFFFFFF, "dropped_words after power-up");
++    load_segment(0);
++    run_setup();
++    ready_hold = 1'b1;
++    start_traffic();
++    monitor_on = 1'b0;
++    dropped_sweep();
++
++    // The model's clear and reads of the climbing count, then resets and a BIST run
++    wait_traffic_cycle(timed_cycle[timed_count - 1] + timed_deadline[timed_count - 1] + 64);
++    wait (!reg_busy);
++    dropped_resets();
++    traffic_on = 1'b0;
++    ready_hold = 1'b0;
++  endtask
++
+   task automatic run_plain();
+     for (int s = 0; s < segment_count; s++)
+       run_segment(s);
+@@ -1685,6 +1867,7 @@
+       "bist": limit = 3000.0;
+       "resets": limit = 2500.0;
+       "ref_wrap": limit = 12000.0;
++      "dropped": limit = 70000.0;
+       default: limit = 2500.0;
+     endcase
+     #(limit * 1000.0 * core_period / 7.5);
+@@ -1704,6 +1887,7 @@
+         "resets": run_resets();
+         "registers": run_registers();
+         "restart_race": run_restart_race();
++        "dropped": run_dropped();
+         "ratios", "ref_wrap", "interpolation": run_plain();
+         default: fail($sformatf("unknown run %s", test_name));
+       endcase
