@@ -122,6 +122,156 @@ rests on the register crossing's latency in this bench (``RACE_LEAD`` in
 ``model/gen_demod_cases.py``), so a change to the crossing can move them, and the script's count
 then shows it.
 
+Revision 2
+----------
+
+Revision 2 adds the dropped-word count at 0x004 and moves the identification to 0x44454D32 and
+the TAP ``IDCODE`` to 0x2DE30001. It is made as an ECO, so its testbench changes sit in
+``eco/revision2.patch`` together with the RTL change, and ``make eco-copy`` applies both to a copy
+in ``build/eco/src``. ``designs/demod_eco.json`` lists the copy's files and runs, and
+``signoff/demod_eco.toml`` judges them. The patched bench expects the new identification in every
+run and the new ``IDCODE`` wherever the old bench read it (resets and bist runs), and in the
+dropped run below.
+
+The model takes a revision switch, ``Top(revision=2)``. Its ``outbuf`` holds 257 waiting words
+and hands one to the stream in every cycle with ``phase_ready`` high, following the bench's own
+``phase_ready`` pattern. A word that finds it full is lost and counted, up to 65,535. A write of
+0x004 is applied before the cycle's step, so a drop in the clear's own cycle is counted.
+``model/gen_demod_cases.py --revision 2`` writes the two case files that differ,
+``tests/cases/demod_registers_revision2.hex`` and ``tests/cases/demod_dropped.hex``. Revision 1's
+case files regenerate byte for byte, and the frozen bench still passes on the frozen RTL
+(``signoff run signoff/demod.toml --only lock,design,bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Drives and checks
+   * - registers (``+cases=registers_revision2``)
+     - As in revision 1, with 0x004 read as 0 right after power-up. The overflow segment holds
+       ``phase_ready`` low over 18 blocks of 16 words, so the 17th block loses 15 words and the
+       18th all 16. ``dropped_words`` is read against the model before, between and after the two
+       (0, 15, 31, 31), must equal the words missing from the stream, and reads 0 after a clear,
+       which leaves ``outbuf_overflow`` set.
+   * - dropped
+     - One slot in each fiber and 16-cycle frames, with ``phase_ready`` low for the whole run.
+       Once 257 words wait, every 512 cycles a burst of four words is lost within eight cycles.
+       The sweep, the climb to saturation and the resets below.
+
+The sweep uses 24 issue offsets one core cycle apart, and three bursts at each offset: a status
+read, a count read and a count clear. Each burst starts from a cleared count (and a cleared
+``outbuf_overflow`` for the status read), and the count is read again after it. A read and a write
+issued at the same offset cross to ``core_clk`` the same way, so they reach the register block in
+the same cycle. At every offset the bench checks that:
+
+* ``outbuf_overflow`` is set exactly when the count read there is nonzero, since both move in the
+  same cycle;
+* the count after the burst is 4 whenever the access was a read;
+* the drops before the read plus the count left by the clear make 4. This only holds if a drop in
+  the clear's own cycle is kept.
+
+The run prints the pairs, from before the burst to after it (run of 8e7da47):
+
+.. code-block:: text
+
+   note: dropped_words read / left by a clear, at each sweep offset: 0/4 0/4 0/4 0/4 0/4 0/4 0/4
+   0/4 0/4 0/4 1/3 1/3 1/3 2/2 2/2 2/2 4/0 4/0 4/0 4/0 4/0 4/0 4/0 4/0
+
+Three reg_clk edges fall in every eight core cycles, so the offsets reach the core two or three
+cycles apart, and the count jumps from 2 to 4. A clear with the count read at 2 can therefore
+only land on the third drop, and leaving 2 there shows that the drop was kept. A clear that loses
+it leaves 1, and the run fails at offset 13 (``tests/cases/faults/dropped_clear_wins.patch``).
+
+After the sweep the model's timed accesses clear the count in a gap and read it after 8,192,
+16,383, 16,384 and 16,386 more bursts: 32,768, 65,532, 65,535 and 65,535. The third read follows
+the burst in which the count reaches 65,535 with one drop left over. With the count saturated
+and words still being lost, the bench then drives each reset alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Expected
+   * - ``reg_rst_n`` alone, then a read as the first access
+     - 65,535
+   * - ``trst_n`` alone, then a read and the TAP's ``IDCODE``
+     - 65,535 and 0x2DE30001
+   * - writes to 0x002 (``outbuf_overflow``), 0x005 and 0xE04
+     - 65,535
+   * - ``reg_rst_n`` alone between two bursts, a clear as the first access, then a read
+     - 0
+   * - two more bursts
+     - 8
+   * - a BIST run from the control register with the receiver stalled
+     - ``words_discarded``, ``bist_done`` and ``bist_pass`` set, count unchanged
+   * - the configuration reloaded, 72 bursts later
+     - higher than before the BIST run
+   * - ``core_rst_n`` alone in mid-traffic, then a read as the first access
+     - 0, with status 0x00000001
+   * - ``core_rst_n`` again, then a clear as the first access and a read
+     - 0
+
+The stream can lose at most one word every 128 cycles, because four fibers give one result each
+every 16 cycles and a sensor gives one word every 32 results. Reaching 65,535 with 257 words
+waiting therefore takes at least 8.42 million core cycles, and the dropped run is 8.5 million. It
+takes 48 s of processor time, against about 8 s for all revision 1 runs together, so the bench's
+56 s exceed both the 15 s stated in the design file and the 40 s that sign-off aims at (it prints
+a note). Gate-level simulation and the mutants that survive repeat it.
+
+``signoff run signoff/demod_eco.toml --only lock,design,bench,coverage,mutants`` on the patched
+copy of 8e7da47 (``build/signoff/demod_eco_function``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants (all)
+     - Mutants (control)
+   * - demod, revision 2
+     - 99.7% (1294/1298)
+     - 99.6% (687/690)
+     - 28/30
+     - 17/20
+
+The uncovered points and the five survivors are those of revision 1 (BIST collar and controller,
+listed under Known weaknesses). The draw holds no mutant of the count. We therefore ran nine
+changes of the new logic by hand, each switched by a plusarg in a private copy of
+``reg_block.v`` (not kept), through the registers and dropped runs. All nine fail the dropped
+run, and five of them the registers run as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - First failure
+   * - a clear loses a drop in its own cycle
+     - dropped, sweep offset 13
+   * - no saturation (the count wraps)
+     - dropped, the third timed read
+   * - reads clear the count too
+     - registers, the third timed read
+   * - increments by 3
+     - registers, the second timed read
+   * - the clear also decodes 0xE04 (no ``local_hit``)
+     - dropped, writes to 0x005 and 0xE04
+   * - reset value 1
+     - registers, read after power-up
+   * - bit 16 of the read set
+     - registers, read after power-up
+   * - saturation at 32,767
+     - dropped, the first timed read
+   * - the clear decoded at 0x005
+     - registers, the clear
+
+``signoff/demod_eco.toml`` keeps the first two as ``[[fault]]`` entries
+(``dropped_clear_wins`` and ``dropped_wraps``) that the bench check must fail, and
+``signoff run signoff/demod_eco.toml --only faults`` passes with both caught by the dropped run.
+
 Decimator re-base proof
 -----------------------
 
@@ -269,6 +419,13 @@ These are open and listed so they are not lost.
   a combinational one (``tests/equiv/rebase.sh``), and the schedule rests on the bench, the
   restart_race run and the review in doc/design_review.rst. With ``equiv_forced_stage.patch`` the
   induction step fails (verdict UNKNOWN), which the script counts as the fault being caught.
+* Revision 2's sweep takes a read and a write issued at one offset to reach the register block
+  in the same cycle, and the event-wins check needs an offset that lands on a drop. Both hold for
+  the clock phases of this bench, as the dropped run's pairs show, but a change to the crossing or
+  to the clock start times can move the landings, and the hand-made clear-wins change (or its
+  ``[[fault]]``) then shows whether the sweep still catches it.
+* The dropped run alone takes 48 s of processor time, so revision 2's bench exceeds the 40 s that
+  sign-off aims at. No shorter run can saturate the count through the pins.
 * Verilator is two-state, so unknown values are checked only by the Icarus reset check
   (``tb/xcheck_tb.v``), which watches the control outputs for 4,000 cycles after reset.
 * The N = 18 build of the partition stops inside ABC (r02); N = 12 is built.

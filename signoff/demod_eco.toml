@@ -80,6 +80,17 @@ module = "cordic"
 text = ["12: arctangent", "13: arctangent", "14: arctangent", "15: arctangent"]
 reason = "angles of iterations 12 to 15, which the built CORDIC_ITERATIONS of 12 never instantiates"
 
+# Dropped-word count faults that the dropped run must fail
+[[fault]]
+name = "dropped_clear_wins"
+patch = "tests/cases/faults/dropped_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_wraps"
+patch = "tests/cases/faults/dropped_wraps.patch"
+fails = "bench"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
