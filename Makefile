@@ -14,7 +14,7 @@ include eco/eco.mk
 .PHONY: signoff restamp ci records-cases function bench mutants coverage xcheck early floorplan-check floorplan-check-fiber floorplan-check-demod
 
 # The test command of the README: everything CI runs on a landing
-ci: function xcheck records-cases fiber-ci ci-top ci-early ci-floorplan-check
+ci: function xcheck records-cases eco-checks-cases fiber-ci ci-top ci-early ci-floorplan-check
 
 # The run records' slack table (scripts/records/slack_table.py) must stop on a report whose
 # slack item it cannot read
@@ -67,9 +67,10 @@ floorplan-check-demod:
 	CHECK_LEVEL=demod CHECK_DB=$(CHECK_DEMOD_DB) CHECK_FIBER_LEF=$(CHECK_FIBER_LEF) $(CHECK) 2>&1 \
 	  | grep -E "^(floorplan|FLOORPLAN)"; exit $${PIPESTATUS[0]}
 
-# Both levels from RTL to GDS with their ECO stages and views, a sign-off run of each, and the
-# own checks. A step is left out only when one that it needs has failed, and the summary lists
-# every step. The target passes when both levels say SIGNOFF PASS and the own checks pass.
+# Both levels from RTL to GDS with their ECO stages and views, then revision 2 as an ECO of the
+# top, a sign-off run of each of the three, and the own checks of release 1.3 and of revision 2.
+# A step is left out only when one that it needs has failed, and the summary lists every step.
+# The target passes when all three say SIGNOFF PASS and the own checks pass.
 SIGNOFF_LOGS = build/make_signoff
 # Named through a variable, so that make -n prints this recipe instead of running its sign-off
 # commands, as it would for a line that holds $(MAKE) itself
@@ -102,12 +103,20 @@ signoff:
 	    run demod_signoff signoff run signoff/demod.toml --out build/signoff/demod_final -j $(SIGNOFF_CORES); \
 	    run own $(SIGNOFF_MAKE) own OWN_FIBER_OUT=build/signoff/fiber_final \
 	      OWN_DEMOD_OUT=build/signoff/demod_final; \
+	    if run eco_build $(SIGNOFF_MAKE) eco-final eco-gds; then \
+	      run eco_signoff signoff run signoff/demod_eco.toml --out build/signoff/demod_eco_final -j $(SIGNOFF_CORES); \
+	      run eco_own $(SIGNOFF_MAKE) own eco-checks $(ECO_OWN); \
+	    else \
+	      skip eco_signoff eco_build; \
+	      skip eco_own eco_build; \
+	    fi; \
 	  else \
-	    skip demod_signoff demod_build; \
-	    skip own demod_build; \
+	    for step in demod_signoff own eco_build eco_signoff eco_own; do skip $$step demod_build; done; \
 	  fi; \
 	else \
-	  for step in fiber_signoff demod_build demod_signoff own; do skip $$step fiber_build; done; \
+	  for step in fiber_signoff demod_build demod_signoff own eco_build eco_signoff eco_own; do \
+	    skip $$step fiber_build; \
+	  done; \
 	fi; \
 	echo "== signoff: summary"; \
 	cat $$summary; \

@@ -188,3 +188,37 @@ from = ["u_jtag_tap.tdo"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "scan_out is read only in shift mode, where the TAP is clocked from core_clk through its clock mux; scan stitching by placement ends chain 19 on one of the TAP's two falling-edge flops, tdo here (r15, r33) and tdo_en in r11, r19, r26 and r31, and an entry may name only the one that the layout has"
+
+# The ECO against the rebuilt release 1.3 database
+# Every port, pin, outline, placed cell and clock-tree cell of the release stays. The new
+# flops of the dropped-word count join the tree as sinks on leaves that already clock the
+# register block, and the gates of the replaced read-data and TAP capture cones that lost
+# their loads are removed (signoff/demod_eco_removed.toml, written by eco/frozen.py).
+[frozen]
+start = "build/demod/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "revision 2 adds the 16 flops of dropped_words, each on a clock leaf of the register block and in the scan chain ahead of a register-block flop, and removes only the gates of the replaced read-data and TAP capture cones that were left without a load"
+
+# Targets of the ECO
+# No start cell moves; at most 2% of the release top's 26,661 nets are routed again; at most
+# twice the resynthesised cones' 427 cells are added (411 gates and 16 flops, eco/cones.py);
+# setup keeps release 1.3's bar of 0.213 ns in func and bist at the slow corner.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 533
+
+[[goal]]
+figure = "cells_added"
+max = 854
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.213
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.213

@@ -199,6 +199,7 @@ def main():
     parser.add_argument("--verilator", default="/usr/bin/verilator")
     parser.add_argument("--build", default="build/activity")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--bench", help="the level's bench in place of its own (revision 2: the patched copy)")
     options = parser.parse_args()
 
     level = options.level
@@ -221,6 +222,7 @@ def main():
 
     # Gate-level runs of the level's own bench, each writing its activity
     bench, top, scope, gate = BENCHES[level]
+    bench = options.bench or bench
     netlists = [files["fiber_v"]] + ([files["demod_v"]] if level == "demod" else [])
     binary = power.build_bench(build, options.verilator, netlists, options.threads, bench=bench, top=top)
     power.parallel(lambda test: (None, power.simulate(binary, build, test, scope=scope, gate=gate)), RUNS,

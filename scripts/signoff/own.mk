@@ -11,6 +11,7 @@ OWN_DEMOD_GDS ?= build/demod/final.gds
 OWN_FIBER_START_DB ?= build/fiber/3_scan.odb
 OWN_FIBER_LEF ?= build/fiber/fiber.lef
 OWN_CONSTRAINTS ?= constraints
+OWN_DEMOD_BENCH ?= tb/demod_tb.sv
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: own own-clock own-flat-timing own-layout own-layout-fiber own-layout-demod own-layout-gds
@@ -89,20 +90,23 @@ OWN_POWER_VERILATOR ?= /usr/bin/verilator
 own-power:
 	python3 scripts/signoff/power.py --demod $(patsubst %/,%,$(dir $(OWN_DEMOD_DB))) \
 	  --fiber $(patsubst %/,%,$(dir $(OWN_FIBER_DB))) --verilator $(OWN_POWER_VERILATOR) \
-	  --build $(OWN_BUILD)/power --threads 4
+	  --build $(OWN_BUILD)/power --threads 4 --bench $(OWN_DEMOD_BENCH)
 
 # Virus, workload and BIST activity of each level on its final netlist with its own bench, as
 # SAIF in build/activity/LEVEL, with power and toggle rates by unit. Both levels run, and the
 # target fails if either did.
 ACTIVITY_THREADS ?= 3
+ACTIVITY_BUILD ?= build/activity
 ACTIVITY = python3 scripts/signoff/activity.py --demod $(patsubst %/,%,$(dir $(OWN_DEMOD_DB))) \
   --fiber $(patsubst %/,%,$(dir $(OWN_FIBER_DB))) --verilator $(OWN_POWER_VERILATOR) \
-  --build build/activity --threads $(ACTIVITY_THREADS)
+  --build $(ACTIVITY_BUILD) --threads $(ACTIVITY_THREADS)
 
+ACTIVITY_LEVELS ?= fiber demod
 activity:
 	@failed=""; \
-	for level in fiber demod; do \
-	  $(ACTIVITY) --level $$level || failed="$$failed $$level"; \
+	for level in $(ACTIVITY_LEVELS); do \
+	  bench=; [ $$level = demod ] && bench="--bench $(OWN_DEMOD_BENCH)"; \
+	  $(ACTIVITY) --level $$level $$bench || failed="$$failed $$level"; \
 	done; \
 	[ -z "$$failed" ] || { echo "ACTIVITY FAIL:$$failed"; exit 1; }
 

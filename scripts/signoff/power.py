@@ -326,6 +326,7 @@ def main():
     parser.add_argument("--verilator", default="/usr/bin/verilator")
     parser.add_argument("--build", default="build/own/power")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--bench", default="tb/demod_tb.sv", help="the top's bench (revision 2: the patched copy)")
     options = parser.parse_args()
 
     build = Path(options.build)
@@ -345,7 +346,8 @@ def main():
         fail(f"no Verilator at {options.verilator}")
 
     # Gate-level runs of the bench, each writing its activity
-    binary = build_bench(build, options.verilator, [files["fiber_v"], files["demod_v"]], options.threads)
+    binary = build_bench(build, options.verilator, [files["fiber_v"], files["demod_v"]], options.threads,
+                         bench=options.bench)
     parallel(lambda test: (None, simulate(binary, build, test)), RUNS, min(len(RUNS), options.threads))
     windows = {test: window_of(build, test) for test in RUNS}
 

@@ -1,0 +1,473 @@
+# Revision 2 on release 1.3's routed top: the changed registers' cones from the new netlist,
+# the gates that they leave without loads swept, the new flops on a scan chain and on clock
+# leaves of the register block, every start cell locked, and only the nets whose pins changed
+# routed again
+source flow/common.tcl
+
+load_stage start
+set ::clock_tree_built 1
+set_routing_layers -signal $signal_layers($level)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The global router follows every edit from here on, so that only changed nets are routed.
+# Its grid is that of the release's global route, which starts on the partitions' west edge
+# (flow/global_route.tcl). The changed nets keep below TopMetal1: in a first run the
+# incremental route laid read-data nets of the partitions across the column's TopMetal1
+# straps, and the detailed router stalled at 542 shorts with the supply nets. A lower top
+# layer stops the router on the old nets' guides (DRT-0155), so TopMetal1 gets no capacity.
+remove_fillers
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 1.0
+set west_edge [[[find_macro fiber *u_fiber0] getBBox] xMin]
+global_route -start_incremental -grid_origin [list [expr {$west_edge % [dbu 7.2]}] 0]
+
+# Database names hold escaped brackets, the netlist's do not
+proc plain {name} {
+  return [string map {"\\" ""} $name]
+}
+proc base {name} {
+  return [lindex [split [plain $name] "$"] 0]
+}
+set instances [dict create]
+set registers [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [plain [$inst getName]] $inst
+  if {[$inst findITerm Q] ne "NULL"} {
+    dict set registers [base [$inst getName]] $inst
+  }
+}
+set ports [dict create]
+foreach bterm [$block getBTerms] {
+  dict set ports [plain [$bterm getName]] $bterm
+}
+set start_cells [dict size $instances]
+set start_nets [llength [$block getNets]]
+
+proc find_register {name} {
+  if {![dict exists $::registers $name]} {
+    error "no register $name in the database"
+  }
+  return [dict get $::registers $name]
+}
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "[$inst getName]/$pin is on no net"
+  }
+  return [$iterm getNet]
+}
+
+# Nets whose pins change are routed again
+set touched [dict create]
+proc touch {net} {
+  dict set ::touched [$net getName] 1
+}
+
+# Net of a reference in the patch
+set eco_nets [dict create]
+set ties 0
+proc reference_net {ref} {
+  global block db eco_nets ports instances ties
+  lassign $ref kind first second
+  switch $kind {
+    eco {
+      if {![dict exists $eco_nets $first]} {
+        dict set eco_nets $first [odb::dbNet_create $block eco_net_$first]
+      }
+      return [dict get $eco_nets $first]
+    }
+    register -
+    input {
+      return [pin_net [find_register $first] $second]
+    }
+    macro {
+      if {![dict exists $instances $first]} {
+        error "no macro $first in the database"
+      }
+      return [pin_net [dict get $instances $first] $second]
+    }
+    port {
+      if {![dict exists $ports $first]} {
+        error "no port $first in the database"
+      }
+      return [[dict get $ports $first] getNet]
+    }
+    constant {
+      set master [expr {$first eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set pin [expr {$first eq "1" ? "L_HI" : "L_LO"}]
+      set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_$ties]
+      set net [odb::dbNet_create $block eco_tie_net_$ties]
+      [$tie findITerm $pin] connect $net
+      incr ties
+      return $net
+    }
+  }
+  error "unknown reference $ref"
+}
+
+# Patch from the new netlist (eco/cones.py)
+set patch_file [open $::env(ECO_PATCH)]
+set patch_lines [split [string trim [read $patch_file]] "\n"]
+close $patch_file
+set new_cells {}
+set new_registers {}
+set scan_master(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_master(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+
+# New flops first, since the cones read them
+foreach line $patch_lines {
+  if {[lindex $line 0] ne "register" || [lindex $line 4] ne "new"} continue
+  lassign $line kind register cell master state pins
+  set name [string map {"\[" "\\\[" "\]" "\\\]"} $cell]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master($master)] $name]
+  dict set registers $register $inst
+  dict set instances $cell $inst
+  lappend new_registers $inst
+}
+
+# Cone cells
+foreach line $patch_lines {
+  if {[lindex $line 0] ne "cell"} continue
+  lassign $line kind cell master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] eco_[string trim $cell _]]
+  lappend new_cells $inst
+  foreach {pin ref} $pins {
+    [$inst findITerm $pin] connect [reference_net $ref]
+  }
+}
+
+# Register pins, the old nets kept for the sweep
+set released {}
+foreach line $patch_lines {
+  if {[lindex $line 0] ne "register"} continue
+  lassign $line kind register cell master state pins
+  set inst [find_register $register]
+  foreach {pin ref} $pins {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+      lappend released [$old getName]
+    }
+    set net [reference_net $ref]
+    $iterm connect $net
+    touch $net
+  }
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal]} {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "flow: [llength $new_cells] cone cells, [llength $new_registers] new flops, $ties ties"
+
+# Sweep: a gate whose outputs reach no load goes, then the gates that fed only it. Antenna
+# diodes count as no load and go with their net. The queue holds names, because a destroyed
+# object must not be touched again.
+proc is_load {iterm} {
+  return [expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"}]
+}
+proc net_is_dead {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[is_load $iterm]} {
+      return 0
+    }
+  }
+  return 1
+}
+set swept {}
+set swept_nets 0
+set queue $released
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || ![net_is_dead $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm Q] ne "NULL"} continue
+    set dead 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![net_is_dead [$iterm getNet]]} {
+        set dead 0
+      }
+    }
+    if {!$dead} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        lappend queue [[$iterm getNet] getName]
+      }
+    }
+    lappend swept [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      touch $input
+      lappend queue [$input getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend swept [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+  incr swept_nets
+}
+puts "flow: swept [llength $swept] cells and $swept_nets nets"
+set report [open $build/reports/eco_swept.txt w]
+puts $report [join [lmap name $swept {plain $name}] "\n"]
+close $report
+
+# Places: each new cell moves to the mean of the pins that it shares nets with, which pulls
+# the cones next to their fan-in. Nets of over 16 pins (resets, selects) and the pins of
+# partitions and SRAMs do not pull, so that the cones stay in the column beside the register
+# block, where the logic that they replace was.
+set new_insts [concat $new_registers $new_cells]
+foreach inst [$block getInsts] {
+  if {[string match eco_tie_* [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+set reference_inst [find_register u_reg_block.status\[1\]]
+lassign [$reference_inst getLocation] home_x home_y
+foreach inst $new_insts {
+  $inst setLocation $home_x $home_y
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach inst $new_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set pins [$net getITerms]
+      if {[llength $pins] > 16} continue
+      foreach other $pins {
+        if {[$other getInst] eq $inst || [[[$other getInst] getMaster] isBlock]} continue
+        lassign [[$other getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    }
+  }
+}
+
+# Legal places in the free sites, with every start cell locked. The channels between the
+# partitions hold their nets' tracks and take no new cell: a first run put a tenth of the
+# cones there, and the global route overflowed.
+global_connect
+set east_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fiber"} {
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+  }
+}
+set core [$block getCoreArea]
+set channels [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {$east_edge + [dbu 10.0]}] [$core yMax]]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {300 100}
+odb::dbBlockage_destroy $channels
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Clock and scan of the new flops, each on the nearest net of its kind that feeds the register
+# block's flops and has room under the fanout limit of 8
+proc family {pin} {
+  global block
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match u_reg_block.* [$inst getName]] || [$inst findITerm Q] eq "NULL"} continue
+    if {[dict exists $::is_new [$inst getName]]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+# A clock leaf is judged by its driver, since the added wire adds to its sinks' skew; a
+# reset or scan-enable net by its nearest pin
+proc attach {inst pin nets} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads >= 8} continue
+    set pins [expr {$pin eq "CLK" ? [list [$net getFirstOutput]] : [$net getITerms]}]
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no $pin net with room for [$inst getName]"
+  }
+  [$inst findITerm $pin] connect $best
+  touch $best
+  puts [format "flow: %s %s on %s, %.1f um away" [plain [$inst getName]] $pin [$best getName] \
+    [um $best_distance]]
+}
+set clock_nets [family CLK]
+set enable_nets [family SCE]
+set reset_nets [family RESET_B]
+foreach inst $new_registers {
+  attach $inst CLK $clock_nets
+  attach $inst SCE $enable_nets
+  # The reset taken from the patch is one of these nets, so the nearest one replaces it
+  set reset [$inst findITerm RESET_B]
+  set patched [$reset getNet]
+  $reset disconnect
+  if {[lsearch -exact [lmap net $reset_nets {$net getName}] [$patched getName]] < 0} {
+    error "[plain [$inst getName]] reset [$patched getName] is not a reset net of the register block"
+  }
+  attach $inst RESET_B $reset_nets
+}
+
+# Scan: the new flops go into the chain ahead of the register-block flop nearest them whose
+# scan input comes from another flop, so that every chain keeps its ends
+set sum_x 0
+set sum_y 0
+foreach inst $new_registers {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $new_registers]}]
+set centre_y [expr {$sum_y / [llength $new_registers]}]
+proc scan_source {net} {
+  # Flop behind a scan input, through buffers
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm Q] ne "NULL"} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+set link ""
+set link_distance 0
+foreach inst [$block getInsts] {
+  if {![string match u_reg_block.* [$inst getName]] || [dict exists $is_new [$inst getName]]} continue
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
+  set source [scan_source [$scan_in getNet]]
+  if {$source eq "" || ![string match u_reg_block.* [$source getName]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$link eq "" || $distance < $link_distance} {
+    set link $inst
+    set link_distance $distance
+  }
+}
+if {$link eq ""} {
+  error "no scan link in the register block"
+}
+# Order: a walk from the flop ahead of the link to the nearest flop not yet taken
+set scan_in [$link findITerm SCD]
+set feed [$scan_in getNet]
+set order {}
+set left $new_registers
+lassign [[scan_source $feed] getLocation] x y
+while {[llength $left]} {
+  set next ""
+  foreach inst $left {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$next eq "" || $distance < $next_distance} {
+      set next $inst
+      set next_distance $distance
+    }
+  }
+  lappend order $next
+  set left [lsearch -all -inline -not -exact $left $next]
+  lassign [$next getLocation] x y
+}
+touch $feed
+$scan_in disconnect
+foreach inst $order {
+  [$inst findITerm SCD] connect $feed
+  set feed [[$inst findITerm Q] getNet]
+  touch $feed
+}
+$scan_in connect $feed
+puts "flow: [llength $order] new flops on the scan chain ahead of [plain [$link getName]]"
+
+# Routing of the changed nets only
+set rerouted 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "flow: [dict size $eco_nets] new nets; $rerouted nets routed again"
+save_stage eco_place
+global_route -end_incremental -allow_congestion
+set route_options [list -output_drc $build/reports/eco_patch_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_options
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+
+# Antennas and fill follow in the repair stage, in a session of its own: repair_antennas here
+# crashed on the global router's state after the sweep (signal 11)
+check_antennas
+puts "flow: cells [llength [$block getInsts]] (start $start_cells), nets [llength [$block getNets]] (start $start_nets)"
+save_stage eco_patch

@@ -1,0 +1,1 @@
+u_reg_block.status[1]$_DFF_PN0_

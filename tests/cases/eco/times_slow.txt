@@ -1,0 +1,5 @@
+eco_patch 2400 s
+eco_routed 60 s
+eco_repair 1300 s
+final 40 s
+gds 10 s

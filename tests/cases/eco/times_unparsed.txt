@@ -1,0 +1,5 @@
+eco_patch 1200 s
+eco_routed sixty s
+eco_repair 900 s
+final 40 s
+gds 10 s
