@@ -591,8 +591,9 @@ clear or a read meets a step on one edge, a clear of a saturated count, the coun
 ``core_rst_n``, ``trst_n`` and a BIST run, and the read and clear bounds that a testbench checks
 are stated, and the two documents agree on them. The rows below are the faults that we could
 show. High means that the count fails its purpose or a requirement is broken, medium a case
-without a stated outcome or a likely misuse, and low a matter of wording. Fixes and tests are
-open.
+without a stated outcome or a likely misuse, and low a matter of wording. The register, the
+identification values and the RTL are fixed by the change request, so every fix below is a
+statement in the documents, derived from the RTL of revision 2 where it gives a bound.
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +616,15 @@ open.
        edges. These are two handshakes through the crossing, at least about 150 ns (20 core
        cycles) apart, in which a round's words can drop at four per 16 cycles. After saturation
        no sequence of accesses gives the exact number of lost words.
-     - open
-     - open
+     - None, the register is as the change request fixes it: it saturates, and no access
+       reads and clears it at once. The specification, section Reading the dropped-word
+       count, now gives the usage rule. Software clears once, then reads without clearing
+       and takes differences, exact until 65,535 drops since the clear (256 blocks, 62.9 ms,
+       at the worst rate). It clears before then, with ``phase_ready`` held high from the
+       read's ``reg_req`` to the clear's ``reg_ack``, which loses nothing, or else loses at
+       most 4 x ceil((G + 7) / 16) words. Saturation is stated there as a limit of revision
+       2.
+     - open: test to be named
      - open
    * - E2
      - high
@@ -631,8 +639,15 @@ open.
        to rounds k+2 and k+3 in X and to k+1 and k+2 in Y, 32 frames apart. The specification
        says that the count keeps each sensor's 32-frame sequence aligned, but it gives no longest
        time between reads (32 frames would exclude this case) and no other way to tell X from Y.
-     - open
-     - open
+     - The same section states that reads come at most 32,760 cycles apart (32 frames less
+       the 7-cycle holding wait, from one read's ``reg_req`` to the next one's ``reg_ack``),
+       and recommends every 16 frames, so a difference holds at most one word per enabled
+       sensor (at most 256). A word lost after the receiver has taken m words lies between
+       words m + 257 and m + 258, so the receiver's own count places each stall, and two
+       stalls between reads each lose fewer than S words. Placing a loss without that count
+       is stated as a limit of revision 2. In X and Y the first stall spans 32 frames, so
+       the 16-frame reads give different differences.
+     - open: test to be named
      - open
    * - E3
      - medium
@@ -642,17 +657,28 @@ open.
        601 and 601 flops) and the tester's shift count change. If it leaves them out, full scan
        is broken. Neither document says which, so the scan shift simulation of the ECO netlist
        has no chain length to check against.
-     - open
-     - open
+     - The specification, section Test, and the integration notes, section Scan and test
+       mode, state that the 16 flops are scan flops stitched by the ECO script ahead of a
+       register-block flop, so every chain keeps its ends and one of chains 16 to 19 grows
+       by 16 (up to 16 more shift cycles). Neither document says which chain holds the
+       register block. A marked note in the integration notes leaves chain and length to the
+       ECO build's run record.
+     - own scan check on the ECO's final database (``make eco-own``), which traces every
+       chain and shifts a pattern through it; not run on revision 2 yet
      - open
    * - E4
      - medium
      - The integration notes still give the IDCODE as 0x1DE30001, in the TAP's instruction table
        and in the example that shifts it out after ``trst_n``, and they say nothing of 0x004.
        A board test or BSDL file written from them rejects every revision 2 part.
-     - open
-     - open
-     - open
+     - The integration notes now open with a table of the two parts (identification,
+       ``IDCODE``, register 0x004, scan chains) with revision 2 as the current one. The TAP
+       table and the ``trst_n`` example give 0x2DE30001, with 0x1DE30001 for release 1.3,
+       and the bring-up clears 0x004.
+     - ``demod_tb``: every run reads identification 0x44454D32, and the resets, bist and
+       dropped runs shift out ``IDCODE`` 0x2DE30001 (doc/verification.rst, section Revision
+       2)
+     - closed
    * - E5
      - medium
      - 0x2DE30001 splits into version 2 (bits 31:28), part 0xDE30 (bits 27:12), manufacturer
@@ -661,9 +687,14 @@ open.
        assigned to no manufacturer. The specification names only the version and the part, so a
        testbench or a BSDL file cannot tell whether 0x000 is meant, although this ECO rewrites
        the constant anyway.
-     - open
-     - open
-     - open
+     - None to the value, which the change request fixes. The specification (section TAP),
+       the interface and the integration notes give the split: version 2 in bits 31:28, part
+       0xDE30 in 27:12, manufacturer 0x000 in 11:1 as the change request gives it (not an
+       assigned JEP106 code), bit 0 set. A board test or BSDL file expects exactly
+       0x2DE30001.
+     - ``demod_tb`` compares the whole ``IDCODE`` with 0x2DE30001 in the resets, bist and
+       dropped runs
+     - closed
    * - E6
      - medium
      - A clear of 0x004 cut by ``reg_rst_n`` "may or may not have been done", with no latest edge
@@ -674,8 +705,17 @@ open.
        the assertion if it had already seen the request (or at the end of a sweep, when nothing
        can drop), or never. The count after such a reset cannot be checked until that bound is
        stated.
-     - open
-     - open
+     - The specification, section Register map, and the interface, section Resets, state the
+       bound from the RTL. ``reg_rst_n`` drops ``request_level`` at once (reg_port.v, reset
+       branch of the handshake), ``reg_block``'s request synchronizer shows the fall by the
+       second ``core_clk`` edge, and a local access acts in DECODE only in the cycle after
+       it was taken, with the request still high. So a cut clear is done at the latest at
+       that second edge or never, and every later step is kept. The RTL also shows that the
+       reset clears the held address, write flag and data at once, so a reset on the edge
+       that takes an access can have it done with bits cleared (a write to 0x005 as a clear
+       of 0x004). Section Register crossing states it, and ``reg_rst_n`` is asserted only
+       with no access in flight.
+     - open: test to be named
      - open
    * - E7
      - low
@@ -685,6 +725,13 @@ open.
        0x004. The specification's own BIST paragraph says that the decimator is idle before the
        discard, so no word can arrive in that cycle at all. A testbench cannot tell which of the
        three holds.
-     - open
-     - open
-     - open
+     - The specification's BIST step 3 and the interface now agree with the BIST paragraph:
+       no word reaches ``outbuf`` in the discard cycle, and the discard never steps 0x004.
+       ``mbist_ctrl`` raises the discard only once ``result_idle`` shows the canceller
+       (which takes no arrival under ``hold``) and the decimator idle, and the decimator's
+       ``word_valid`` comes from its stage 6 a cycle earlier. ``output_buffer`` would not
+       count such a word either, because ``overflow_event`` excludes the discard cycle.
+     - ``demod_tb`` dropped run, BIST step: with the receiver stalled, ``words_discarded``
+       is set and the count is unchanged. The discard cycle itself cannot be seen at the
+       ports.
+     - closed

@@ -21,6 +21,31 @@ rectangle, 2,491.65 x 1,661.10 um in the final layout of run r33. ``make views``
 views that the chip needs (section Views). The ports, registers and their rules are given in
 Pachanga-DEMOD interface.
 
+The current part is revision 2, made as an ECO of release 1.3's top. It keeps the outline, pins,
+clocks, budgets and floorplan of release 1.3, and the layout figures in these notes are release
+1.3's (r33). No figure of the ECO's own build is given here yet. The parts differ as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.3
+     - Revision 2 (current)
+   * - Identification (register 0x000)
+     - 0x44454D31
+     - 0x44454D32
+   * - TAP ``IDCODE``
+     - 0x1DE30001
+     - 0x2DE30001
+   * - Register 0x004
+     - reads zero, writes ignored
+     - ``dropped_words``, the words dropped at a full output buffer since the last clear
+       (bits 15:0, saturating at 65,535), cleared by a write of any value
+   * - Scan chains
+     - as in section Scan and test mode
+     - the register block's chain longer by 16 flops
+
 Clocks
 ------
 
@@ -328,7 +353,10 @@ Each reset can also be applied alone later:
   reset is served after the sweep, even if it had been done before.
 * ``reg_rst_n`` leaves the datapath and the stream running. An access cut by it may or may not
   have been done, so software repeats it. A repeated write of control bit 0 can start a second
-  BIST run, so after a cut BIST start software reads status first.
+  BIST run, so after a cut BIST start software reads status first. The reset also clears the
+  port's held address and data at once, so the chip asserts it only while no access is in flight
+  (``reg_req`` and ``reg_ack`` low). Otherwise a write can, rarely, land on another address,
+  for example a write to 0x005 as a clear of 0x004.
 * ``trst_n`` leaves everything else running. A BIST run in progress completes, and the reset never
   starts one.
 
@@ -353,7 +381,8 @@ Capture-IR loads 0001.
    * - ``IDCODE``
      - 0001
      - 32 bits
-     - captures 0x1DE30001 (version 1, part 0xDE30, manufacturer field 0). Selected after reset.
+     - captures 0x2DE30001 in revision 2 and 0x1DE30001 in release 1.3 (version 2 or 1 in bits
+       31:28, part 0xDE30, manufacturer field 0x000, bit 0 set). Selected after reset.
    * - ``BIST_START``
      - 1000
      - 1 bit
@@ -370,8 +399,10 @@ Capture-IR loads 0001.
 The block has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST fall to BYPASS. The chip's
 boundary scan must come from the chip's own TAP, with the block's TAP on a chain behind it or on
 its own pins. As an example, after ``trst_n`` the sequence ``tms`` 0, 1, 0, 0 on four rising
-edges of ``tck`` reaches Shift-DR with IDCODE selected, and the next 32 cycles shift 0x1DE30001
-out of ``tdo``, least significant bit first.
+edges of ``tck`` reaches Shift-DR with IDCODE selected, and the next 32 cycles shift 0x2DE30001
+out of ``tdo`` (0x1DE30001 from a release 1.3 part), least significant bit first. The
+manufacturer field is 0x000 as the change request gives it, which is not an assigned JEP106 code,
+so a board test or BSDL file expects exactly this value.
 
 Supply and floorplan
 --------------------
@@ -586,6 +617,17 @@ The block has 20 scan chains on ``scan_in`` and ``scan_out``: chains 4f to 4f + 
 15 hold 351 or 352 flops each (even chains 351, odd 352), and chains 16 to 19 hold 600, 601, 601
 and 601 flops; chain 19 has two flops on the falling edge, so it shifts in 600 cycles.
 
+Revision 2 adds the 16 flops of ``dropped_words`` as scan flops. The ECO script stitches them into
+the chain of the register block, ahead of a register-block flop whose scan input comes from
+another flop, so every chain keeps its ``scan_in`` and ``scan_out`` and one of chains 16 to 19
+holds 16 more flops than above. That chain then becomes the longest, and a scan load takes up to
+16 more shift cycles.
+
+.. note::
+
+   These notes do not say which of chains 16 to 19 holds the register block, so the revision 2
+   length is not given here. The run record of the ECO build gives the chain and its length.
+
 ``test_mode`` must be high for every scan test and low in functional use. While it is high, the
 ``reg_clk`` and ``tck`` domains are clocked from ``core_clk`` through clock muxes, every reset
 synchronizer is bypassed by its reset pin, and the clock gates are held open. The ``reg_clk`` and
@@ -603,7 +645,8 @@ Software bring-up
    example, is at 0x628 and 0x629.
 5. Write each partition's ``frame_delay`` (word 6 of slot 0, at 0x206 + 0x200 x fiber). With
    returns 5 samples after the strobe, D = 5 and the start offsets are 16 x slot.
-6. Clear the sticky status bits by writing 0x7 to 0x002.
+6. Clear the sticky status bits by writing 0x7 to 0x002, and in revision 2 clear the
+   dropped-word count by writing 0x004.
 7. Start the frame strobes.
 
 Strobes come last because a sensor that runs while its ratio or configuration is still being
@@ -620,6 +663,12 @@ comes about 64 frames later, and a slot that is disabled and enabled again never
 new sums. Slot 0 is written outside its own window, because it takes its configuration from flops
 that change in the next cycle, and a write just before it opens can move or cancel its opening in
 that frame. A new ``frame_delay`` applies from the next strobe.
+
+In revision 2 the readout software reads 0x004 every 16 frames (about 123 us) and takes the
+difference of successive reads, which is the number of words lost in between. The receiver counts
+the words it takes, because a word lost after m words lies between words m + 257 and m + 258 of
+the stream. Pachanga-DEMOD specification, section Reading the dropped-word count, gives the rule,
+when to clear and what revision 2 cannot tell.
 
 Memory BIST
 -----------

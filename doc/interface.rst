@@ -556,7 +556,9 @@ register's shift stage, the 01 in the two low bits that IEEE 1149.1 requires and
      - Data register
    * - ``IDCODE``
      - 0001, also after reset
-     - 32 bits, 0x2DE30001
+     - 32 bits, 0x2DE30001: version 2 (31:28), part 0xDE30 (27:12), manufacturer 0x000 (11:1),
+       bit 0 set. The manufacturer field is not an assigned JEP106 code, and a test expects
+       exactly this value.
    * - ``BIST_START``
      - 1000
      - 1 bit that captures 0. Update-DR starts a run whatever bit was shifted in.
@@ -608,7 +610,11 @@ every other domain whose crossing it touches.
      - release through a two-flop synchronizer. ``reg_ack`` stays low and ``reg_req`` is ignored
        until the core side's acknowledge has fallen. The core side finishes an access whose
        request fell early without acknowledging it, so an access cut by the reset may or may
-       not have been done.
+       not have been done. It is done at the latest at the second ``core_clk`` edge after
+       ``reg_rst_n`` falls. The reset also clears the held address, write flag and data, so a
+       reset that falls on the edge at which the core takes the access can have it done with
+       some bits cleared. The master asserts ``reg_rst_n`` only with ``reg_req`` and
+       ``reg_ack`` low.
    * - ``trst_n``
      - 200 ns (4 ``tck`` cycles)
      - the TAP controller, its instruction and data registers, and the ``tck`` half of the BIST
@@ -636,8 +642,11 @@ as follows:
 * After ``core_rst_n`` it waits for the clear sweep and is then served. A read returns 0, because
   ``outbuf`` starts empty and no word can be dropped before the first access.
 * After ``reg_rst_n`` it waits until the core side's acknowledge is low and is then served once,
-  with the count as the reset left it. A clear cut by ``reg_rst_n`` may or may not have been
-  done.
+  with the count as the reset left it. A clear cut by ``reg_rst_n`` is done at the latest at the
+  second ``core_clk`` edge after ``reg_rst_n`` falls, or not at all, so every step from that edge
+  on is kept. With the count at 3 and a drop stepping it 50 ns after ``reg_rst_n`` falls, for
+  example, the first read after the reset returns 4 (the clear was not done) or 1 (it was done),
+  and never 0.
 * After ``trst_n`` it is served as at any other time, because the TAP has no path to 0x004.
 
 In ``test_mode`` every reset synchronizer is bypassed by its reset pin.
@@ -732,9 +741,11 @@ Requests that meet
        without this drop. The next read includes it.
    * - Read of 0x004 followed by a clear
      - These are two accesses, and a drop whose step falls on or after the read's access edge
-       and before the clear's is in neither value. Software that needs every drop does not clear
-       between reads and takes the difference of successive reads, which is exact until the count
-       saturates.
+       and before the clear's is in neither value. No drop falls there while ``phase_ready``
+       stays high from the rise of the read's ``reg_req`` to the rise of the clear's
+       ``reg_ack``. Otherwise at most 4 x ceil((G + 7) / 16) drops fall there, for G
+       ``core_clk`` cycles between those two rises. The specification, section Reading the
+       dropped-word count, gives how often software reads the count and when it clears it.
    * - Access to 0x004 during a BIST run
      - A read or clear is served during the drain and the march, and one that arrives during the
        run's clear sweep waits for its end. The run does not clear the count. Words dropped at a
@@ -747,9 +758,9 @@ Requests that meet
    * - ``phase_ready`` low at BIST entry
      - The word in the stream register stays valid and is sent when the receiver takes it,
        during or after the run. The words in the ring, the reads in flight and the prefetch queue
-       are discarded, and so is a word that reaches ``outbuf`` in the discard cycle.
-       ``words_discarded`` is set if at least one word was discarded. Discarded words are not
-       counted in 0x004.
+       are discarded, and ``words_discarded`` is set if at least one word was discarded. No word
+       reaches ``outbuf`` in the discard cycle, because the discard waits until the canceller and
+       the decimator are idle. Discarded words are not counted in 0x004.
 
 Memory BIST
 -----------

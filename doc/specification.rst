@@ -652,8 +652,9 @@ and keeps a small prefetch queue so that it can send one word per cycle. The cap
 counts the words in the ring, the reads in flight and the prefetch queue, and the stream register
 holds one more. A word that finds the buffer full is dropped, and the sticky status bit
 ``outbuf_overflow`` is set one cycle later. At the same edge the drop steps ``dropped_words``
-(register 0x004), so the readout software knows how many words an overflow cost and can keep
-each sensor's 32-frame sequence aligned.
+(register 0x004), so the readout software knows how many words an overflow cost. Read as section
+Reading the dropped-word count describes, it lets software keep each sensor's 32-frame sequence
+aligned.
 
 Register map
 ------------
@@ -708,18 +709,65 @@ sticky status bits. A read returns the count as it stood before the read's own e
 and ``outbuf_overflow`` are independent, so clearing one leaves the other as it is. Only the
 register port reaches 0x004, because the TAP's instructions do not touch the register block.
 
-Note that a read and a following clear are two accesses, and a drop that steps the count between
-them is lost from it. Software that needs every drop keeps the count running and takes the
-difference of successive reads, which stays exact until the count saturates.
-
 Each reset alone does the following to the count:
 
 * ``core_rst_n`` clears it at assertion through the core reset synchronizer, like the rest of the
   register block. Register accesses wait for the clear sweep after the release, and ``outbuf``
   starts empty, so the first access reads zero.
-* ``reg_rst_n`` leaves it alone. A clear cut short by this reset may or may not have been done,
-  like any access cut by it.
+* ``reg_rst_n`` leaves it alone. A clear that this reset cuts is done at the latest at the second
+  rising edge of ``core_clk`` after ``reg_rst_n`` falls, or not at all, so every step from that
+  edge on is kept. The reset drops ``request_level`` at once, the request synchronizer of
+  ``reg_block`` shows the fall by that edge, and a local access acts only in the cycle after the
+  core side has taken it, and only while the synchronized request is still high.
 * ``trst_n`` leaves it alone, and a TAP reset never starts a BIST run.
+
+Reading the dropped-word count
+------------------------------
+
+The count is one running total for the whole block. It names no sensor and no time, and a stream
+word carries no block number, so software learns how many words were lost, and where, only by
+using the count as described here.
+
+Software clears the count once before the strobes start (after ``core_rst_n`` it is zero already)
+and from then on reads it without clearing. The difference between two successive reads is the
+number of words dropped between their access edges. It is exact until 65,535 drops have
+accumulated since the clear.
+
+Reads must come often enough that no sensor can lose two words between them. Every enabled sensor
+forms one word every 32 frames (32,768 cycles, 245.76 us), and its result can wait up to 7 cycles
+in its holding register, so two words of one sensor are at least 32,761 cycles apart. From the
+rise of ``reg_req`` for one read to the rise of ``reg_ack`` for the next, at most 32,760 cycles
+(245.7 us) may pass. We read every 16 frames (122.9 us), which leaves the other half for the
+accesses themselves. With S sensors enabled, a difference is then at most S, one word from each
+of them: 256 with every sensor enabled, 64 with the slots of one fiber alone.
+
+A word is dropped only while 257 words wait (256 in ``outbuf`` and one in the stream register),
+in a cycle in which ``phase_ready`` is low or in the first cycle in which it is high again. A word
+dropped after the receiver has taken m words in all therefore lies between words m + 257 and
+m + 258 of the stream, and every word lost in one stall lies at that one place. A receiver that
+counts the words it takes knows where each stall's loss lies, and the difference gives its size.
+When two stalls fall between the same two reads, each of them has lost fewer than S words, and
+the sensors missing on either side of each gap show how the difference splits. For example, with
+all 256 sensors enabled, a stall that loses every word of one block and 10 of the next spans 32
+frames, so reads every 16 frames split it into differences of at most 256, and a second stall
+1 ms later has differences of its own.
+
+Revision 2 leaves two limits, because the register is as the change request fixes it:
+
+* The count saturates, and no single access reads and clears it. After a read of 65,535 the loss
+  since the previous read is known only to be at least 65,535 less the previous value. From zero the count
+  needs at least 65,535 / S blocks of 32 frames to get there: 256 blocks (62.9 ms) with all 256
+  sensors enabled and the receiver stopped, 1,024 blocks (0.25 s) with 64 sensors. Software
+  therefore clears it before then, for example after any read of 32,768 or more, and a clear
+  loses the steps between the access edges of the read before it and of the clear. None are lost
+  when the receiver holds ``phase_ready`` high from the rise of the read's ``reg_req`` to the rise
+  of the clear's ``reg_ack``, because no word is dropped then. Otherwise at most
+  4 x ceil((G + 7) / 16) words are lost, for G core cycles between those two rises, because the
+  four partitions deliver one result each every 16 cycles at most and a result waits up to 7
+  cycles in its holding register (20 words for G = 60 cycles, 450 ns).
+* A loss can be placed only with the receiver's own count of the words it has taken. Without it,
+  a loss of one word from every enabled sensor leaves the order of sensors in the stream unbroken,
+  and neither the count nor the stream shows where it lies.
 
 Register crossing
 -----------------
@@ -732,6 +780,13 @@ reports idle (its acknowledge low). The front end sees ``core_rst_n`` through a 
 of its own and takes no acknowledge while it is asserted. After ``core_rst_n`` the core side
 serves a request that is still held once the clear sweep has finished, so a held write is done
 then. Requests from both the register port and the TAP wait for the clear sweep.
+
+``reg_rst_n`` also clears the held address, write flag and data at once. If it falls within the
+setup and hold window of the ``core_clk`` edge at which the core side takes an access, some bits
+that are one may be taken as zero, so a cut write can act on another address or with other data.
+A write to 0x005, for example, can become a clear of 0x004, and a write of an odd value to 0x101
+a BIST start. Software therefore asserts ``reg_rst_n`` only while no access is in flight, with
+``reg_req`` and ``reg_ack`` low.
 
 Memory BIST
 ===========
@@ -761,8 +816,9 @@ The run:
    complete);
 3. discards the words in ``outbuf`` and its prefetch queue but keeps the word in the stream
    register, which is sent when the receiver takes it, and sets ``words_discarded`` one cycle
-   later if any word was discarded (a word that reaches ``outbuf`` in that cycle is dropped and
-   counted);
+   later if any word was discarded. No word reaches ``outbuf`` in the discard cycle, because the
+   discard waits until the canceller (held since step 1) and the decimator are idle. The discard
+   never steps ``dropped_words``;
 4. runs the march, then the clear sweep (below), then lowers ``bist_en``;
 5. records the fail bits, sets ``bist_done`` and ``bist_pass``, and sets ``reload_needed``.
 
@@ -828,7 +884,8 @@ TAP
      - Data register
    * - ``IDCODE``
      - 0001 (also after reset)
-     - 32 bits, 0x2DE30001 (version 2, part 0xDE30)
+     - 32 bits, 0x2DE30001: version 2 in bits 31:28, part 0xDE30 in 27:12, manufacturer 0x000 in
+       11:1, and bit 0 set
    * - ``BIST_START``
      - 1000
      - 1 bit, captures 0; Update-DR starts a run whatever bit was shifted in
@@ -844,6 +901,10 @@ result crosses back as held data qualified by a synchronized done level. The bus
 TAP synchronizes comes from a ``core_clk`` flop of its own, one cycle behind ``bist_busy``,
 because a decode of the controller's state can glitch when two state bits change at once. Capture-IR loads 0001.
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``.
+
+The manufacturer field of the IDCODE is 0x000 as the change request gives it. IEEE 1149.1 expects
+a JEP106 code there, and 0x000 is not an assigned one, so a board test or BSDL file must expect
+exactly 0x2DE30001 and not look the manufacturer up.
 
 Port timing
 ===========
@@ -934,12 +995,19 @@ Full scan covers every flop. In ``test_mode`` the ``reg_clk`` and ``tck`` domain
 gates are held open by their test enable. Clock gates use ``clock_gate`` (sg13g2_slgcp_1), clock
 muxes ``clock_mux`` and synchronizers ``sync_2ff`` and ``reset_sync``.
 
+Revision 2 adds the 16 flops of ``dropped_words``. They are scan flops, and the ECO script stitches
+them into the chain of the register block, ahead of a register-block flop whose scan input comes
+from another flop. Every chain keeps its ends, and the one chain among 16 to 19 that holds that
+flop grows by 16 flops.
+
 Revision 2
 ==========
 
-Revision 2 adds the dropped-word count and new identification values, and nothing else changes.
-The partition, the BIST, the stream and ``outbuf_overflow`` behave as in release 1.3, and the
-floorplan, clocks and budgets above are those of release 1.3.
+Revision 2 adds the dropped-word count and new identification values, and nothing else changes in
+function. The partition, the BIST, the stream and ``outbuf_overflow`` behave as in release 1.3,
+and the floorplan, clocks and budgets above are those of release 1.3. The count's 16 flops lengthen
+one scan chain (section Test), and the limits that the fixed register leaves are given in section
+Reading the dropped-word count.
 
 .. list-table::
    :header-rows: 1
@@ -956,3 +1024,6 @@ floorplan, clocks and budgets above are those of release 1.3.
    * - TAP ``IDCODE``
      - 0x1DE30001 (version 1)
      - 0x2DE30001 (version 2)
+   * - Scan
+     - chains as built in release 1.3
+     - the register block's chain longer by 16 flops
