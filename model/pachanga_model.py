@@ -38,9 +38,8 @@ def cosine(phase):
     return sine((phase + (128 << 7)) & 0xFFFF)
 
 
-# Identification register and TAP IDCODE of each revision
+# Identification register of each revision
 IDENTIFICATION = {1: 0x44454D31, 2: 0x44454D32}
-IDCODE = {1: 0x1DE30001, 2: 0x2DE30001}
 
 # Words that can wait with phase_ready low (outbuf and the stream register), and the count's ceiling
 WAITING_WORDS = 257
