@@ -196,7 +196,7 @@ and words still being lost, the bench then drives each reset alone:
      - Expected
    * - ``reg_rst_n`` alone, then a read as the first access
      - 65,535
-   * - ``trst_n`` alone, then a read and the TAP's ``IDCODE``
+   * - ``trst_n`` alone, then a read during the TAP's scans (``IDCODE`` among them)
      - 65,535 and 0x2DE30001
    * - writes to 0x002 (``outbuf_overflow``), 0x005 and 0xE04
      - 65,535
@@ -204,8 +204,9 @@ and words still being lost, the bench then drives each reset alone:
      - 0
    * - two more bursts
      - 8
-   * - a BIST run from the control register with the receiver stalled
-     - ``words_discarded``, ``bist_done`` and ``bist_pass`` set, count unchanged
+   * - a BIST run from the control register with the receiver stalled, and a read during it
+     - count unchanged during and after the run, ``words_discarded``, ``bist_done`` and
+       ``bist_pass`` set
    * - the configuration reloaded, 72 bursts later
      - higher than before the BIST run
    * - ``core_rst_n`` alone in mid-traffic, then a read as the first access

@@ -152,7 +152,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
      check_status(32'h00000002, 32'h00000006, "outbuf_overflow after the stall");
      reg_write_word(ADDR_STATUS, 32'h00000002);
      check_status(32'h00000000, 32'h00000002, "outbuf_overflow cleared");
-@@ -1670,6 +1685,173 @@
+@@ -1670,6 +1685,179 @@
      check_status(32'h00000000, 32'h00000006, "no overflow and no discard with racing rewrites");
    endtask
  
@@ -257,8 +257,10 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +    trst_n = 1'b0;
 +    #(200.0);
 +    release_trst();
-+    reg_expect(ADDR_DROPPED, DROPPED_MAX, 32'hFFFFFFFF, "dropped_words after trst_n");
-+    tap_after_release("trst_n with the count saturated");
++    fork
++      tap_after_release("trst_n with the count saturated");
++      reg_expect(ADDR_DROPPED, DROPPED_MAX, 32'hFFFFFFFF, "dropped_words during the TAP scans after trst_n");
++    join
 +    reg_write_word(ADDR_STATUS, 32'h00000002);
 +    reg_write_word(12'h005, 32'hFFFFFFFF);
 +    reg_write_word(12'h0E04, 32'hFFFFFFFF);
@@ -282,7 +284,11 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +    wait_traffic_cycle(burst + 64);
 +    reg_read_word(ADDR_DROPPED, value);
 +    reg_write_word(ADDR_CONTROL, 32'd1);
-+    wait_bist_by_register(100000, 1'b0, status);
++    reg_read_word(ADDR_STATUS, status);
++    reg_expect(ADDR_DROPPED, value, 32'hFFFFFFFF, "dropped_words read during the BIST run");
++    if (!status[STATUS_BUSY])
++      fail($sformatf("status %08x right after the control write does not show the run", status));
++    wait_bist_by_register(100000, 1'b1, status);
 +    check_status(32'h00000604, 32'h00000604, "words discarded by the BIST run");
 +    reg_expect(ADDR_DROPPED, value, 32'hFFFFFFFF, "dropped_words after a BIST run");
 +
@@ -326,7 +332,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
    task automatic run_plain();
      for (int s = 0; s < segment_count; s++)
        run_segment(s);
-@@ -1685,6 +1867,7 @@
+@@ -1685,6 +1873,7 @@
        "bist": limit = 3000.0;
        "resets": limit = 2500.0;
        "ref_wrap": limit = 12000.0;
@@ -334,7 +340,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
        default: limit = 2500.0;
      endcase
      #(limit * 1000.0 * core_period / 7.5);
-@@ -1704,6 +1887,7 @@
+@@ -1704,6 +1893,7 @@
          "resets": run_resets();
          "registers": run_registers();
          "restart_race": run_restart_race();
