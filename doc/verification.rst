@@ -171,7 +171,7 @@ the same cycle. At every offset the bench checks that:
 * the drops before the read plus the count left by the clear make 4. This only holds if a drop in
   the clear's own cycle is kept.
 
-The run prints the pairs, from before the burst to after it (run of 8e7da47):
+The run prints the pairs, from before the burst to after it (run of a72dfdb):
 
 .. code-block:: text
 
@@ -217,12 +217,14 @@ and words still being lost, the bench then drives each reset alone:
 The stream can lose at most one word every 128 cycles, because four fibers give one result each
 every 16 cycles and a sensor gives one word every 32 results. Reaching 65,535 with 257 words
 waiting therefore takes at least 8.42 million core cycles, and the dropped run is 8.5 million. It
-takes 48 s of processor time, against about 8 s for all revision 1 runs together, so the bench's
-56 s exceed both the 15 s stated in the design file and the 40 s that sign-off aims at (it prints
-a note). Gate-level simulation and the mutants that survive repeat it.
+takes 50 s of processor time, against 9 s for the other nine runs together, so the bench's 58 s
+exceed both the 15 s stated in the design file and the 40 s that sign-off aims at (it prints a
+note). Gate-level simulation and the mutants that survive repeat it. In ``make function`` on 8
+cores the revision 2 configuration adds about 10 minutes (bench 92 s, coverage 88 s, mutants
+413 s), and the whole target took 715 s for the three configurations (on 67e6473).
 
 ``signoff run signoff/demod_eco.toml --only lock,design,bench,coverage,mutants`` on the patched
-copy of 8e7da47 (``build/signoff/demod_eco_function``) gives:
+copy of a72dfdb (``build/signoff/demod_eco_function``) gives:
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +243,7 @@ copy of 8e7da47 (``build/signoff/demod_eco_function``) gives:
 The uncovered points and the five survivors are those of revision 1 (BIST collar and controller,
 listed under Known weaknesses). The draw holds no mutant of the count. We therefore ran nine
 changes of the new logic by hand, each switched by a plusarg in a private copy of
-``reg_block.v`` (not kept), through the registers and dropped runs. All nine fail the dropped
+``reg_block.v`` (not kept), through the registers and dropped runs of the bench of 8e7da47. All nine fail the dropped
 run, and five of them the registers run as well:
 
 .. list-table::
@@ -425,8 +427,11 @@ These are open and listed so they are not lost.
   the clock phases of this bench, as the dropped run's pairs show, but a change to the crossing or
   to the clock start times can move the landings, and the hand-made clear-wins change (or its
   ``[[fault]]``) then shows whether the sweep still catches it.
-* The dropped run alone takes 48 s of processor time, so revision 2's bench exceeds the 40 s that
+* The dropped run alone takes 50 s of processor time, so revision 2's bench exceeds the 40 s that
   sign-off aims at. No shorter run can saturate the count through the pins.
+* Revision 2 leaves untested a clear of 0x004 cut by ``reg_rst_n`` and drops counted during a
+  BIST run's drain. Every access of the dropped run is made with no reset pending, and its BIST
+  run starts just after a burst, so no word reaches the full buffer in the drain.
 * Verilator is two-state, so unknown values are checked only by the Icarus reset check
   (``tb/xcheck_tb.v``), which watches the control outputs for 4,000 cycles after reset.
 * The N = 18 build of the partition stops inside ABC (r02); N = 12 is built.
