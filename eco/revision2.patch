@@ -64,6 +64,18 @@ diff -ruN a/rtl/demod/reg_block.v b/rtl/demod/reg_block.v
 +  end
 +
  endmodule
+diff -ruN a/tb/bist_netlist_tb.v b/tb/bist_netlist_tb.v
+--- a/tb/bist_netlist_tb.v
++++ b/tb/bist_netlist_tb.v
+@@ -6,7 +6,7 @@
+   localparam [3:0] IR_IDCODE = 4'b0001;
+   localparam [3:0] IR_BIST_START = 4'b1000;
+   localparam [3:0] IR_BIST_RESULT = 4'b1001;
+-  localparam [31:0] IDCODE_VALUE = 32'h1DE30001;
++  localparam [31:0] IDCODE_VALUE = 32'h2DE30001;
+ 
+   // Clocks, mutually asynchronous
+   reg core_clk = 1'b0;
 diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv

@@ -9,6 +9,7 @@ BIST_DEMOD_SPEF ?= build/demod/final.spef
 BIST_FIBER_SPEF ?= build/fiber/final.spef
 BIST_FIBER_LIB ?= build/fiber/fiber
 BIST_CASES ?= tests/cases/bist/cases.tsv
+BIST_BENCH ?= tb/bist_netlist_tb.v
 BIST_THREADS ?= 3
 BIST_OPENROAD = openroad -no_init -no_splash -exit -threads $(BIST_THREADS)
 
@@ -42,5 +43,5 @@ bist-netlist:
 	      --out-sdf $(BIST_BUILD)/net/$$corner/$$level.sdf || exit 1; \
 	  done; \
 	done
-	python3 scripts/bist/run.py --cases $(BIST_CASES) --faults tests/cases/bist --bench tb/bist_netlist_tb.v \
+	python3 scripts/bist/run.py --cases $(BIST_CASES) --faults tests/cases/bist --bench $(BIST_BENCH) \
 	  --netlists $(BIST_BUILD)/net --build $(BIST_BUILD)/run --threads $(BIST_THREADS)
