@@ -10,7 +10,14 @@ a register changes when one of its inputs differs in any pattern. A difference b
 decode (one register address of 4,096) can escape the patterns, so a register whose cone reads a
 register that only one netlist has changes too. Sign-off's equivalence check proves the result,
 so a difference that both tests miss fails there.
+
+A net of a cone whose function the release database already has (the same patterns on a net of
+the old netlist, then proved equal by z3 over the same stopping points) is taken from the
+database instead of copied, and buffers of the cone are passed through, so that the patch holds
+only the logic that changed.
 """
+import ast
+import subprocess
 import argparse
 import json
 import random
@@ -22,6 +29,7 @@ sys.setrecursionlimit(100000)
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 FUNCTIONS = {}
+BOUNDARIES = {}
 
 
 def read_functions(liberty):
@@ -40,6 +48,78 @@ def read_functions(liberty):
         if match:
             text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
             FUNCTIONS.setdefault(cell, {})[pin] = text.replace("1", "MASK") if text == "1" else text
+
+
+def to_smt(node, terms):
+    if isinstance(node, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+        return "(%s %s %s)" % (operator, to_smt(node.left, terms), to_smt(node.right, terms))
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+        return "(not %s)" % to_smt(node.operand, terms)
+    if isinstance(node, ast.Name):
+        return "true" if node.id == "MASK" else terms[node.id]
+    if isinstance(node, ast.Constant):
+        return "true" if node.value else "false"
+    raise SystemExit("cones: no SMT form for %s" % ast.dump(node))
+
+
+def prove_equal(pairs, new, old):
+    """For each pair of a new and an old bit (the old one inverted or not), whether z3 proves
+    them equal."""
+    if not pairs:
+        return []
+    definitions = {}
+    checks = []
+    for new_bit, old_bit, inverted in pairs:
+        left = new.smt(new_bit, "n", definitions)
+        right = old.smt(old_bit, "o", definitions)
+        if inverted:
+            right = "(not %s)" % right
+        checks.append("(push 1)\n(assert (not (= %s %s)))\n(check-sat)\n(pop 1)" % (left, right))
+    declarations = [line for line in definitions.values() if line.startswith("(declare")]
+    functions = [line for line in definitions.values() if not line.startswith("(declare")]
+    script = "\n".join(declarations + functions + checks) + "\n"
+    result = subprocess.run(["z3", "-in", "-smt2", "-T:600"], input=script, capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(answer not in ("sat", "unsat") for answer in answers):
+        raise SystemExit("cones: z3 gave %d answers for %d pairs: %s %s" % (len(answers), len(pairs),
+                                                                          result.stdout[:200], result.stderr[:200]))
+    return [answer == "unsat" for answer in answers]
+
+
+def z3_lines(script):
+    result = subprocess.run(["z3", "-in", "-smt2", "-T:600"], input=script, capture_output=True, text=True)
+    return result.stdout
+
+
+def smt_script(definitions):
+    declarations = [line for line in definitions.values() if line.startswith("(declare")]
+    functions = [line for line in definitions.values() if not line.startswith("(declare")]
+    return "\n".join(declarations + functions) + "\n"
+
+
+def witnesses(assertion, definitions, count):
+    """Assignments of the stopping points under which an assertion holds, from z3's models."""
+    script = smt_script(definitions) + "(assert %s)\n" % assertion
+    found = []
+    for _ in range(count):
+        answer = z3_lines(script + "(check-sat)\n(get-model)\n")
+        if not answer.startswith("sat"):
+            break
+        model = dict(re.findall(r"define-fun (b\d+) \(\) Bool\s+(true|false)", answer))
+        if not model:
+            break
+        found.append({name: int(value == "true") for name, value in model.items()})
+        script += "(assert (not (and %s)))\n" % " ".join("(= %s %s)" % item for item in model.items())
+    return found
+
+
+def unsatisfiable(definitions, assertion):
+    """Whether z3 finds the assertion unsatisfiable."""
+    answer = z3_lines(smt_script(definitions) + "(assert %s)\n(check-sat)\n" % assertion).split()
+    if not answer or answer[0] not in ("sat", "unsat"):
+        raise SystemExit("cones: z3 gave no answer: %s" % " ".join(answer[:5]))
+    return answer[0] == "unsat"
 
 
 def base_name(name):
@@ -133,14 +213,81 @@ class Netlist:
             self.memo[key] = result
         return result
 
-    def cone(self, bits):
+    def smt(self, bit, prefix, definitions):
+        """Name of a bit's term in an SMT script, its cone defined in definitions on the way."""
+        name = self.boundary(bit)
+        if name is not None:
+            if name == "constant 1":
+                return "true"
+            if name.startswith("constant") or name == "undriven":
+                return "false"
+            key = "b%d" % BOUNDARIES.setdefault(name, len(BOUNDARIES))
+            if key not in definitions:
+                definitions[key] = "(declare-const %s Bool)" % key
+            return key
+        key = "%s%s" % (prefix, bit)
+        if key in definitions:
+            return key
+        _, cell_name, pin, _ = self.driver[bit]
+        cell = self.cells[cell_name]
+        terms = {p: self.smt(b[0], prefix, definitions) for p, b in cell["connections"].items()
+                 if cell["port_directions"].get(p) == "input"}
+        expression = to_smt(ast.parse(FUNCTIONS[cell["type"]][pin], mode="eval").body, terms)
+        definitions[key] = "(define-fun %s () Bool %s)" % (key, expression)
+        return key
+
+    def evaluate(self, bit, assignment, memo):
+        """Value of a bit under one assignment of the stopping points (others fixed at random)."""
+        if isinstance(bit, str):
+            return int(bit == "1")
+        if bit in memo:
+            return memo[bit]
+        name = self.boundary(bit)
+        if name is not None:
+            if name == "constant 1":
+                result = 1
+            elif name.startswith("constant") or name == "undriven":
+                result = 0
+            else:
+                key = "b%d" % BOUNDARIES.setdefault(name, len(BOUNDARIES))
+                result = assignment.get(key, random.Random(name).getrandbits(1))
+        else:
+            _, cell_name, pin, _ = self.driver[bit]
+            cell = self.cells[cell_name]
+            values = {p: self.evaluate(b[0], assignment, memo) for p, b in cell["connections"].items()
+                      if cell["port_directions"].get(p) == "input"}
+            result = eval(FUNCTIONS[cell["type"]][pin], {"MASK": 1}, values) & 1
+        memo[bit] = result
+        return result
+
+    def stops_behind(self, bits):
+        """Stopping points behind the given bits."""
+        found = set()
+        seen = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            if isinstance(bit, str) or bit in seen:
+                continue
+            seen.add(bit)
+            if self.boundary(bit) is not None:
+                found.add(bit)
+                continue
+            _, cell_name, _, _ = self.driver[bit]
+            cell = self.cells[cell_name]
+            for p, b in cell["connections"].items():
+                if cell["port_directions"].get(p) == "input":
+                    stack.extend(b)
+        return found
+
+    def cone(self, bits, stops=()):
         """Combinational cells behind the given bits, in order from inputs to outputs."""
         seen = set()
         order = []
 
         def visit(bit):
             source = self.driver.get(bit) if not isinstance(bit, str) else None
-            if source is None or source[0] != "cell":
+            if source is None or source[0] != "cell" or bit in stops:
                 return
             name = source[1]
             cell = self.cells[name]
@@ -166,6 +313,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--patch", required=True)
+    parser.add_argument("--database", help="cells of the release database and their masters")
     args = parser.parse_args()
 
     read_functions(args.liberty)
@@ -218,7 +366,107 @@ def main():
         for pin in entry["pins"]:
             if pin != "CLK" and not (pin == "RESET_B" and register in reuse):
                 bits.extend(cell["connections"][pin])
-    cone = new.cone(bits)
+    full_cone = new.cone(bits)
+
+    # Nets that the database already has: equal patterns first, then a proof. Nets that rarely
+    # or never change in the patterns are left out, since their patterns tell little.
+    database = None
+    if args.database:
+        database = dict(line.split() for line in open(args.database) if line.strip())
+    old_values = {}
+    for bit, source in old.driver.items():
+        if source[0] != "cell" or old.is_stop(old.cells[source[1]]):
+            continue
+        cell_type = old.cells[source[1]]["type"]
+        if database is not None:
+            master = database.get(source[1])
+            if master is None or FUNCTIONS.get(master, {}).get(source[2]) != FUNCTIONS[cell_type][source[2]]:
+                continue
+        value = old.value(bit)
+        if 64 <= bin(value).count("1") <= PATTERNS - 64 and len(old_values.get(value, [])) < 4:
+            old_values.setdefault(value, []).append(bit)
+    # A net equal to the inverse of an old one costs an inverter and stops the cone there too
+    candidates = []
+    for name in full_cone:
+        cell = new.cells[name]
+        for pin, pin_bits in cell["connections"].items():
+            if cell["port_directions"][pin] != "output":
+                continue
+            value = new.value(pin_bits[0])
+            for inverted, key in ((False, value), (True, value ^ MASK)):
+                for old_bit in old_values.get(key, []):
+                    candidates.append((pin_bits[0], old_bit, inverted))
+    proved = prove_equal(candidates, new, old)
+    reused = {}
+    for (new_bit, old_bit, inverted), equal in zip(candidates, proved):
+        if equal and (new_bit not in reused or reused[new_bit][1]):
+            reused[new_bit] = (old_bit, inverted)
+    # Rectification of a register of the release: where its new next state differs from the old
+    # one only under a condition that the new netlist holds as a net, and equals a register, a
+    # port or a constant there, the register takes a mux of the two, so that the release's
+    # logic stays in use and only the condition's cone is added. Both facts are proved by z3.
+    rectified = {}
+    for register, entry in sorted(changed.items()):
+        if entry["new"] or entry["pins"] != ["D"]:
+            continue
+        new_bit = new.cells[entry["cell"]]["connections"]["D"][0]
+        old_bit = old.cells[old.registers[register]]["connections"]["D"][0]
+        definitions = {}
+        new_term = new.smt(new_bit, "n", definitions)
+        old_term = old.smt(old_bit, "o", definitions)
+        cases = witnesses("(not (= %s %s))" % (new_term, old_term), definitions, 6)
+        if not cases:
+            continue
+        difference = new.value(new_bit) ^ old.value(old_bit)
+        cone_bits = []
+        for name in new.cone([new_bit]):
+            cell = new.cells[name]
+            cone_bits += [b[0] for p, b in cell["connections"].items() if cell["port_directions"][p] == "output"]
+        covers = [bit for bit in cone_bits
+                  if new.value(bit) & difference == difference and bin(new.value(bit)).count("1") <= 512
+                  and all(new.evaluate(bit, case, {}) for case in cases)]
+        covers.sort(key=lambda bit: bin(new.value(bit)).count("1"))
+        values = ["0", "1"] + sorted(new.stops_behind([new_bit]), key=str) \
+            + sorted(cone_bits, key=lambda bit: len(new.cone([bit], stops=reused)))
+        for cover in covers[:6]:
+            cover_term = new.smt(cover, "n", definitions)
+            if not unsatisfiable(definitions, "(and (not (= %s %s)) (not %s))" % (new_term, old_term, cover_term)):
+                continue
+            inside = witnesses(cover_term, definitions, 6)
+            mask = new.value(cover)
+            target = new.value(new_bit) & mask
+            for value in values:
+                if value in (cover, new_bit) or (isinstance(value, int) and new.value(value) & mask != target):
+                    continue
+                if isinstance(value, str) and (MASK if value == "1" else 0) & mask != target:
+                    continue
+                if any(new.evaluate(value, case, {}) != new.evaluate(new_bit, case, {}) for case in inside):
+                    continue
+                value_term = new.smt(value, "n", definitions)
+                if unsatisfiable(definitions, "(and %s (not (= %s %s)))" % (cover_term, new_term, value_term)):
+                    rectified[register] = (cover, value)
+                    break
+            if register in rectified:
+                break
+    bits = []
+    for register, entry in changed.items():
+        cell = new.cells[entry["cell"]]
+        if register in rectified:
+            bits += [bit for bit in rectified[register] if not isinstance(bit, str)]
+            continue
+        for pin in entry["pins"]:
+            if pin != "CLK" and not (pin == "RESET_B" and register in reuse):
+                bits.extend(cell["connections"][pin])
+
+    cone = new.cone(bits, stops=reused)
+
+    # Buffers of the cone are passed through
+    buffers = {}
+    for name in cone:
+        cell = new.cells[name]
+        if FUNCTIONS[cell["type"]].get("X") == "A":
+            buffers[cell["connections"]["X"][0]] = cell["connections"]["A"][0]
+    cone = [name for name in cone if new.cells[name]["connections"].get("X", [None])[0] not in buffers]
 
     # Patch for the database: the new cells, the changed registers and where each pin goes
     def pin_name(module, pin, index):
@@ -228,6 +476,14 @@ def main():
         return "%s[%d]" % (pin, index + port.get("offset", 0))
 
     def reference(bit):
+        while bit in buffers:
+            bit = buffers[bit]
+        if bit in reused:
+            source = old.driver[reused[bit][0]]
+            if not reused[bit][1]:
+                return "old %s %s" % (source[1], source[2])
+            inverters[bit] = "old %s %s" % (source[1], source[2])
+            return "eco %s" % bit
         name = new.boundary(bit)
         if name is None:
             return "eco %s" % bit
@@ -248,6 +504,8 @@ def main():
             return "macro %s %s" % (source[1], pin_name(new.cells[source[1]]["type"], source[2], source[3]))
         raise SystemExit("cones: no database reference for %s" % name)
 
+    inverters = {}
+    rectified_cells = []
     lines = []
     for name in cone:
         cell = new.cells[name]
@@ -263,6 +521,13 @@ def main():
     for register, entry in sorted(changed.items()):
         cell = new.cells[entry["cell"]]
         pins = []
+        if register in rectified:
+            cover, value = rectified[register]
+            mux = "rectify_%d" % len(rectified_cells)
+            rectified_cells.append("cell %s sg13g2_mux2_1 {A0 {input %s D} A1 {%s} S {%s} X {eco %s}}"
+                                   % (mux, register, reference(value), reference(cover), mux))
+            lines.append("register {%s} {%s} %s changed {D {eco %s}}" % (register, entry["cell"], cell["type"], mux))
+            continue
         for pin in entry["pins"]:
             if pin == "CLK":
                 continue
@@ -275,11 +540,24 @@ def main():
         lines.append("register {%s} {%s} %s %s {%s}" % (register, entry["cell"], cell["type"],
                                                         "new" if entry["new"] else "changed", " ".join(pins)))
 
-    result = {"changed": changed, "removed": removed, "cone": cone, "reset_from": reuse}
+    for bit, source in sorted(inverters.items()):
+        lines.append("cell inv_%s sg13g2_inv_1 {A {%s} Y {eco %s}}" % (bit, source, bit))
+    lines = rectified_cells + lines
+
+    result = {"changed": changed, "removed": removed, "cone": cone, "full_cone": full_cone,
+              "reset_from": reuse,
+              "reused": {str(new_bit): [old.driver[old_bit][1], inverted] for new_bit, (old_bit, inverted) in reused.items()},
+              "proved": sum(proved), "refuted": len(proved) - sum(proved)}
     json.dump(result, open(args.out, "w"), indent=1)
     open(args.patch, "w").write("\n".join(lines) + "\n")
-    print("cones: %d registers changed (%d new), %d removed, %d cone cells"
-          % (len(changed), sum(1 for e in changed.values() if e["new"]), len(removed), len(cone)))
+    print("cones: %d registers changed (%d new), %d removed; their cones hold %d cells"
+          % (len(changed), sum(1 for e in changed.values() if e["new"]), len(removed), len(full_cone)))
+    print("cones: %d nets proved equal to nets of the release or their inverse (%d candidates refuted), "
+          "%d buffers passed through, %d cells to add, %d of them inverters of release nets"
+          % (len(reused), len(proved) - sum(proved), len(buffers), len(cone) + len(inverters) + len(rectified),
+             len(inverters)))
+    print("cones: %d registers of the release rectified with a mux on their old next state: %s"
+          % (len(rectified), " ".join(sorted(rectified))))
     for register, entry in changed.items():
         print("cones: %s %s %s" % ("new" if entry["new"] else "changed", register, " ".join(entry["pins"])))
     if removed:

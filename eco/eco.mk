@@ -51,9 +51,15 @@ $(ECO_SYNTH)/release.json: build/demod/1_synth.v
 $(ECO_SYNTH)/revision2.json: $(ECO_SYNTH)/1_synth.v
 	yosys -q -p "read_liberty -lib $(ECO_LIBS); read_verilog $<; write_json $@"
 
-$(ECO_SYNTH)/patch.txt: $(ECO_SYNTH)/release.json $(ECO_SYNTH)/revision2.json eco/cones.py
+$(ECO_SYNTH)/database.txt: build/demod/final.odb eco/database_cells.tcl
+	mkdir -p $(@D)
+	ECO_DB=$< ECO_OUT=$@ $(OPENROAD) eco/database_cells.tcl > $(ECO_SYNTH)/database.log 2>&1 \
+	  || { tail -n 20 $(ECO_SYNTH)/database.log; exit 1; }
+
+$(ECO_SYNTH)/patch.txt: $(ECO_SYNTH)/release.json $(ECO_SYNTH)/revision2.json $(ECO_SYNTH)/database.txt eco/cones.py
 	python3 eco/cones.py $(ECO_SYNTH)/release.json $(ECO_SYNTH)/revision2.json \
-	  --liberty $(word 1,$(ECO_LIBS)) --out $(ECO_SYNTH)/cones.json --patch $@ | tee $(ECO_SYNTH)/cones.txt
+	  --liberty $(word 1,$(ECO_LIBS)) --database $(ECO_SYNTH)/database.txt --out $(ECO_SYNTH)/cones.json \
+	  --patch $@ | tee $(ECO_SYNTH)/cones.txt
 
 # The ECO's stages run in a root of their own, whose build/demod holds them and whose
 # build/fiber is the release partition, so that the flow's finishing and timing scripts
@@ -75,15 +81,26 @@ define eco_stage
 	@grep -h "^flow:" $(ECO_DEMOD)/logs/$(2).log || true
 endef
 
-$(ECO_DEMOD)/eco_patch.odb: $(ECO_DEMOD)/start.odb $(ECO_SYNTH)/patch.txt eco/patch.tcl
+$(ECO_DEMOD)/eco_place.odb: $(ECO_DEMOD)/start.odb $(ECO_SYNTH)/patch.txt eco/patch.tcl
 	$(call eco_stage,eco/patch.tcl,eco_patch,ECO_PATCH=$(CURDIR)/$(ECO_SYNTH)/patch.txt)
+
+# Detailed routing of the changed nets with the release's other wires held
+$(ECO_DEMOD)/eco_patch.odb: $(ECO_DEMOD)/eco_place.odb eco/route.py
+	$(call eco_stage,-python eco/route.py,eco_route,ECO_BUILD=build/demod ECO_FROM=eco_place ECO_NAME=eco_patch)
 
 # Extraction of the patched layout, repair on it, and the final database
 $(ECO_DEMOD)/eco_routed.odb: $(ECO_DEMOD)/eco_patch.odb flow/finish.tcl
 	$(call eco_stage,flow/finish.tcl,eco_routed,FLOW_FINISH_FROM=eco_patch FLOW_FINISH_NAME=eco_routed)
 
-$(ECO_DEMOD)/eco_repair.odb: $(ECO_DEMOD)/eco_routed.odb eco/repair.tcl flow/scale_spef.py
-	$(call eco_stage,eco/repair.tcl,eco_repair,ECO_FROM=eco_routed ECO_NAME=eco_repair)
+$(ECO_DEMOD)/eco_repair_place.odb: $(ECO_DEMOD)/eco_routed.odb eco/repair.tcl flow/scale_spef.py
+	$(call eco_stage,eco/repair.tcl,eco_repair,ECO_FROM=eco_routed ECO_NAME=eco_repair_place)
+
+$(ECO_DEMOD)/eco_repair_route.odb: $(ECO_DEMOD)/eco_repair_place.odb eco/route.py
+	$(call eco_stage,-python eco/route.py,eco_repair_route,ECO_BUILD=build/demod ECO_FROM=eco_repair_place \
+	  ECO_NAME=eco_repair_route)
+
+$(ECO_DEMOD)/eco_repair.odb: $(ECO_DEMOD)/eco_repair_route.odb eco/fill.tcl
+	$(call eco_stage,eco/fill.tcl,eco_fill,ECO_FROM=eco_repair_route ECO_NAME=eco_repair)
 
 $(ECO_DEMOD)/final.odb: $(ECO_DEMOD)/eco_repair.odb flow/finish.tcl
 	$(call eco_stage,flow/finish.tcl,final,FLOW_FINISH_FROM=eco_repair FLOW_FINISH_NAME=final)
@@ -127,7 +144,7 @@ eco-own:
 	$(MAKE) --no-print-directory own eco-checks $(ECO_OWN)
 
 # Stage time from the release database to the GDS, and the frozen table's list of removed cells
-ECO_STAGES = eco_patch eco_routed eco_repair final gds
+ECO_STAGES = eco_patch eco_route eco_routed eco_repair eco_repair_route eco_fill final gds
 eco-checks:
 	python3 eco/check.py --times $(ECO_DEMOD)/logs/times.txt --stages "$(ECO_STAGES)" --limit 3600 \
 	  --swept $(ECO_DEMOD)/reports/eco_swept.txt --config signoff/demod_eco.toml
@@ -144,3 +161,13 @@ eco-checks-cases:
 	if ! echo "$$out" | grep -q "except list does not match"; then \
 	  echo "ECO CHECKS CASES FAIL: a list that differs passed"; exit 1; fi; \
 	echo "ECO CHECKS CASES PASS: a slow run, an unparsed time and a list that differs each fail"
+
+# Hand-off views of revision 2: the flow's view rules run in the ECO's root, on its final
+# database and the release partition's views, which they must not rebuild
+ECO_KEEP = $(addprefix -o ,build/demod/final.odb build/demod/final.gds build/demod/final.v build/demod/final.spef \
+  build/demod/final.def build/fiber/final.odb build/fiber/final.gds build/fiber/final.v build/fiber/final.spef \
+  $(FIBER_VIEWS) $(foreach corner,$(VIEW_CORNERS),build/fiber/final_$(corner).spef))
+.PHONY: eco-views
+eco-views: $(ECO_DEMOD)/final.odb $(ECO_DEMOD)/final.gds
+	for link in Makefile rtl tb designs design.json signoff tests model; do ln -sfn $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) views $(ECO_KEEP)

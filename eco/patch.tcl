@@ -44,6 +44,24 @@ foreach bterm [$block getBTerms] {
 set start_cells [dict size $instances]
 set start_nets [llength [$block getNets]]
 
+# Pins of every net at the start, so that the nets whose pins change are found at the end
+proc pin_set {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [pin_set $net]
+  }
+}
+
 proc find_register {name} {
   if {![dict exists $::registers $name]} {
     error "no register $name in the database"
@@ -56,12 +74,6 @@ proc pin_net {inst pin} {
     error "[$inst getName]/$pin is on no net"
   }
   return [$iterm getNet]
-}
-
-# Nets whose pins change are routed again
-set touched [dict create]
-proc touch {net} {
-  dict set ::touched [$net getName] 1
 }
 
 # Net of a reference in the patch
@@ -81,9 +93,10 @@ proc reference_net {ref} {
     input {
       return [pin_net [find_register $first] $second]
     }
-    macro {
+    macro -
+    old {
       if {![dict exists $instances $first]} {
-        error "no macro $first in the database"
+        error "no cell $first in the database"
       }
       return [pin_net [dict get $instances $first] $second]
     }
@@ -150,16 +163,7 @@ foreach line $patch_lines {
       $iterm disconnect
       lappend released [$old getName]
     }
-    set net [reference_net $ref]
-    $iterm connect $net
-    touch $net
-  }
-}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal]} {
-      touch [$iterm getNet]
-    }
+    $iterm connect [reference_net $ref]
   }
 }
 puts "flow: [llength $new_cells] cone cells, [llength $new_registers] new flops, $ties ties"
@@ -213,7 +217,6 @@ while {[llength $queue]} {
     lappend swept [$inst getName]
     odb::dbInst_destroy $inst
     foreach input $inputs {
-      touch $input
       lappend queue [$input getName]
     }
   }
@@ -224,7 +227,6 @@ while {[llength $queue]} {
       odb::dbInst_destroy $inst
     }
   }
-  dict unset touched [$net getName]
   odb::dbNet_destroy $net
   incr swept_nets
 }
@@ -282,9 +284,10 @@ for {set pass 0} {$pass < 40} {incr pass} {
   }
 }
 
-# Legal places in the free sites, with every start cell locked. The channels between the
+# Legal places in the free sites, with every other cell locked. The channels between the
 # partitions hold their nets' tracks and take no new cell: a first run put a tenth of the
-# cones there, and the global route overflowed.
+# cones there, and the global route overflowed. New cells keep a site free on each side, which
+# eases the router's pin access next to the locked cells.
 global_connect
 set east_edge 0
 foreach inst [$block getInsts] {
@@ -293,20 +296,127 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set channels [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {$east_edge + [dbu 10.0]}] [$core yMax]]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new [$inst getName]]} {
+proc legalize {movable} {
+  global block core east_edge
+  set channels [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {$east_edge + [dbu 10.0]}] \
+    [$core yMax]]
+  set names [dict create]
+  foreach inst $movable {
+    dict set names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
+  detailed_placement -max_displacement {300 100}
+  set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
+  odb::dbBlockage_destroy $channels
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement -max_displacement {300 100}
-odb::dbBlockage_destroy $channels
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+legalize $new_insts
+
+# A new cell reads a signal of the release on the nearest net of its buffer tree that has room
+# under the fanout limit of 8. Taken at the root, a partition's read data ran from the
+# partition's pin to the column and drove 0.92 pF at 5.8 ns of slew in a first run.
+proc buffer_tree {net} {
+  set tree [list $net]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend tree $output
+      }
+    }
+  }
+  return $tree
+}
+set retapped 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[string match eco_* [$net getName]]} continue
+    set tree [buffer_tree $net]
+    if {[llength $tree] == 1} continue
+    set best $net
+    set best_distance ""
+    foreach candidate $tree {
+      set loads [expr {[llength [$candidate getITerms]] - 1}]
+      if {$candidate ne $net && $loads >= 8} continue
+      set driver [$candidate getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr retapped
+    }
+  }
+}
+puts "flow: $retapped cone inputs moved to a nearer net of their signal's buffer tree"
+
+# A release net that the cones load past the fanout limit of 8 feeds them through a buffer of
+# their own beside them. In a first run the read select _35087_, a nor3_1, drove 19 pins at
+# 2.3 ns of slew and the read-data paths missed setup by 2.26 ns.
+set split 0
+set split_buffers {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [string match eco_* [$net getName]]} continue
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads <= 8} continue
+  set added {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [string match eco_* $name]} {
+      lappend added $iterm
+    }
+  }
+  if {![llength $added]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $added {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_split_$split]
+  set branch [odb::dbNet_create $block eco_split_net_$split]
+  $buffer setLocation [expr {$sum_x / [llength $added]}] [expr {$sum_y / [llength $added]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $added {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  lappend new_insts $buffer
+  dict set is_new [$buffer getName] 1
+  puts "flow: [$net getName] drove $loads pins, [llength $added] of them new, now through eco_split_$split"
+  lappend split_buffers $buffer
+  incr split
+}
+global_connect
+if {[llength $split_buffers]} {
+  legalize $split_buffers
 }
 
 # Clock and scan of the new flops, each on the nearest net of its kind that feeds the register
@@ -326,8 +436,9 @@ proc family {pin} {
   }
   return [dict values $nets]
 }
-# A clock leaf is judged by its driver, since the added wire adds to its sinks' skew; a
-# reset or scan-enable net by its nearest pin
+# Each net is judged by its driver, so that the new pins hang on leaves of the tree and not on
+# its trunk: a reset net taken by its nearest pin was the reset tree's root, an o21ai_1, and
+# the added wire put its slew at 2.1 ns in a first run
 proc attach {inst pin nets} {
   lassign [$inst getLocation] x y
   set best ""
@@ -335,27 +446,43 @@ proc attach {inst pin nets} {
   foreach net $nets {
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$loads >= 8} continue
-    set pins [expr {$pin eq "CLK" ? [list [$net getFirstOutput]] : [$net getITerms]}]
-    foreach iterm $pins {
-      lassign [[$iterm getInst] getLocation] px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {$pin ne "CLK" && ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no $pin net with room for [$inst getName]"
   }
   [$inst findITerm $pin] connect $best
-  touch $best
-  puts [format "flow: %s %s on %s, %.1f um away" [plain [$inst getName]] $pin [$best getName] \
+  puts [format "flow: %s %s on %s, %.1f um from its driver" [plain [$inst getName]] $pin [$best getName] \
     [um $best_distance]]
 }
+# Reset and scan enable: any buffered net of the tree that carries the register block's signal
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc signal_nets {pin} {
+  set roots [lsort -unique [lmap net [family $pin] {[tree_root $net] getName}]]
+  if {[llength $roots] != 1} {
+    error "the register block's $pin pins hang on [llength $roots] trees: $roots"
+  }
+  return [buffer_tree [[ord::get_db_block] findNet [lindex $roots 0]]]
+}
 set clock_nets [family CLK]
-set enable_nets [family SCE]
-set reset_nets [family RESET_B]
+set enable_nets [signal_nets SCE]
+set reset_nets [signal_nets RESET_B]
 foreach inst $new_registers {
   attach $inst CLK $clock_nets
   attach $inst SCE $enable_nets
@@ -364,7 +491,7 @@ foreach inst $new_registers {
   set patched [$reset getNet]
   $reset disconnect
   if {[lsearch -exact [lmap net $reset_nets {$net getName}] [$patched getName]] < 0} {
-    error "[plain [$inst getName]] reset [$patched getName] is not a reset net of the register block"
+    error "[plain [$inst getName]] reset [$patched getName] is not on the register block's reset tree"
   }
   attach $inst RESET_B $reset_nets
 }
@@ -436,38 +563,29 @@ while {[llength $left]} {
   set left [lsearch -all -inline -not -exact $left $next]
   lassign [$next getLocation] x y
 }
-touch $feed
 $scan_in disconnect
 foreach inst $order {
   [$inst findITerm SCD] connect $feed
   set feed [[$inst findITerm Q] getNet]
-  touch $feed
 }
 $scan_in connect $feed
 puts "flow: [llength $order] new flops on the scan chain ahead of [plain [$link getName]]"
 
-# Routing of the changed nets only
+# Routing of the nets whose pins changed, and of the new nets
 set rerouted 0
-dict for {name value} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [pin_set $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
 }
-puts "flow: [dict size $eco_nets] new nets; $rerouted nets routed again"
-save_stage eco_place
+puts "flow: [dict size $eco_nets] new nets; $rerouted nets new or with changed pins"
 global_route -end_incremental -allow_congestion
-set route_options [list -output_drc $build/reports/eco_patch_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_options
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
-
-# Antennas and fill follow in the repair stage, in a session of its own: repair_antennas here
-# crashed on the global router's state after the sweep (signal 11)
-check_antennas
 puts "flow: cells [llength [$block getInsts]] (start $start_cells), nets [llength [$block getNets]] (start $start_nets)"
-save_stage eco_patch
+
+# Detailed routing follows in eco/route.py, which holds the release's wires
+save_stage eco_place

@@ -1,5 +1,5 @@
 # Timing repair of revision 2 on its extracted wires: hold and setup on the changed paths,
-# with every start cell locked and only the nets of new or resized cells routed again
+# with every start cell locked and only the nets of new or resized cells to be routed again
 source flow/common.tcl
 
 set eco_from $::env(ECO_FROM)
@@ -32,11 +32,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew and load first, with the margins of the release's rounds, then setup on the changed
-# paths and hold in both test settings. The release met setup by 0.284 ns at sign-off, so a
-# margin of 0.1 ns leaves its paths alone and repairs only what the patch made slower. The
-# release's cells are held as they are, so that none is resized, moved or removed: repairs
-# size the new cells and add buffers.
+# Setup on the changed paths, then hold in both test settings. The release met setup by
+# 0.284 ns at sign-off, so a margin of 0.1 ns leaves its paths alone. The release's cells are
+# held for setup, so that none is resized, moved or removed, and setup repair only sizes the
+# new cells: with buffering it stopped where a buffer would go in front of a held pin
+# (RSZ-3006). Hold repair, which inserts delay cells in front of pins, runs with nothing held.
 set held {}
 foreach inst [$block getInsts] {
   if {![string match eco_* [$inst getName]] && ![string match u_reg_block.dropped_words* [$inst getName]]
@@ -45,15 +45,14 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports test_mode]
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 report_stage_slack
 
 # Only new and resized cells move
@@ -92,31 +91,7 @@ dict for {name net} $nets {
 }
 puts "flow: repair reroutes [dict size $nets] nets"
 global_route -end_incremental -allow_congestion
-set route_options [list -output_drc $build/reports/${eco_name}_drc.rpt -verbose 1]
-if {[dict size $nets]} {
-  detailed_route {*}$route_options
-}
 
-# Antennas of the patch's routes and of these, with the release's margin round: every net
-# within 30% of the limit gets a diode (flow/eco.tcl)
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
-  global_connect
-  detailed_route {*}$route_options
-}
-set cells_before [llength [$block getInsts]]
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
-if {[llength [$block getInsts]] > $cells_before} {
-  global_connect
-  detailed_route {*}$route_options
-}
-puts "flow: antenna repair added [expr {[llength [$block getInsts]] - [dict size $before]}] cells in all"
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
-
-# Fill again
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+# Detailed routing follows in eco/route.py, which holds the release's wires, and fill in
+# eco/fill.tcl
 save_stage $eco_name
