@@ -85,6 +85,7 @@
       "+test=interpolation",
       "+test=registers +cases=registers_revision2",
       "+test=restart_race",
+      "+test=losses",
       "+test=dropped"
     ]
   },

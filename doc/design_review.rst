@@ -624,7 +624,10 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
        read's ``reg_req`` to the clear's ``reg_ack``, which loses nothing, or else loses at
        most 4 x ceil((G + 7) / 16) words. Saturation is stated there as a limit of revision
        2.
-     - open: test to be named
+     - ``demod_tb`` losses run: one clear, then a read every 16 frames with each difference
+       checked against the words missing from the stream, and a read and a clear with
+       ``phase_ready`` high between them whose values add up to every word lost
+       (doc/verification.rst, section Revision 2)
      - open
    * - E2
      - high
@@ -647,7 +650,9 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
        stalls between reads each lose fewer than S words. Placing a loss without that count
        is stated as a limit of revision 2. In X and Y the first stall spans 32 frames, so
        the 16-frame reads give different differences.
-     - open: test to be named
+     - ``demod_tb`` losses run: one block loses words in two stalls between two reads. Each
+       stall's gap lies after the words taken before it plus 257, each part is below S, and
+       the parts add up to the difference
      - open
    * - E3
      - medium
@@ -715,7 +720,9 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
        that takes an access can have it done with bits cleared (a write to 0x005 as a clear
        of 0x004). Section Register crossing states it, and ``reg_rst_n`` is asserted only
        with no access in flight.
-     - open: test to be named
+     - ``demod_tb`` dropped run, cut clears: six clears of 0x004 cut by ``reg_rst_n`` about
+       50 ns before a burst of four drops steps the count, each followed by a read that must
+       give 4 or the count before plus 4
      - open
    * - E7
      - low

@@ -137,9 +137,9 @@ The model takes a revision switch, ``Top(revision=2)``. Its ``outbuf`` holds 257
 and hands one to the stream in every cycle with ``phase_ready`` high, following the bench's own
 ``phase_ready`` pattern. A word that finds it full is lost and counted, up to 65,535. A write of
 0x004 is applied before the cycle's step, so a drop in the clear's own cycle is counted.
-``model/gen_demod_cases.py --revision 2`` writes the two case files that differ,
-``tests/cases/demod_registers_revision2.hex`` and ``tests/cases/demod_dropped.hex``. Revision 1's
-case files regenerate byte for byte, and the frozen bench still passes on the frozen RTL
+``model/gen_demod_cases.py --revision 2`` writes the case files of revision 2,
+``tests/cases/demod_registers_revision2.hex``, ``tests/cases/demod_dropped.hex`` and
+``tests/cases/demod_losses.hex``. Revision 1's case files regenerate byte for byte, and the frozen bench still passes on the frozen RTL
 (``signoff run signoff/demod.toml --only lock,design,bench``).
 
 .. list-table::
@@ -157,7 +157,11 @@ case files regenerate byte for byte, and the frozen bench still passes on the fr
    * - dropped
      - One slot in each fiber and 16-cycle frames, with ``phase_ready`` low for the whole run.
        Once 257 words wait, every 512 cycles a burst of four words is lost within eight cycles.
-       The sweep, the climb to saturation and the resets below.
+       The sweep, the climb to saturation, the resets and the cut clears below.
+   * - losses
+     - Eight slots in each fiber and 128-cycle frames, so 32 sensors give a block of 32 words
+       every 4,096 cycles. The receiver stalls as the case plans it, and the count is read
+       every 16 frames after one clear. The usage rule of the specification, below.
 
 The sweep uses 24 issue offsets one core cycle apart, and three bursts at each offset: a status
 read, a count read and a count clear. Each burst starts from a cleared count (and a cleared
@@ -204,6 +208,8 @@ and words still being lost, the bench then drives each reset alone:
      - 0
    * - two more bursts
      - 8
+   * - six clears cut by ``reg_rst_n`` (below), each followed by a burst and a read
+     - 4, or the count before the clear plus 4
    * - a BIST run from the control register with the receiver stalled, and a read during it
      - count unchanged during and after the run, ``words_discarded``, ``bist_done`` and
        ``bist_pass`` set
@@ -213,6 +219,82 @@ and words still being lost, the bench then drives each reset alone:
      - 0, with status 0x00000001
    * - ``core_rst_n`` again, then a clear as the first access and a read
      - 0
+
+For the cut clears the reset falls at a fixed cycle of a burst, about 50 ns before the burst's
+first step (the RTL steps the count 14 to 20 cycles after the burst's cycle in the case), and the
+clear's ``reg_req`` rises 1 to 11 core cycles before the fall. Two of the four steps then come
+during the 80 ns reset and two after it. A cut clear acts by the second ``core_clk`` edge after the
+fall or never, so the read after the burst must return 4 or the count before plus 4. A clear that
+acted at the release of the reset would leave 2, and one that lost the burst would leave 0. The run
+prints the distance from ``reg_req`` to the fall with the count before and after:
+
+.. code-block:: text
+
+   note: clears cut by reg_rst_n (ns from reg_req: count before/after): 25:8/12 45:12/16 45:16/20
+   65:20/4 85:4/4 105:4/4
+
+A fall 45 ns or less after the request leaves the clear undone, and one 65 ns or more after it
+finds it done. Software asserts ``reg_rst_n`` only with no access in flight, because a cut write
+can act with some bits cleared, but for a clear of 0x004 that gives a write to 0x000 or a read,
+neither of which changes the count. Like the sweep, the trials depend on where the steps fall in
+the burst, so a change to the result path's latency calls for a new ``CUT_RESET_AT`` in the bench.
+
+The losses run follows the usage rule of the specification, section Reading the dropped-word
+count. The count is cleared once in the setup and read 8 and 24 frames after each block's frame,
+so every read falls midway between blocks. The monitor matches the stream against the model's
+whole list and keeps every gap, with its position and the words missing there. Every block's
+words arrive within one frame, so a lost word's block is its index in the list divided by 32,
+which gives the bench its own count of the words lost between two reads. The receiver is driven
+as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Receiver
+     - Until
+     - Lost
+   * - stalled
+     - 60 cycles into block 10
+     - blocks 8 and 9 (31 and 32 words), 12 words of block 10
+   * - ``phase_ready`` high from before a read's ``reg_req`` to the clear's ``reg_ack``
+     - the clear's ``reg_ack``
+     - nothing
+   * - stalled
+     - 40 cycles into block 17
+     - blocks 11 to 16 as the buffer fills again, 8 words of block 17
+   * - taking 12 words
+     - 52 cycles into block 17
+     - nothing
+   * - stalled
+     - 4 frames into block 17
+     - 12 more words of block 17
+   * - ready
+     - the end of the run
+     - nothing
+
+The bench checks that:
+
+* each difference of successive reads equals the words lost in the blocks between them, and the
+  first read after the clear those lost since the clear;
+* the read before the clear plus the last read give every word missing from the stream, so the
+  read and the clear lose nothing;
+* each stall leaves one gap, after m + 257 stream words, where m is the number of words that the
+  receiver had taken when the stall ended;
+* block 17 loses words at two gaps, each fewer than 32, and the two add up to the difference of
+  the reads around the block.
+
+.. code-block:: text
+
+   note: differences of successive reads: 0 0 0 0 31 0 32 0 12 0 0 17 0 32 0 32 0 32 0 32 0 32 0 20
+   0 0 0 0
+   note: block 17 lost 8 words after stream word 292 and 12 after word 304
+   note: 336 words checked, 272 lost in 3 gaps
+
+The generator checks the plan on the model with a read and clear window of 30 and of 160 cycles.
+Both lose 14 words of block 10 and 8 and 12 of block 17 there. The bench's window is about 35
+cycles, so block 11 already loses words, and the RTL loses 12 words of block 10 where the model
+loses 14. The run is 85,552 cycles (0.5 s of processor time).
 
 The stream can lose at most one word every 128 cycles, because four fibers give one result each
 every 16 cycles and a sensor gives one word every 32 results. Reaching 65,535 with 257 words
@@ -429,9 +511,8 @@ These are open and listed so they are not lost.
   ``[[fault]]``) then shows whether the sweep still catches it.
 * The dropped run alone takes 50 s of processor time, so revision 2's bench exceeds the 40 s that
   sign-off aims at. No shorter run can saturate the count through the pins.
-* Revision 2 leaves untested a clear of 0x004 cut by ``reg_rst_n`` and drops counted during a
-  BIST run's drain. Every access of the dropped run is made with no reset pending, and its BIST
-  run starts just after a burst, so no word reaches the full buffer in the drain.
+* Revision 2 leaves untested drops counted during a BIST run's drain. The dropped run's BIST run
+  starts just after a burst, so no word reaches the full buffer in the drain.
 * Verilator is two-state, so unknown values are checked only by the Icarus reset check
   (``tb/xcheck_tb.v``), which watches the control outputs for 4,000 cycles after reset.
 * The N = 18 build of the partition stops inside ABC (r02); N = 12 is built.

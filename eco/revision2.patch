@@ -84,11 +84,11 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
    // Case file layout
    localparam int CASE_DEPTH = 24576;
 -  localparam int PARAM_COUNT = 40;
-+  localparam int PARAM_COUNT = 48;
++  localparam int PARAM_COUNT = 64;
    localparam int MAX_SETUP = 2048;
    localparam int MAX_TIMED = 256;
    localparam int MAX_LISTED = 2048;
-@@ -42,13 +42,20 @@
+@@ -42,13 +42,29 @@
    localparam int PRM_HOLD_UNTIL = 34;
    localparam int PRM_EXTRA_FIBER = 35;
    localparam int PRM_EXTRA_STROBE = 36;
@@ -97,6 +97,15 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +  localparam int PRM_BURST_DROPS = 39;
 +  localparam int PRM_SWEEP_FROM = 40;
 +  localparam int PRM_SWEEP_STEPS = 41;
++  localparam int PRM_BLOCK_FIRST = 42;
++  localparam int PRM_BLOCK_PERIOD = 43;
++  localparam int PRM_SENSORS = 44;
++  localparam int PRM_READ_FIRST_BLOCK = 45;
++  localparam int PRM_RELEASE_BLOCK = 46;
++  localparam int PRM_RELEASE_OFFSET = 47;
++  localparam int PRM_SPLIT_BLOCK = 48;
++  localparam int PRM_SPLIT_OFFSET = 49;
++  localparam int PRM_SPLIT_TAKEN = 50;
  
    // Register map
    localparam logic [11:0] ADDR_ID = 12'h000;
@@ -110,7 +119,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
    localparam int STATUS_RELOAD = 0;
    localparam int STATUS_OVERFLOW = 1;
    localparam int STATUS_DISCARDED = 2;
-@@ -61,7 +68,7 @@
+@@ -61,7 +77,7 @@
    localparam logic [3:0] IR_BIST_START = 4'b1000;
    localparam logic [3:0] IR_BIST_RESULT = 4'b1001;
    localparam logic [3:0] IR_BYPASS = 4'b1111;
@@ -119,7 +128,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
  
    // Timed operation codes
    localparam int OP_WRITE = 1;
-@@ -130,6 +137,7 @@
+@@ -130,6 +146,7 @@
  
    // Run control
    string       test_name = "";
@@ -127,7 +136,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
    real         core_period = 7.5;
    real         reg_period = 20.0;
    real         tck_period = 50.0;
-@@ -165,6 +173,8 @@
+@@ -165,6 +182,8 @@
    initial begin
      if ($value$plusargs("test=%s", test_name) == 0)
        test_name = "workload";
@@ -136,7 +145,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
      if ($value$plusargs("period_ns=%f", core_period) == 0)
        core_period = 7.5;
  
-@@ -225,7 +235,7 @@
+@@ -225,7 +244,7 @@
      string path;
      int    index;
      int    length;
@@ -145,7 +154,53 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
      for (int i = 0; i < CASE_DEPTH; i++)
        case_mem[i] = END_MAGIC;
      $readmemh(path, case_mem);
-@@ -1641,6 +1651,8 @@
+@@ -491,6 +510,14 @@
+   int          skipped = 0;
+   int          gap_at = -1;
+ 
++  // Every gap of a run with several stalls
++  localparam int MAX_GAPS = 8;
++  logic        keep_gaps = 1'b0;
++  int          gap_count = 0;
++  int          gap_position [MAX_GAPS];
++  int          gap_first [MAX_GAPS];
++  int          gap_size [MAX_GAPS];
++
+   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);
+     logic [31:0] state;
+     state = ~crc ^ word;
+@@ -503,6 +530,7 @@
+     got = 0;
+     skipped = 0;
+     gap_at = -1;
++    gap_count = 0;
+     allow_gap = 1'b0;
+     group_start = 0;
+     got_crc = 32'd0;
+@@ -558,13 +586,21 @@
+       end
+       if (found >= 0) begin
+         gap_at = got;
++        if (gap_count < MAX_GAPS) begin
++          gap_position[gap_count] = got;
++          gap_first[gap_count] = group_start;
++          gap_size[gap_count] = skipped;
++        end
+         for (int i = group_start; i < found; i++) begin
+           if (!matched[i]) begin
+             matched[i] = 1'b1;
+             skipped++;
+           end
+         end
+-        allow_gap = 1'b0;
++        if (gap_count < MAX_GAPS)
++          gap_size[gap_count] = skipped - gap_size[gap_count];
++        gap_count++;
++        allow_gap = keep_gaps;
+       end
+     end
+     if (found < 0) begin
+@@ -1641,6 +1677,8 @@
    endtask
  
    task automatic run_registers();
@@ -154,7 +209,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
      // Map checks are in segment 0's setup; traffic with timed accesses follows
      run_segment(0);
      check_status(32'h00000000, 32'h00000006, "no overflow in the register run");
-@@ -1653,6 +1665,9 @@
+@@ -1653,6 +1691,9 @@
      if (skipped == 0 || gap_at < 256 || gap_at > 264)
        fail($sformatf("overflow: %0d words dropped after word %0d, expected a gap after 256 to 264 words", skipped,
                       gap_at));
@@ -164,11 +219,15 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
      check_status(32'h00000002, 32'h00000006, "outbuf_overflow after the stall");
      reg_write_word(ADDR_STATUS, 32'h00000002);
      check_status(32'h00000000, 32'h00000002, "outbuf_overflow cleared");
-@@ -1670,6 +1685,179 @@
+@@ -1670,6 +1711,407 @@
      check_status(32'h00000000, 32'h00000006, "no overflow and no discard with racing rewrites");
    endtask
  
 +  // Dropped-word count
++  // Traffic cycle, relative to a burst, at which reg_rst_n falls to cut a clear. A burst steps the
++  // count 14 to 20 cycles after its cycle in the case, as the RTL stands.
++  localparam int CUT_RESET_AT = 7;
++
 +  // The dropped run holds phase_ready low throughout, so after 257 words every burst of the
 +  // case's bursts (burst_drops words, burst_period cycles apart from burst_first, in the model's
 +  // cycles) is lost. No word may move, and the monitor stays off.
@@ -252,6 +311,66 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +      fail("the sweep never reached the core within a burst");
 +  endtask
 +
++  // Clears cut by reg_rst_n. The reset falls about 50 ns before the burst's first step, and the
++  // clear's request rises 1 to 11 cycles ahead of it, so the burst steps during the reset and after
++  // it. A cut clear acts by the second core_clk edge after the fall or never, so the burst must be
++  // counted whole, alone or on top of the count before the clear.
++  task automatic dropped_cut_clears();
++    longint      burst;
++    logic [31:0] count_before;
++    logic [31:0] after;
++    logic [31:0] unused;
++    logic        ok;
++    int          drops;
++    int          period;
++    int          done;
++    real         request_time;
++    real         reset_time;
++    string       line;
++    drops = prm[PRM_BURST_DROPS];
++    period = prm[PRM_BURST_PERIOD];
++    done = 0;
++    line = "";
++    for (int lead = 1; lead <= 11; lead += 2) begin
++      burst = next_burst(traffic_cycle + period / 2);
++      wait_traffic_cycle(burst - period / 2);
++      reg_read_word(ADDR_DROPPED, count_before);
++
++      wait_traffic_cycle(burst + CUT_RESET_AT - lead - 3);
++      wait (!reg_busy);
++      reg_busy = 1'b1;
++      fork
++        begin
++          reg_access(1'b1, ADDR_DROPPED, 32'd0, unused, ok);
++        end
++        begin
++          @(posedge reg_req);
++          request_time = $realtime;
++          wait_traffic_cycle(burst + CUT_RESET_AT);
++          #(1.0);
++          reg_rst_n = 1'b0;
++          reset_time = $realtime;
++        end
++      join
++      reg_busy = 1'b0;
++      if (ok)
++        fail($sformatf("clear acknowledged before reg_rst_n fell %0.1f ns after its request", reset_time - request_time));
++      #(80.0);
++      reg_rst_n = 1'b1;
++
++      wait_traffic_cycle(burst + period / 4);
++      reg_read_word(ADDR_DROPPED, after);
++      if (after == drops)
++        done++;
++      else if (after != count_before + drops)
++        fail($sformatf("clear cut %0.1f ns after its request: count %0d before, %0d after a burst of %0d",
++                       reset_time - request_time, count_before, after, drops));
++      line = {line, $sformatf(" %0.0f:%0d/%0d", reset_time - request_time, count_before, after)};
++    end
++    $display("note: clears cut by reg_rst_n (ns from reg_req: count before/after):%s", line);
++    $display("note: %0d of 6 cut clears were done", done);
++  endtask
++
 +  task automatic dropped_resets();
 +    logic [31:0] value;
 +    logic [31:0] status;
@@ -290,6 +409,8 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +      fail("the clear after reg_rst_n ran into the next burst");
 +    wait_traffic_cycle(burst + 2 * period + period / 4);
 +    reg_expect(ADDR_DROPPED, 2 * drops, 32'hFFFFFFFF, "count of two bursts after a clear");
++
++    dropped_cut_clears();
 +
 +    // A BIST run with the receiver stalled discards the buffer, not the count
 +    burst = next_burst(traffic_cycle + 64);
@@ -341,10 +462,172 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +    ready_hold = 1'b0;
 +  endtask
 +
++  // Loss counting and placement
++  // The receiver stalls as the case plans it, and the count is read every 16 frames, midway between
++  // blocks, after one clear in the setup. Every block arrives within a frame, so a read must hold the
++  // lost words of the blocks before it that the stream's gaps show since the last clear.
++  localparam int MAX_LOSS_READS = 64;
++  localparam int WAITING_WORDS = 257;
++  int loss_reads = 0;
++  int loss_value [MAX_LOSS_READS];
++  int loss_last_block [MAX_LOSS_READS];
++  int loss_first_block [MAX_LOSS_READS];
++  int stall_taken [3];
++
++  function automatic longint block_start(input int block);
++    return longint'(prm[PRM_BLOCK_FIRST]) + longint'(block) * longint'(prm[PRM_BLOCK_PERIOD]);
++  endfunction
++
++  task automatic loss_read(input longint cycle, input int last_block, input int first_block);
++    logic [31:0] value;
++    if (cycle >= 0)
++      access_at(cycle, 1'b0, ADDR_DROPPED, 32'd0, value);
++    else
++      reg_read_word(ADDR_DROPPED, value);
++    if (loss_reads < MAX_LOSS_READS) begin
++      loss_value[loss_reads] = int'(value);
++      loss_last_block[loss_reads] = last_block;
++      loss_first_block[loss_reads] = first_block;
++    end
++    loss_reads++;
++  endtask
++
++  task automatic run_losses();
++    int    sensors;
++    int    period;
++    int    release_block;
++    int    split_block;
++    int    first_block;
++    int    previous;
++    int    expected;
++    int    lost_in_block [64];
++    int    split_parts [2];
++    string line;
++    load_segment(0);
++    run_setup();
++    sensors = prm[PRM_SENSORS];
++    period = prm[PRM_PERIOD];
++    release_block = prm[PRM_RELEASE_BLOCK];
++    split_block = prm[PRM_SPLIT_BLOCK];
++    loss_reads = 0;
++    first_block = 0;
++    ready_hold = 1'b1;
++    keep_gaps = 1'b1;
++    start_traffic();
++    allow_gap = 1'b1;
++
++    for (int b = prm[PRM_READ_FIRST_BLOCK]; block_start(b) + 24 * period < prm[PRM_CYCLES]; b++) begin
++      // Release in the block: phase_ready high from before the read's reg_req to the clear's reg_ack
++      if (b == release_block) begin
++        wait_traffic_cycle(block_start(b) + prm[PRM_RELEASE_OFFSET]);
++        stall_taken[0] = got;
++        ready_hold = 1'b0;
++        repeat (2)
++          @(negedge core_clk);
++        loss_read(-1, b, first_block);
++        fork
++          reg_write_word(ADDR_DROPPED, 32'd0);
++          begin
++            @(posedge reg_ack);
++            ready_hold = 1'b1;
++          end
++        join
++        first_block = b + 1;
++      end
++
++      // Two stalls in the block, with a few words taken between them
++      if (b == split_block) begin
++        wait_traffic_cycle(block_start(b) + prm[PRM_SPLIT_OFFSET]);
++        stall_taken[1] = got;
++        ready_hold = 1'b0;
++        wait_traffic_cycle(block_start(b) + prm[PRM_SPLIT_OFFSET] + prm[PRM_SPLIT_TAKEN]);
++        ready_hold = 1'b1;
++        repeat (2)
++          @(negedge core_clk);
++        stall_taken[2] = got;
++        wait_traffic_cycle(block_start(b) + 4 * period);
++        ready_hold = 1'b0;
++      end
++
++      loss_read(block_start(b) + 8 * period, b, first_block);
++      loss_read(block_start(b) + 24 * period, b, first_block);
++    end
++    finish_traffic();
++    wait_words(exp_total, longint'(prm[PRM_DRAIN]));
++    expect_quiet(200);
++    monitor_on = 1'b0;
++    keep_gaps = 1'b0;
++    loss_read(-1, 63, first_block);
++
++    // Lost words by block, from the gaps
++    for (int b = 0; b < 64; b++)
++      lost_in_block[b] = 0;
++    for (int g = 0; g < gap_count && g < MAX_GAPS; g++) begin
++      for (int i = gap_first[g]; i < gap_first[g] + gap_size[g]; i++)
++        lost_in_block[i / sensors]++;
++    end
++
++    // Each difference against the lost words of its blocks
++    line = "";
++    for (int j = 0; j < loss_reads && j < MAX_LOSS_READS; j++) begin
++      if (j == 0 || loss_first_block[j] != loss_first_block[j - 1]) begin
++        previous = 0;
++        expected = 0;
++        for (int b = loss_first_block[j]; b <= loss_last_block[j]; b++)
++          expected += lost_in_block[b];
++      end else begin
++        previous = loss_value[j - 1];
++        expected = 0;
++        for (int b = loss_last_block[j - 1] + 1; b <= loss_last_block[j]; b++)
++          expected += lost_in_block[b];
++      end
++      if (loss_value[j] - previous != expected)
++        fail($sformatf("read %0d after block %0d: dropped_words %0d, up %0d, the stream lost %0d", j,
++                       loss_last_block[j], loss_value[j], loss_value[j] - previous, expected));
++      line = {line, $sformatf(" %0d", loss_value[j] - previous)};
++    end
++    $display("note: differences of successive reads:%s", line);
++
++    // Nothing lost between the read and the clear at the release
++    for (int j = 0; j < loss_reads && j < MAX_LOSS_READS; j++) begin
++      if (loss_first_block[j] == 0 && loss_last_block[j] == release_block && j + 1 < loss_reads &&
++          loss_first_block[j + 1] == release_block + 1) begin
++        if (loss_value[j] + loss_value[loss_reads - 1] != skipped)
++          fail($sformatf("read before the clear %0d and last read %0d, the stream lost %0d", loss_value[j],
++                         loss_value[loss_reads - 1], skipped));
++      end
++    end
++
++    // One gap for each stall, after the words taken before it and the 257 that waited
++    if (gap_count != 3)
++      fail($sformatf("%0d gaps in the stream, the stalls make 3", gap_count));
++    for (int g = 0; g < 3 && g < gap_count; g++) begin
++      if (gap_position[g] != stall_taken[g] + WAITING_WORDS)
++        fail($sformatf("stall %0d: %0d words taken before it, its loss lies after stream word %0d", g,
++                       stall_taken[g], gap_position[g]));
++    end
++
++    // The split block's loss falls in two places, each under one word a sensor
++    if (gap_count >= 3) begin
++      split_parts[0] = 0;
++      for (int i = gap_first[1]; i < gap_first[1] + gap_size[1]; i++)
++        split_parts[0] += (i / sensors == split_block);
++      split_parts[1] = gap_size[2];
++      if (gap_first[2] / sensors != split_block || (gap_first[2] + gap_size[2] - 1) / sensors != split_block)
++        fail("the second stall's loss lies outside its block");
++      if (split_parts[0] == 0 || split_parts[1] == 0 || split_parts[0] >= sensors || split_parts[1] >= sensors)
++        fail($sformatf("block %0d loses %0d and %0d words in its two stalls", split_block, split_parts[0],
++                       split_parts[1]));
++      $display("note: block %0d lost %0d words after stream word %0d and %0d after word %0d", split_block,
++               split_parts[0], gap_position[1], split_parts[1], gap_position[2]);
++    end
++    $display("note: %0d words checked, %0d lost in %0d gaps", got, skipped, gap_count);
++  endtask
++
    task automatic run_plain();
      for (int s = 0; s < segment_count; s++)
        run_segment(s);
-@@ -1685,6 +1873,7 @@
+@@ -1685,6 +2127,7 @@
        "bist": limit = 3000.0;
        "resets": limit = 2500.0;
        "ref_wrap": limit = 12000.0;
@@ -352,11 +635,12 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
        default: limit = 2500.0;
      endcase
      #(limit * 1000.0 * core_period / 7.5);
-@@ -1704,6 +1893,7 @@
+@@ -1704,6 +2147,8 @@
          "resets": run_resets();
          "registers": run_registers();
          "restart_race": run_restart_race();
 +        "dropped": run_dropped();
++        "losses": run_losses();
          "ratios", "ref_wrap", "interpolation": run_plain();
          default: fail($sformatf("unknown run %s", test_name));
        endcase

@@ -34,6 +34,12 @@ PARAMETERS = [
 # Revision 2's bench reads five more: the drop bursts of the dropped run and its access sweep
 REVISION2_PARAMETERS = PARAMETERS + ["burst_first", "burst_period", "burst_drops", "sweep_from", "sweep_steps"]
 
+# and the losses run the block grid and its stall plan
+LOSSES_PARAMETERS = REVISION2_PARAMETERS + [
+    "block_first", "block_period", "sensors", "read_first_block", "release_block", "release_offset",
+    "split_block", "split_offset", "split_taken",
+]
+
 # Register window of a timed access, in core cycles from its issue
 WINDOW = 120
 MARGIN = 8
@@ -58,8 +64,10 @@ class Recipe:
     """The bench's integer ADC recipe: a carrier from the NCO table whose phase per 16-sample slot
     follows the sensor's own ramp plus its coupling times the laser phase, with xorshift32 noise."""
 
-    def __init__(self, revision=1, **settings):
-        self.names = PARAMETERS if revision == 1 else REVISION2_PARAMETERS
+    def __init__(self, revision=1, names=None, **settings):
+        if names is None:
+            names = PARAMETERS if revision == 1 else REVISION2_PARAMETERS
+        self.names = names
         self.revision = revision
         self.settings = {name: 0 for name in self.names}
         self.settings.update(period=1024, frames=66, amplitude=6000, carrier=16384, noise_bits=5, seed=1,
@@ -839,6 +847,100 @@ def run_dropped():
     write_case("dropped", [segment])
 
 
+# Losses run: 8 slots a fiber in 128-cycle frames, so 32 sensors give a block of 32 words every
+# 4,096 cycles, and reads 16 frames apart fall midway between blocks
+LOSSES_PERIOD = 128
+LOSSES_SLOTS = 8
+LOSSES_FRAMES = 668
+LOSSES_PLAN = dict(read_first_block=6, release_block=10, release_offset=60, split_block=17, split_offset=40,
+                   split_taken=12)
+
+
+class LossIndexTop(TimedTop):
+    """The model's top, noting the stream index of every word dropped at a full outbuf."""
+
+    def __init__(self, revision=1):
+        super().__init__(revision=revision)
+        self.lost_index = []
+
+    def emit(self, sensor, phase):
+        lost = len(self.lost)
+        super().emit(sensor, phase)
+        if len(self.lost) > lost:
+            self.lost_index.append(len(self.words) - 1)
+
+
+class PlanSegment(Segment):
+    """A segment whose phase_ready follows the losses run's stalls, with the receiver's read and
+    clear window after the release taken as a given number of cycles."""
+
+    def __init__(self, recipe, setup, window_cycles):
+        super().__init__(recipe, setup)
+        self.simulate_top = LossIndexTop
+        self.window_cycles = window_cycles
+
+    def block_start(self, block):
+        return self.recipe["block_first"] + block * self.recipe["block_period"]
+
+    def ready(self, c):
+        recipe = self.recipe
+        release = self.block_start(recipe["release_block"]) + recipe["release_offset"]
+        split = self.block_start(recipe["split_block"]) + recipe["split_offset"]
+        if release <= c < release + self.window_cycles:
+            return True
+        if split <= c < split + recipe["split_taken"]:
+            return True
+        return c >= self.block_start(recipe["split_block"]) + 4 * recipe["period"]
+
+
+def run_losses():
+    """The receiver stalls from the start, so blocks 8 to 10 lose words. It releases in the middle
+    of block 10 for a read and a clear, stalls again until the middle of block 17, takes a few words
+    and stalls once more, so block 17 loses words in two stalls between two reads. The bench reads
+    the count every 16 frames, finds the gaps in the stream and places each at the receiver's own
+    word count."""
+    sensors = 4 * LOSSES_SLOTS
+    recipe, setup = short_frames(101, period=LOSSES_PERIOD, slots=LOSSES_SLOTS, frames=LOSSES_FRAMES, revision=2)
+    setup += [(OP_WRITE, 0x004, 0), (OP_READ, 0x004, 0)]
+    probe = Segment(recipe, setup)
+    probe.simulate_top = TimedTop
+    probe.simulate()
+    cycles = probe.top.word_cycles
+    block_period = 32 * LOSSES_PERIOD
+    # Blocks start a little ahead of the model's first word
+    block_first = cycles[0] - 8
+    if len(cycles) % sensors or any(len({w >> 24 for w in probe.words[i:i + sensors]}) != sensors
+                                    for i in range(0, len(cycles), sensors)):
+        raise SystemExit("losses: the stream is not made of whole blocks of every sensor")
+    for i, cycle in enumerate(cycles):
+        if not 0 <= cycle - block_first - (i // sensors) * block_period < LOSSES_PERIOD + 16:
+            raise SystemExit(f"losses: word {i} at cycle {cycle} lies outside its block")
+
+    # The bench's read and clear after the release take about 35 cycles. The plan is checked with
+    # windows of 30 and 160, and block 17 must lose words in both stalls, fewer than S in each
+    names = dict(block_first=block_first, block_period=block_period, sensors=sensors, **LOSSES_PLAN)
+    plan = Recipe(names=LOSSES_PARAMETERS, **recipe.settings, **names)
+    split_end = block_first + LOSSES_PLAN["split_block"] * block_period + LOSSES_PLAN["split_offset"]
+    outcomes = set()
+    for window in (30, 160):
+        segment = PlanSegment(plan, setup, window).simulate()
+        if segment.words != probe.words:
+            raise SystemExit("losses: phase_ready changes the words formed")
+        per_block = {}
+        parts = [0, 0]
+        for i in segment.top.lost_index:
+            per_block[i // sensors] = per_block.get(i // sensors, 0) + 1
+            if i // sensors == LOSSES_PLAN["split_block"]:
+                parts[cycles[i] >= split_end] += 1
+        if per_block.get(LOSSES_PLAN["release_block"], 0) == 0 or min(parts) == 0 or max(parts) >= sensors:
+            raise SystemExit(f"losses: window {window} loses {per_block} words by block, {parts} in the split block")
+        outcomes.add((per_block[LOSSES_PLAN["release_block"]], tuple(parts)))
+        print(f"losses: window of {window} cycles, words lost by block {per_block}, split {parts}")
+    if len(outcomes) != 1:
+        raise SystemExit(f"losses: the release and split blocks depend on the window: {outcomes}")
+    write_case("losses", [segment])
+
+
 RUNS = {
     "workload": run_workload,
     "virus": run_virus,
@@ -856,6 +958,7 @@ RUNS = {
 REVISION2_RUNS = {
     "registers": lambda: run_registers(revision=2),
     "dropped": run_dropped,
+    "losses": run_losses,
 }
 
 
