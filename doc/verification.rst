@@ -299,8 +299,9 @@ loses 14. The run is 85,552 cycles (0.5 s of processor time).
 The stream can lose at most one word every 128 cycles, because four fibers give one result each
 every 16 cycles and a sensor gives one word every 32 results. Reaching 65,535 with 257 words
 waiting therefore takes at least 8.42 million core cycles, and the dropped run is 8.5 million. It
-takes 50 s of processor time, against 9 s for the other nine runs together, so the bench's 58 s
-exceed both the 15 s stated in the design file and the 40 s that sign-off aims at (it prints a
+takes 50 to 53 s of processor time, against 10 s for the other ten runs together, so the bench's
+63 s (sign-off run of the losses run's commit, ``build/signoff/demod_eco_function_e``, bench and
+coverage passed) exceed both the 15 s stated in the design file and the 40 s that sign-off aims at (it prints a
 note). Gate-level simulation and the mutants that survive repeat it. In ``make function`` on 8
 cores the revision 2 configuration adds about 10 minutes (bench 92 s, coverage 88 s, mutants
 413 s), and the whole target took 715 s for the three configurations (on 67e6473).
