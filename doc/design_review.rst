@@ -628,7 +628,7 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
        checked against the words missing from the stream, and a read and a clear with
        ``phase_ready`` high between them whose values add up to every word lost
        (doc/verification.rst, section Revision 2)
-     - open
+     - closed
    * - E2
      - high
      - The count is one total for all sensors, and a stream word carries no round number. When
@@ -653,7 +653,7 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
      - ``demod_tb`` losses run: one block loses words in two stalls between two reads. Each
        stall's gap lies after the words taken before it plus 257, each part is below S, and
        the parts add up to the difference
-     - open
+     - closed
    * - E3
      - medium
      - The count needs new flops (16 at least), while the specification says that nothing but
@@ -723,7 +723,7 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
      - ``demod_tb`` dropped run, cut clears: six clears of 0x004 cut by ``reg_rst_n`` about
        50 ns before a burst of four drops steps the count, each followed by a read that must
        give 4 or the count before plus 4
-     - open
+     - closed
    * - E7
      - low
      - Step 3 of the BIST run in the specification says that a word reaching ``outbuf`` in the
@@ -742,3 +742,16 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
        is set and the count is unchanged. The discard cycle itself cannot be seen at the
        ports.
      - closed
+   * - E8
+     - medium
+     - Found while the fix for E6 was derived from the RTL. ``reg_rst_n`` clears the register
+       port's held address, write flag and data at once, while the core may still be taking
+       them. A reset that falls on the core edge that captures an access can leave a cut access
+       done with some bits cleared: a write to 0x005 can become a clear of 0x004, and an odd
+       write to 0x101 can start a BIST run. Release 1.3 behaves the same.
+     - None in revision 2, whose RTL changes only the count and the identification values.
+       The specification (section Register crossing), the interface and the integration notes
+       state the rule that avoids it: assert ``reg_rst_n`` only while ``reg_req`` and
+       ``reg_ack`` are low.
+     - not tested
+     - open
