@@ -81,23 +81,15 @@ define eco_stage
 	@grep -h "^flow:" $(ECO_DEMOD)/logs/$(2).log || true
 endef
 
-$(ECO_DEMOD)/eco_place.odb: $(ECO_DEMOD)/start.odb $(ECO_SYNTH)/patch.txt eco/patch.tcl
+$(ECO_DEMOD)/eco_patch.odb: $(ECO_DEMOD)/start.odb $(ECO_SYNTH)/patch.txt eco/patch.tcl
 	$(call eco_stage,eco/patch.tcl,eco_patch,ECO_PATCH=$(CURDIR)/$(ECO_SYNTH)/patch.txt)
-
-# Detailed routing of the changed nets with the release's other wires held
-$(ECO_DEMOD)/eco_patch.odb: $(ECO_DEMOD)/eco_place.odb eco/route.py
-	$(call eco_stage,-python eco/route.py,eco_route,ECO_BUILD=build/demod ECO_FROM=eco_place ECO_NAME=eco_patch)
 
 # Extraction of the patched layout, repair on it, and the final database
 $(ECO_DEMOD)/eco_routed.odb: $(ECO_DEMOD)/eco_patch.odb flow/finish.tcl
 	$(call eco_stage,flow/finish.tcl,eco_routed,FLOW_FINISH_FROM=eco_patch FLOW_FINISH_NAME=eco_routed)
 
-$(ECO_DEMOD)/eco_repair_place.odb: $(ECO_DEMOD)/eco_routed.odb eco/repair.tcl flow/scale_spef.py
-	$(call eco_stage,eco/repair.tcl,eco_repair,ECO_FROM=eco_routed ECO_NAME=eco_repair_place)
-
-$(ECO_DEMOD)/eco_repair_route.odb: $(ECO_DEMOD)/eco_repair_place.odb eco/route.py
-	$(call eco_stage,-python eco/route.py,eco_repair_route,ECO_BUILD=build/demod ECO_FROM=eco_repair_place \
-	  ECO_NAME=eco_repair_route)
+$(ECO_DEMOD)/eco_repair_route.odb: $(ECO_DEMOD)/eco_routed.odb eco/repair.tcl flow/scale_spef.py
+	$(call eco_stage,eco/repair.tcl,eco_repair,ECO_FROM=eco_routed ECO_NAME=eco_repair_route)
 
 $(ECO_DEMOD)/eco_repair.odb: $(ECO_DEMOD)/eco_repair_route.odb eco/fill.tcl
 	$(call eco_stage,eco/fill.tcl,eco_fill,ECO_FROM=eco_repair_route ECO_NAME=eco_repair)
@@ -144,7 +136,7 @@ eco-own:
 	$(MAKE) --no-print-directory own eco-checks $(ECO_OWN)
 
 # Stage time from the release database to the GDS, and the frozen table's list of removed cells
-ECO_STAGES = eco_patch eco_route eco_routed eco_repair eco_repair_route eco_fill final gds
+ECO_STAGES = eco_patch eco_routed eco_repair eco_fill final gds
 eco-checks:
 	python3 eco/check.py --times $(ECO_DEMOD)/logs/times.txt --stages "$(ECO_STAGES)" --limit 3600 \
 	  --swept $(ECO_DEMOD)/reports/eco_swept.txt --config signoff/demod_eco.toml
@@ -171,3 +163,14 @@ ECO_KEEP = $(addprefix -o ,build/demod/final.odb build/demod/final.gds build/dem
 eco-views: $(ECO_DEMOD)/final.odb $(ECO_DEMOD)/final.gds
 	for link in Makefile rtl tb designs design.json signoff tests model; do ln -sfn $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) views $(ECO_KEEP)
+
+# Memory BIST through the TAP and bench activity on revision 2's final netlist
+.PHONY: eco-bist eco-activity
+eco-bist: $(ECO_DEMOD)/final.odb
+	$(MAKE) --no-print-directory bist-netlist BIST_BUILD=build/bist_eco BIST_DEMOD_NETLIST=$(ECO_DEMOD)/final.v \
+	  BIST_DEMOD_DB=$(ECO_DEMOD)/final.odb BIST_DEMOD_SPEF=$(ECO_DEMOD)/final.spef \
+	  BIST_BENCH=$(ECO_SRC)/tb/bist_netlist_tb.v
+
+eco-activity: $(ECO_DEMOD)/final.odb
+	$(MAKE) --no-print-directory activity OWN_DEMOD_DB=$(ECO_DEMOD)/final.odb ACTIVITY_BUILD=build/activity_eco \
+	  ACTIVITY_LEVELS=demod OWN_DEMOD_BENCH=$(ECO_SRC)/tb/demod_tb.sv

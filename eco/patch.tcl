@@ -374,15 +374,19 @@ foreach inst $new_cells {
 }
 puts "flow: $retapped cone inputs moved to a nearer net of their signal's buffer tree"
 
-# A release net that the cones load past the fanout limit of 8 feeds them through a buffer of
-# their own beside them. In a first run the read select _35087_, a nor3_1, drove 19 pins at
-# 2.3 ns of slew and the read-data paths missed setup by 2.26 ns.
+# A release net that feeds new pins from a gate, or that they take past the fanout limit of 8,
+# feeds them through a buffer of its own at the driver, so that the release's paths keep their
+# loads and the buffer drives the wire to the new cells. In a first run the read select
+# _35087_, a nor3_1, drove 19 pins at 2.3 ns of slew and the read-data paths missed setup by
+# 2.26 ns. With buffers at the new pins and for two or more of them only, its 7 pins still came
+# to 1.14 ns, against 0.48 ns of delay in release 1.3.
 set split 0
 set split_buffers {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [string match eco_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
   set loads [expr {[llength [$net getITerms]] - 1}]
-  if {$loads <= 8} continue
   set added {}
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
@@ -390,17 +394,13 @@ foreach net [$block getNets] {
       lappend added $iterm
     }
   }
-  if {![llength $added]} continue
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $added {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
+  if {![llength $added] || [llength $added] == $loads} continue
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {[regexp {^sg13g2_(buf|dlygate)} $driver_master] && $loads <= 8} continue
+  lassign [$driver getAvgXY] found x y
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_split_$split]
   set branch [odb::dbNet_create $block eco_split_net_$split]
-  $buffer setLocation [expr {$sum_x / [llength $added]}] [expr {$sum_y / [llength $added]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   foreach iterm $added {
     $iterm disconnect
@@ -586,6 +586,13 @@ foreach net [$block getNets] {
 puts "flow: [dict size $eco_nets] new nets; $rerouted nets new or with changed pins"
 global_route -end_incremental -allow_congestion
 puts "flow: cells [llength [$block getInsts]] (start $start_cells), nets [llength [$block getNets]] (start $start_nets)"
-
-# Detailed routing follows in eco/route.py, which holds the release's wires
 save_stage eco_place
+
+# Detailed routing of the changed nets. The router also moves wires of the release next to
+# them where it repairs a violation. Antennas and fill follow in eco/fill.tcl, in a session of
+# its own: repair_antennas here crashed on the global router's state after the sweep.
+detailed_route -output_drc $build/reports/eco_patch_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+save_stage eco_patch

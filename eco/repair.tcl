@@ -32,23 +32,79 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup on the changed paths, then hold in both test settings. The release met setup by
-# 0.284 ns at sign-off, so a margin of 0.1 ns leaves its paths alone. The release's cells are
-# held for setup, so that none is resized, moved or removed, and setup repair only sizes the
-# new cells: with buffering it stopped where a buffer would go in front of a held pin
-# (RSZ-3006). Hold repair, which inserts delay cells in front of pins, runs with nothing held.
+# Setup on the changed paths. The release met setup by 0.284 ns at sign-off, so a margin of
+# 0.1 ns leaves its own paths alone. No cell of the release is resized, moved or removed: on
+# each failing path a new cell takes the next drive strength, or a buffer once it has none.
+# The first extraction of the rectified patch missed by 1.109 ns on the read select, where the
+# new nor3_1 eco_41305 drove 8 pins at 1.18 ns of slew.
+set setup_margin 0.1
+set scene [sta::find_scene slow]
+proc new_cell {inst} {
+  return [expr {[string match eco_* [$inst getName]] || [string match {u_reg_block.dropped_words*} [$inst getName]]}]
+}
+set timing_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack]
+  set sized 0
+  set seen [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      if {![new_cell $inst]} continue
+      # Next drive strength of a new cell, and a buf_8 after one that drives four or more pins
+      # slowly at its largest size
+      set larger_found 0
+      if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> function strength]} {
+        foreach larger {2 4 8} {
+          if {$larger > $strength && [[ord::get_db] findMaster ${function}_$larger] ne "NULL"} {
+            replace_cell [$inst getName] ${function}_$larger
+            incr sized
+            set larger_found 1
+            break
+          }
+        }
+      }
+      set net [$iterm getNet]
+      if {!$larger_found && ![string match sg13g2_buf_* $master] && [llength [$net getITerms]] > 4
+          && [get_property $pin slew_max] > 0.6} {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list [um $x] [um $y]] \
+          -buffer_name eco_timing_buffer_$timing_buffers -net_name eco_timing_net_$timing_buffers
+        incr timing_buffers
+        incr sized
+      }
+    }
+  }
+  global_connect
+  puts [format "flow: setup round %d: %d endpoints under %.2f ns, worst %.3f ns; %d new cells sized up or buffered" \
+    $round [llength $ends] $setup_margin [sta::time_sta_ui [sta::worst_slack_cmd max]] $sized]
+  if {$sized == 0} break
+}
+
+report_checks -path_delay max -group_path_count 3 -digits 3 -fields {slew cap fanout}
+
+# Then sizing of the new cells alone, with the release's cells held
 set held {}
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && ![string match u_reg_block.dropped_words* [$inst getName]]
-      && ![$inst isDoNotTouch]} {
+  if {![new_cell $inst] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
+# Hold in both test settings, with delay cells in front of pins and nothing held
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05
@@ -91,7 +147,12 @@ dict for {name net} $nets {
 }
 puts "flow: repair reroutes [dict size $nets] nets"
 global_route -end_incremental -allow_congestion
+if {[dict size $nets]} {
+  detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -verbose 1
+}
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
 
-# Detailed routing follows in eco/route.py, which holds the release's wires, and fill in
-# eco/fill.tcl
+# Antennas and fill follow in eco/fill.tcl
 save_stage $eco_name

@@ -1,8 +1,6 @@
 eco_patch 1200 s
-eco_route 300 s
 eco_routed 60 s
 eco_repair 600 s
-eco_repair_route 200 s
 eco_fill 60 s
 final 40 s
 gds 10 s
