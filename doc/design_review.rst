@@ -665,12 +665,11 @@ statement in the documents, derived from the RTL of revision 2 where it gives a 
      - The specification, section Test, and the integration notes, section Scan and test
        mode, state that the 16 flops are scan flops stitched by the ECO script ahead of a
        register-block flop, so every chain keeps its ends and one of chains 16 to 19 grows
-       by 16 (up to 16 more shift cycles). Neither document says which chain holds the
-       register block. A marked note in the integration notes leaves chain and length to the
-       ECO build's run record.
-     - own scan check on the ECO's final database (``make eco-own``), which traces every
-       chain and shifts a pattern through it; not run on revision 2 yet
-     - open
+       by 16 (up to 16 more shift cycles). The integration notes give the chain and its length
+       from the ECO build of r36: chain 16, 616 flops.
+     - own scan check on the ECO's final database of r36 (``make eco-own``): every chain traced
+       and shifted, chain 16 with 616 flops (SCAN PASS)
+     - closed
    * - E4
      - medium
      - The integration notes still give the IDCODE as 0x1DE30001, in the TAP's instruction table

@@ -1,0 +1,70 @@
+r36: revision 2 as an ECO of release 1.3's top
+===============================================
+
+Held wires
+----------
+
+Run c of r35 changed 448 nets of the top by its patch, and the detailed router moved 284 more
+next to them. eco/route.py (6617a58) tried to hold those: every routed wire of the release
+within 20 um of the new routes was copied into special wiring of its net, the net was marked
+special so that the router left it, and only the nets without a wire were routed. Held wires
+beside a violation that the router could not clear went back to it for a second pass.
+
+The router crashed at its end, writing access points back for the pins of the special nets::
+
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+With access points from the standalone ``pin_access`` command and ``detailed_route
+-no_pin_access`` it ran through, but 20 violations beside new cells' pins stayed in every pass,
+also in a last pass with nothing held and the router's own pin access::
+
+    flow: 9754 wires of the release held as special wiring, 2830 over the pins of the nets to route left free
+    flow: routing pass 1 left 20 violations
+    flow: routing pass 2 left 20 violations
+    flow: last pass with nothing held left 20 violations
+
+The same placement routed clean in a plain run (``detailed_route`` alone, 0 violations after 9
+minutes). So the ECO routes plainly, and the router's moves of release wires stand in the count
+of rerouted nets.
+
+The ECO build
+-------------
+
+``make eco-final eco-gds`` at 90c29c7 ran the stages on a copy of r33's routed top (the release
+build of e5cd799), on 8 flow threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it did
+     - Time
+   * - eco_patch (eco/patch.tcl)
+     - 208 cone gates, 16 scan flops and 2 ties from eco/cones.py; 54 dead gates swept; 37 cone
+       inputs moved to nearer nets of their signal's buffer tree; 69 release nets hand their new
+       pins to a ``buf_4`` at the driver; the 16 flops on clock leaves of the register block
+       and in chain 16 ahead of ``u_reg_block.state[1]``; 455 nets new or with changed pins
+       routed (0 violations)
+     - 677 s
+   * - eco_routed (flow/finish.tcl)
+     - extraction
+     - 42 s
+   * - eco_repair (eco/repair.tcl)
+     - setup from -0.781 to -0.163 ns on the flow's extraction (17 new cells sized up, one
+       ``buf_8``), hold repaired in both test settings, 44 nets routed again
+     - about 590 s (file times; the stage's time line is missing, see below)
+   * - eco_fill (eco/fill.tcl)
+     - 14 diodes beside gates over the router's antenna rule, fill
+     - 301 s
+   * - final, gds
+     - database, DEF, netlist, extraction, GDS
+     - 44 s
+
+That is about 28 minutes from the release database to the GDS. The repair stage's own time
+line is missing from build/eco/build/demod/logs/times.txt: the first pass of that stage saved
+its database and then stopped on a line of the script that had been edited while it ran, and
+the database was taken as it was. ``make eco-checks`` on this build therefore reads an older
+repair time, and its figure is not used here.
+
+Picture: runs/images/demod_route_r36.png (2000 pixels) and demod_route_r36_small.png (800).
