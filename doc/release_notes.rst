@@ -8,9 +8,27 @@ Revision 2 is an ECO of release 1.3's routed top. Its RTL is that of rtl/ with
 eco/revision2.patch applied: register 0x004 (``dropped_words``) counts the words dropped at a
 full output buffer, the identification register reads 0x44454D32 (0x44454D31 in revision 1) and
 the TAP's IDCODE is 0x2DE30001 (0x1DE30001 in revision 1). The make rules in eco/ apply the patch
-to a copy of the RTL and testbench and run the ECO's stages on release 1.3's routed database,
-and signoff/demod_eco.toml is its sign-off configuration. No run of revision 2 is recorded yet,
-so none of its figures exist and nothing of it is signed off.
+to a copy of the RTL and testbench, synthesise it with release 1.3's settings, find the
+changed registers and their cones (eco/cones.py), and run the ECO's stages on release 1.3's
+routed database. signoff/demod_eco.toml is its sign-off configuration.
+
+Revision 2 is not signed off. In r36 (the build of 90c29c7, runs/r36_revision2_eco.rst) every
+function, equivalence, frozen-layout, DRC, LVS, antenna, power and IR check passes, and so do the
+own clock, layout, scan and power checks, but sign-off fails on four items, which signoff/pending
+lists:
+
+* setup -0.208 ns in func and bist at the slow corner, on release 1.3's read path into
+  ``read_hold[2]`` that the ECO ends in a rectifying ``mux2``, also seen by the own flat check.
+  The next step is to rectify with a gate whose fast input takes the old next state where z3
+  shows the old value to be 0 under the condition (``a21o``), and to place it beside the
+  register.
+* two new gates of the read select drive 10 pins against the fanout limit of 8.
+* 849 nets routed again against the ECO's target of 533 (2% of the top's nets). The patch itself
+  changes 455 nets and removes 54, and the detailed router moves about 300 release wires next
+  to them. Holding those wires in the router left 20 violations (r36).
+* no record of the configuration yet.
+
+No ``make signoff`` from a clean checkout has run with the ECO, so there is no release 1.4.
 
 Release 1.3
 -----------

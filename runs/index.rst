@@ -490,6 +490,26 @@ in the files named in the first column.
      - n/a
      - n/a
      - 0df6e72
+   * - r35_eco_cones.rst
+     - demod, revision 2 ECO
+     - detailed route of three patches
+     - -2.702 (patch a, first extraction)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 427, 244 and 229 cells added
+     - 1bf539e to c7f5917
+   * - r36_revision2_eco.rst
+     - demod, revision 2 ECO
+     - sign-off
+     - -0.208
+     - -0.417
+     - +0.057
+     - n/a
+     - 0
+     - 296 cells added, 54 removed, 849 nets routed again
+     - 90c29c7
 
 How the closure went
 --------------------

@@ -68,3 +68,56 @@ the database was taken as it was. ``make eco-checks`` on this build therefore re
 repair time, and its figure is not used here.
 
 Picture: runs/images/demod_route_r36.png (2000 pixels) and demod_route_r36_small.png (800).
+
+Sign-off
+--------
+
+``signoff run signoff/demod_eco.toml --out build/signoff/demod_eco_final -j 8`` on that build,
+with the frozen table's list written by eco/frozen.py from the sweep report, gave::
+
+    SIGNOFF FAIL demod_eco (not signed off): 29 passed; failed: slack, electrical, goals, record; not applicable: rebuilt
+
+Every check of function, equivalence, layout and decks passed: bench (16 runs, 112 s), gate
+simulation (22 items), coverage (lines 99.69%, branches 99.57%), mutants (28 of 30, 17 of 20),
+faults (both bench faults caught), equiv and rtl against the resynthesised copy, frozen (ports,
+pins, pin order, outline, placement and clock tree kept, with the 54 removed gates and 16 new
+flops under ``except``), DRC, LVS, antenna, routing, grid, power (109.45 mW) and IR (0.516%).
+The failures:
+
+* ``slack``: setup -0.208 ns in func and bist at the slow corner, 3 of 5,500 endpoints::
+
+      fail setup/func/slow_1p08V_125C: -0.20767 ns (at least 0), u_reg_block.access_address[9]$_DFFE_PN0P_/Q to u_reg_block.read_hold[2]$_DFFE_PP_/D
+
+  The path is release 1.3's own read path into ``read_hold[2]``, which now ends in the
+  rectifying ``mux2`` (``eco_rectify_4``, 0.382 ns) after a new 29 fF wire from the release's
+  ``_40284_`` (0.426 ns where it took 0.164 ns). The flow's timing of the final database read
+  +0.169 ns because it reads the extraction unscaled, and the repair stage saw -0.163 ns with
+  no wire on its new nets. Shift setup is +2.223 ns and hold +0.057 ns.
+* ``electrical``: ``fanout`` in every mode and corner, ``eco_41298/Y`` and ``eco_41302/Y``
+  (new gates of the read select) drive 10 pins against 8. Synthesis left them so, and the ECO
+  splits only release nets.
+* ``goals``: ``nets_rerouted`` 849 against 533, and the two setup goals (-0.208 ns against
+  0.213). ``cells_added`` is 296 against 854 and ``cells_moved`` 0.
+* ``record``: no record of the configuration, which is taken once it signs off.
+
+Own checks (``make eco-own``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock
+     - CLOCK PASS: ``core_clk`` insertion 2.708 ns, skew 0.534 ns (slow), 7,889 registers in
+       func
+   * - flat timing
+     - FLAT TIMING FAIL: setup -0.208 ns in func and bist at the slow corner (the path above),
+       hold +0.042 ns
+   * - layout
+     - LAYOUT PASS and LAYOUT GDS PASS: keep-out clear, channels 29.76 to 29.82 um
+   * - scan
+     - SCAN PASS: 20 chains shifted; chain 16 holds 616 flops (600 in release 1.3)
+   * - power and IR
+     - POWER PASS: through both levels 0.681% VDD and 0.407% VSS at the worst runs, 0.852% and
+       0.508% at 1.25 times

@@ -12,37 +12,42 @@ eco/revision2.patch, made as an ECO of release 1.3's routed top. It adds registe
 (`dropped_words`, the words dropped at a full output buffer), and its identification reads
 0x44454D32 and its TAP IDCODE 0x2DE30001.
 
-![Routed top of r33: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r33_small.png)
+![Routed top of r36, revision 2 on release 1.3's layout: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r36_small.png)
 
 ## Targets and results
 
 | Item | Target | Release 1.3 | Run | Revision 2 |
 |---|---|---|---|---|
-| Slot throughput, latency | 16 cycles, at most 17 | 16, 13 | r33 bench | open |
-| Block throughput | 256 words in 32,768 cycles | 32,768 | r33 bench | open |
-| Partition cells | about 16,000 | 16,983 after synthesis | r33 | open |
-| Top's own cells | about 13,000, at most 26,000 | 23,080 after synthesis | r33 | open |
-| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um | r33 | open |
-| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um | r33 | open |
-| Partition utilization at start | 53% | 52.9% | r33 | open |
-| Channels | at most 30 um | 29.82 um | r33 | open |
-| Partition setup, hold | met | +0.142 ns, +0.051 ns | r33 | open |
-| Top setup, slow corner | met, +0.213 ns for release 1.3 | +0.284 ns, shift +2.271 ns | r33 | open |
-| Top hold | met | +0.056 ns | r33 | open |
-| Flat timing, setup, hold | met | +0.142 ns, +0.042 ns | r33 | open |
-| Clock insertion | at most 5.1 ns | 2.708 ns | r33 | open |
-| Clock skew | at most 0.7 ns | 0.533 ns | r33 | open |
-| Static IR at the largest run, partition, top | 0.5%, 1.1% | 0.0665%, 0.516% | r33 | open |
-| IR of both levels at 1.25 times | at most 2% | 0.852% | r33 | open |
-| DRC, LVS, antenna, routing | clean | clean | r33 | open |
-| Slew, load, fanout | clean | clean | r33 | open |
-| Keep-out below TopMetal2 | empty | empty | r33 | open |
-| Coverage, lines and branches | at least 90% | at least 99.56% | r33 | open |
-| Mutants, all and control | 26 of 30, 14 of 20 | at least 28 of 30, 17 of 20 | r33 | open |
-| CI time | about 20 minutes | 539 s | 9ed379b | open |
+| Slot throughput, latency | 16 cycles, at most 17 | 16, 13 | r33 bench | bench passes (r36) |
+| Block throughput | 256 words in 32,768 cycles | 32,768 | r33 bench | 32,768 (r36) |
+| Partition cells | about 16,000 | 16,983 after synthesis | r33 | release 1.3's partition |
+| Top's own cells | about 13,000, at most 26,000 | 23,080 after synthesis | r33 | 23,674 after synthesis (r36) |
+| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um | r33 | unchanged (r36) |
+| Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um | r33 | unchanged |
+| Partition utilization at start | 53% | 52.9% | r33 | unchanged |
+| Channels | at most 30 um | 29.82 um | r33 | 29.82 um (r36) |
+| Partition setup, hold | met | +0.142 ns, +0.051 ns | r33 | unchanged |
+| Top setup, slow corner | met, +0.213 ns | +0.284 ns, shift +2.271 ns | r33 | **-0.208 ns**, shift +2.223 ns (r36) |
+| Top hold | met | +0.056 ns | r33 | +0.057 ns (r36) |
+| Flat timing, setup, hold | met | +0.142 ns, +0.042 ns | r33 | **-0.208 ns**, +0.042 ns (r36) |
+| Clock insertion | at most 5.1 ns | 2.708 ns | r33 | 2.708 ns (r36) |
+| Clock skew | at most 0.7 ns | 0.533 ns | r33 | 0.534 ns (r36) |
+| Static IR at the largest run, partition, top | 0.5%, 1.1% | 0.0665%, 0.516% | r33 | top 0.516% (r36) |
+| IR of both levels at 1.25 times | at most 2% | 0.852% | r33 | 0.852% (r36) |
+| DRC, LVS, antenna, routing | clean | clean | r33 | clean (r36) |
+| Slew, load, fanout | clean | clean | r33 | **fanout: 2 new gates drive 10** (r36) |
+| Keep-out below TopMetal2 | empty | empty | r33 | empty (r36) |
+| Coverage, lines and branches | at least 90% | at least 99.56% | r33 | 99.69%, 99.57% (r36) |
+| Mutants, all and control | 26 of 30, 14 of 20 | at least 28 of 30, 17 of 20 | r33 | 28 of 30, 17 of 20 (r36) |
+| CI time | about 20 minutes | 539 s | 9ed379b | see below |
+| ECO: start cells moved, cells added | 0, at most 854 | | | 0, 296 (r36) |
+| ECO: nets routed again | at most 533 (2%) | | | **849** (r36) |
+| ECO: stages, release database to GDS | under 1 hour on 8 threads | | | about 28 min (r36) |
 
-Each figure is the worst over levels, rails, modes and corners. runs/r33_release_1_3.rst gives
-the paths, rails and bench runs behind it.
+Each figure is the worst over levels, rails, modes and corners; figures in bold miss their
+target. runs/r33_release_1_3.rst and runs/r36_revision2_eco.rst give the paths, rails and bench
+runs behind them. The revision 2 figures are from the ECO build of commit 90c29c7 on release
+1.3's database (run r36).
 
 ## What is closed and what is open
 
@@ -53,9 +58,15 @@ runs/r33_release_1_3.rst). The top's record on that build was committed at 1b348
 TAP on the final netlists and the activity of both levels. signoff/pending is empty. The RTL
 has been frozen since a709fde, and doc/specification.rst lists the three changes after it.
 
-Revision 2 is open. It is being built as an ECO of release 1.3's routed top by the scripts in
-eco/, with its own sign-off configuration (signoff/demod_eco.toml), and none of its figures
-exist yet.
+Revision 2 is open and not signed off. The ECO of r36 (build of 90c29c7,
+runs/r36_revision2_eco.rst) passes every function, equivalence, frozen-layout, DRC, LVS,
+antenna, power and IR check and the own clock, layout, scan and power checks, but
+`signoff run signoff/demod_eco.toml` gives SIGNOFF FAIL on four items, each listed in
+signoff/pending: setup -0.208 ns at the slow corner on release 1.3's read path into
+`read_hold[2]`, which the ECO ends in a rectifying mux, two new gates over the fanout limit,
+849 rerouted nets against 533, and no record yet. No `make signoff` from a clean checkout has
+run for it, so there is no release 1.4. runs/r35_eco_cones.rst records how the patch was cut
+from 411 copied gates to 208.
 
 doc/release_notes.rst lists the known weaknesses of release 1.3 and the earlier releases
 (`release-1.2`, `release-1.1`, `release-1.0`). The main weakness is that the own power check's
@@ -73,9 +84,9 @@ It stops at the first step that fails:
 
 | Step | Fails on |
 |---|---|
-| `signoff run --only lock,design,bench,coverage,mutants`, both levels | a changed locked file, a failing bench, coverage or mutants under their bars |
+| `eco-copy`, then `signoff run --only lock,design,bench,coverage,mutants` at both levels and for revision 2 | a patch that does not apply, a changed locked file, a failing bench, coverage or mutants under their bars |
 | `xcheck` (Icarus, four-state) | a control output unknown after reset |
-| `records-cases` | the records' slack table reading an unparsed item |
+| `records-cases`, `eco-checks-cases` | the records' slack table reading an unparsed item; the ECO's own check passing a slow run, an unparsed time or a wrong frozen list |
 | `fiber-ci`, `ci-top` (synthesis to global placement) | a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply or broken grid |
 | `ci-early` (`signoff run --early`) | constraints of any mode or corner against the limits |
 | `ci-floorplan-check` | utilization, SRAM strips, pin sides, chains, layers, outline, keep-out, partition stack, channels |
@@ -87,12 +98,17 @@ no slack. The full build is
 
 which builds both levels from RTL to GDS with the flow's ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks in scripts/signoff. It took 3 h 50 min in r33. Revision 2's rules are in
-eco/eco.mk. `make views` writes the hand-off views into build/views (doc/integration.rst). Over
-a kept `build/`, run `make restamp` first so that only changed stages are redone.
+the own checks in scripts/signoff. It then builds revision 2 as an ECO of that top (eco/eco.mk:
+the patched copy in build/eco/src, its synthesis, the cone patch and its stages in build/eco),
+signs it off (build/signoff/demod_eco_final) and runs its own checks (`make eco-own`, with
+`eco-checks` for the ECO's stage time and frozen list). Release 1.3's part took 3 h 50 min in
+r33. `make views` and `make eco-views` write the hand-off views of the two revisions
+(doc/integration.rst), and `make eco-bist` and `make eco-activity` run the BIST and the bench
+activity on revision 2's netlist. Over a kept `build/`, run `make restamp` first so that only
+changed stages are redone.
 
 Tools: the installed `signoff` command, which is the project's sign-off, OpenROAD and
-OpenROAD-flow-scripts ($FLOW_HOME), Yosys, Verilator, Icarus Verilog, KLayout and Python 3, with
-the IHP SG13G2 PDK in $PDK_ROOT. The own power check needs Debian's `verilator` 5.032
+OpenROAD-flow-scripts ($FLOW_HOME), Yosys, Verilator, Icarus Verilog, KLayout, z3 (eco/cones.py),
+`patch` and Python 3, with the IHP SG13G2 PDK in $PDK_ROOT. The own power check needs Debian's `verilator` 5.032
 (/usr/bin/verilator), because Verilator 5.046 stops with an internal error (V3Localize) when the
 top bench is built with tracing.
