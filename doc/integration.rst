@@ -23,7 +23,12 @@ Pachanga-DEMOD interface.
 
 The current part is revision 2, made as an ECO of release 1.3's top. It keeps the outline, pins,
 clocks, budgets and floorplan of release 1.3, and the layout figures in these notes are release
-1.3's (r33). No figure of the ECO's own build is given here yet. The parts differ as follows:
+1.3's (r33) unless they name r36, the ECO's build (runs/r36_revision2_eco.rst). Revision 2 is not
+signed off: in r36 its setup at the slow corner is -0.208 ns on the register block's read path.
+``make eco-views`` writes its views into build/eco/build/views, from the ECO's final database
+and release 1.3's partition views. Its LEF is byte for byte release 1.3's, and its ``core_clk``
+pin loads the chip's clock net with 152.6 fF at the slow corner (152.2 fF in release 1.3). The
+parts differ as follows:
 
 .. list-table::
    :header-rows: 1
