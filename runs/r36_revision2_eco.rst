@@ -121,3 +121,28 @@ Own checks (``make eco-own``)
    * - power and IR
      - POWER PASS: through both levels 0.681% VDD and 0.407% VSS at the worst runs, 0.852% and
        0.508% at 1.25 times
+
+signoff/pending lists the four sign-off failures and the flat check's. ``signoff run
+signoff/demod_eco.toml --only slack,electrical,goals,record`` then gave OPEN for slack,
+electrical and record; goals could not be judged in that partial run (its figures come from the
+other checks), so the goal rows were not seen to match in a full run.
+
+Views and the rest
+------------------
+
+``make eco-views`` wrote revision 2's views (VIEW SDC PASS). The LEF is byte for byte release
+1.3's, and the slow Liberty view puts 152.6 fF on ``core_clk`` (152.2 fF in release 1.3).
+
+Not run on this build: ``make eco-activity``, ``signoff run --record`` and ``--release`` for the
+ECO configuration, ``make views-compare`` and ``make port-arrivals`` for revision 2, and a
+``make signoff`` from a clean checkout with the ECO.
+
+Next
+----
+
+* Setup: rectify with an ``a21o`` whose fast input takes the old next state where z3 shows the
+  old value to be 0 under the condition, and place the rectifying gate beside its register; time
+  the repair stage on extraction of the new nets before it ends.
+* Fanout: split new nets past 8 pins in the patch stage as the release nets are.
+* Rerouted nets: fewer changed pins (one tap per signal rather than one per cone input) and a
+  router run that moves fewer release wires.
