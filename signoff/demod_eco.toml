@@ -7,9 +7,9 @@ patience = 4
 fiber_views = "build/fiber"
 
 [files]
-synth = "build/demod_eco/1_synth.v"
-odb = "build/demod_eco/final.odb"
-gds = "build/demod_eco/final.gds"
+synth = "build/eco/synth/1_synth.v"
+odb = "build/eco/build/demod/final.odb"
+gds = "build/eco/build/demod/final.gds"
 
 [[mode]]
 name = "func"
