@@ -72,7 +72,8 @@ Picture: runs/images/demod_route_r36.png (2000 pixels) and demod_route_r36_small
 Sign-off
 --------
 
-``signoff run signoff/demod_eco.toml --out build/signoff/demod_eco_final -j 8`` on that build,
+``signoff run signoff/demod_eco.toml --out build/signoff/demod_eco_final -j 8`` on that build (with the
+``[files]`` paths that 7adea0f commits),
 with the frozen table's list written by eco/frozen.py from the sweep report, gave::
 
     SIGNOFF FAIL demod_eco (not signed off): 29 passed; failed: slack, electrical, goals, record; not applicable: rebuilt
