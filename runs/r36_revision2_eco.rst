@@ -122,6 +122,13 @@ Own checks (``make eco-own``)
    * - power and IR
      - POWER PASS: through both levels 0.681% VDD and 0.407% VSS at the worst runs, 0.852% and
        0.508% at 1.25 times
+   * - stricter antenna deck
+     - ANTENNA PASS: no item in the partition's GDS or the ECO's
+   * - ECO stage time, frozen list (``make eco-checks``)
+     - ECO CHECKS PASS, but on a repair time of an earlier run (271 s); with the stage's file
+       times (about 590 s) the stages take about 1,650 s
+
+``make eco-own`` ended ``OWN FAIL: own-flat-timing``.
 
 signoff/pending lists the four sign-off failures and the flat check's. ``signoff run
 signoff/demod_eco.toml --only slack,electrical,goals,record`` then gave OPEN for slack,
