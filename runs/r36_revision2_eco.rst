@@ -141,6 +141,11 @@ Views and the rest
 ``make eco-views`` wrote revision 2's views (VIEW SDC PASS). The LEF is byte for byte release
 1.3's, and the slow Liberty view puts 152.6 fF on ``core_clk`` (152.2 fF in release 1.3).
 
+``make eco-bist`` (the memory BIST through the TAP on the ECO's netlist with SDF, revision 2's
+netlist bench, which also shifts out IDCODE 0x2DE30001) ran on 2 threads beside the other runs
+and was stopped after 40 minutes with 4 of its 43 cases done, all four passing (``pass_slow``,
+``pass_fast``, ``coupling_dec_a_fast``, ``stuck_at_fiber0_config_slow``).
+
 Not run on this build: ``make eco-activity``, ``signoff run --record`` and ``--release`` for the
 ECO configuration, ``make views-compare`` and ``make port-arrivals`` for revision 2, and a
 ``make signoff`` from a clean checkout with the ECO.
