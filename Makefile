@@ -105,7 +105,7 @@ signoff:
 	      OWN_DEMOD_OUT=build/signoff/demod_final; \
 	    if run eco_build $(SIGNOFF_MAKE) eco-final eco-gds; then \
 	      run eco_signoff signoff run signoff/demod_eco.toml --out build/signoff/demod_eco_final -j $(SIGNOFF_CORES); \
-	      run eco_own $(SIGNOFF_MAKE) own eco-checks $(ECO_OWN); \
+	      run eco_own $(SIGNOFF_MAKE) -k own eco-checks $(ECO_OWN); \
 	    else \
 	      skip eco_signoff eco_build; \
 	      skip eco_own eco_build; \

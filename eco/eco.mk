@@ -133,7 +133,7 @@ ECO_OWN = OWN_BUILD=build/own_eco OWN_FIBER_OUT=build/signoff/fiber_final \
 
 .PHONY: eco-own eco-checks eco-checks-cases
 eco-own:
-	$(MAKE) --no-print-directory own eco-checks $(ECO_OWN)
+	$(MAKE) --no-print-directory -k own eco-checks $(ECO_OWN)
 
 # Stage time from the release database to the GDS, and the frozen table's list of removed cells
 ECO_STAGES = eco_patch eco_routed eco_repair eco_fill final gds
