@@ -39,7 +39,7 @@ eco/revision2.patch, made as an ECO of release 1.3's routed top. It adds registe
 | Keep-out below TopMetal2 | empty | empty | r33 | empty (r36) |
 | Coverage, lines and branches | at least 90% | at least 99.56% | r33 | 99.69%, 99.57% (r36) |
 | Mutants, all and control | 26 of 30, 14 of 20 | at least 28 of 30, 17 of 20 | r33 | 28 of 30, 17 of 20 (r36) |
-| CI time | about 20 minutes | 539 s | 9ed379b | see below |
+| CI time | about 20 minutes | 539 s | 9ed379b | 1,199 s, fresh clone of 7008c13 |
 | ECO: start cells moved, cells added | 0, at most 854 | | | 0, 296 (r36) |
 | ECO: nets routed again | at most 533 (2%) | | | **849** (r36) |
 | ECO: stages, release database to GDS | under 1 hour on 8 threads | | | about 28 min (r36) |
