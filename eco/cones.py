@@ -402,10 +402,30 @@ def main():
         if equal and (new_bit not in reused or reused[new_bit][1]):
             reused[new_bit] = (old_bit, inverted)
     # Rectification of a register of the release: where its new next state differs from the old
-    # one only under a condition that the new netlist holds as a net, and equals a register, a
-    # port or a constant there, the register takes a mux of the two, so that the release's
-    # logic stays in use and only the condition's cone is added. Both facts are proved by z3.
+    # one only under a condition (a cover), and equals a register, a port or a constant there,
+    # the register keeps the release's logic and takes one gate more, so that only the cover's
+    # cone is added. Where the old next state is 0 under the cover, that gate is an a21o,
+    # (cover & value) | old, whose fast B1 input takes the release's path; otherwise a mux2. A
+    # cover is a net of the new cone or the AND of two, which then costs an and2 that every
+    # register with that cover shares. z3 proves that the cover holds wherever the two next
+    # states differ, that the new one equals the value under it and, for the a21o, that the old
+    # one is 0 there.
     rectified = {}
+    covers_used = []
+
+    def cover_value(cover):
+        result = MASK
+        for bit in cover:
+            result &= new.value(bit)
+        return result
+
+    def cover_evaluate(cover, case):
+        return all(new.evaluate(bit, case, {}) for bit in cover)
+
+    def cover_smt(cover, definitions):
+        terms = [new.smt(bit, "n", definitions) for bit in cover]
+        return terms[0] if len(terms) == 1 else "(and %s)" % " ".join(terms)
+
     for register, entry in sorted(changed.items()):
         if entry["new"] or entry["pins"] != ["D"]:
             continue
@@ -422,21 +442,33 @@ def main():
         for name in new.cone([new_bit]):
             cell = new.cells[name]
             cone_bits += [b[0] for p, b in cell["connections"].items() if cell["port_directions"][p] == "output"]
-        covers = [bit for bit in cone_bits
-                  if new.value(bit) & difference == difference and bin(new.value(bit)).count("1") <= 512
-                  and all(new.evaluate(bit, case, {}) for case in cases)]
-        covers.sort(key=lambda bit: bin(new.value(bit)).count("1"))
+        candidates = [bit for bit in cone_bits
+                      if new.value(bit) & difference == difference
+                      and all(new.evaluate(bit, case, {}) for case in cases)]
+        candidates.sort(key=lambda bit: bin(new.value(bit)).count("1"))
+        singles = [(bit,) for bit in candidates if bin(new.value(bit)).count("1") <= 512][:6]
+        pairs = []
+        for i, first in enumerate(candidates[:60]):
+            for second in candidates[i + 1:60]:
+                value = new.value(first) & new.value(second)
+                if bin(value).count("1") <= 512:
+                    pairs.append((bin(value).count("1"), (first, second)))
+        pairs = [pair for _, pair in sorted(pairs, key=lambda item: item[0])[:12]]
+        known = [cover for cover in covers_used if cover_value(cover) & difference == difference
+                 and all(cover_evaluate(cover, case) for case in cases)]
         values = ["0", "1"] + sorted(new.stops_behind([new_bit]), key=str) \
             + sorted(cone_bits, key=lambda bit: len(new.cone([bit], stops=reused)))
-        for cover in covers[:6]:
-            cover_term = new.smt(cover, "n", definitions)
+        found = None
+        for cover in known + singles + pairs:
+            cover_term = cover_smt(cover, definitions)
             if not unsatisfiable(definitions, "(and (not (= %s %s)) (not %s))" % (new_term, old_term, cover_term)):
                 continue
+            old_zero = unsatisfiable(definitions, "(and %s %s)" % (cover_term, old_term))
             inside = witnesses(cover_term, definitions, 6)
-            mask = new.value(cover)
+            mask = cover_value(cover)
             target = new.value(new_bit) & mask
             for value in values:
-                if value in (cover, new_bit) or (isinstance(value, int) and new.value(value) & mask != target):
+                if value in cover or value == new_bit or (isinstance(value, int) and new.value(value) & mask != target):
                     continue
                 if isinstance(value, str) and (MASK if value == "1" else 0) & mask != target:
                     continue
@@ -444,15 +476,22 @@ def main():
                     continue
                 value_term = new.smt(value, "n", definitions)
                 if unsatisfiable(definitions, "(and %s (not (= %s %s)))" % (cover_term, new_term, value_term)):
-                    rectified[register] = (cover, value)
+                    form = "a21o" if old_zero and not isinstance(value, str) else "mux2"
+                    if found is None or (form == "a21o" and found[0] == "mux2"):
+                        found = (form, cover, value)
                     break
-            if register in rectified:
+            if found is not None and found[0] == "a21o":
                 break
+        if found is not None:
+            rectified[register] = found
+            if found[1] not in covers_used:
+                covers_used.append(found[1])
     bits = []
     for register, entry in changed.items():
         cell = new.cells[entry["cell"]]
         if register in rectified:
-            bits += [bit for bit in rectified[register] if not isinstance(bit, str)]
+            form, cover, value = rectified[register]
+            bits += list(cover) + ([] if isinstance(value, str) else [value])
             continue
         for pin in entry["pins"]:
             if pin != "CLK" and not (pin == "RESET_B" and register in reuse):
@@ -506,6 +545,8 @@ def main():
 
     inverters = {}
     rectified_cells = []
+    rectified_gates = []
+    cover_cells = {}
     lines = []
     for name in cone:
         cell = new.cells[name]
@@ -522,11 +563,25 @@ def main():
         cell = new.cells[entry["cell"]]
         pins = []
         if register in rectified:
-            cover, value = rectified[register]
-            mux = "rectify_%d" % len(rectified_cells)
-            rectified_cells.append("cell %s sg13g2_mux2_1 {A0 {input %s D} A1 {%s} S {%s} X {eco %s}}"
-                                   % (mux, register, reference(value), reference(cover), mux))
-            lines.append("register {%s} {%s} %s changed {D {eco %s}}" % (register, entry["cell"], cell["type"], mux))
+            form, cover, value = rectified[register]
+            if len(cover) == 1:
+                cover_ref = reference(cover[0])
+            else:
+                if cover not in cover_cells:
+                    cover_cells[cover] = "cover_%d" % len(cover_cells)
+                    rectified_cells.append("cell %s sg13g2_and2_1 {A {%s} B {%s} X {eco %s}}"
+                                           % (cover_cells[cover], reference(cover[0]), reference(cover[1]),
+                                              cover_cells[cover]))
+                cover_ref = "eco " + cover_cells[cover]
+            gate = "rectify_%d" % len(rectified_gates)
+            rectified_gates.append(gate)
+            if form == "a21o":
+                rectified_cells.append("cell %s sg13g2_a21o_1 {A1 {%s} A2 {%s} B1 {input %s D} X {eco %s}}"
+                                       % (gate, cover_ref, reference(value), register, gate))
+            else:
+                rectified_cells.append("cell %s sg13g2_mux2_1 {A0 {input %s D} A1 {%s} S {%s} X {eco %s}}"
+                                       % (gate, register, reference(value), cover_ref, gate))
+            lines.append("register {%s} {%s} %s changed {D {eco %s}}" % (register, entry["cell"], cell["type"], gate))
             continue
         for pin in entry["pins"]:
             if pin == "CLK":
@@ -554,10 +609,12 @@ def main():
           % (len(changed), sum(1 for e in changed.values() if e["new"]), len(removed), len(full_cone)))
     print("cones: %d nets proved equal to nets of the release or their inverse (%d candidates refuted), "
           "%d buffers passed through, %d cells to add, %d of them inverters of release nets"
-          % (len(reused), len(proved) - sum(proved), len(buffers), len(cone) + len(inverters) + len(rectified),
+          % (len(reused), len(proved) - sum(proved), len(buffers), len(cone) + len(inverters) + len(rectified) + len(cover_cells),
              len(inverters)))
-    print("cones: %d registers of the release rectified with a mux on their old next state: %s"
-          % (len(rectified), " ".join(sorted(rectified))))
+    print("cones: %d registers of the release rectified on their old next state, %d covers of two nets"
+          % (len(rectified), len(cover_cells)))
+    for register, (form, cover, value) in sorted(rectified.items()):
+        print("cones: rectified %s by %s, cover %s, value %s" % (register, form, "&".join(map(str, cover)), value))
     for register, entry in changed.items():
         print("cones: %s %s %s" % ("new" if entry["new"] else "changed", register, " ".join(entry["pins"])))
     if removed:

@@ -15,9 +15,9 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if the configuration's list differs")
     args = parser.parse_args()
 
+    # An empty report is a result (the rectified patch leaves every release gate in use); a
+    # missing one stops
     names = [line.strip() for line in open(args.swept) if line.strip()]
-    if not names:
-        sys.exit("frozen: the sweep report lists no cell")
     entries = ["u_reg_block.dropped_words*"] + sorted(set(names))
     block = [BEGIN, "except = ["] + ['  "%s",' % name for name in entries] + ["]", END]
 

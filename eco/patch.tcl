@@ -284,6 +284,19 @@ for {set pass 0} {$pass < 40} {incr pass} {
   }
 }
 
+# A rectifying gate (eco/cones.py) sits beside the register that it feeds, so that the
+# release's path to that register keeps its wire and gains only the gate: in a first run a
+# mux2 placed by the mean of its pins added a 29 fF wire to a read path of the release.
+foreach inst $new_cells {
+  if {![string match eco_rectify_* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+}
+
 # Legal places in the free sites, with every other cell locked. The channels between the
 # partitions hold their nets' tracks and take no new cell: a first run put a tenth of the
 # cones there, and the global route overflowed. New cells keep a site free on each side, which
@@ -382,6 +395,8 @@ puts "flow: $retapped cone inputs moved to a nearer net of their signal's buffer
 # to 1.14 ns, against 0.48 ns of delay in release 1.3.
 set split 0
 set split_buffers {}
+set split_distance 40.0
+set near_taps 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [string match eco_* [$net getName]]} continue
   set driver [$net getFirstOutput]
@@ -397,6 +412,18 @@ foreach net [$block getNets] {
   if {![llength $added] || [llength $added] == $loads} continue
   set driver_master [[[$driver getInst] getMaster] getName]
   if {[regexp {^sg13g2_(buf|dlygate)} $driver_master] && $loads <= 8} continue
+  # Each split costs a net, so new pins near the driver, within the fanout limit, hang on the
+  # release net itself
+  lassign [$driver getAvgXY] found x y
+  set far 0
+  foreach iterm $added {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set far [expr {max($far, abs($ix - $x) + abs($iy - $y))}]
+  }
+  if {$loads <= 8 && $far <= [dbu $split_distance]} {
+    incr near_taps
+    continue
+  }
   lassign [$driver getAvgXY] found x y
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_split_$split]
   set branch [odb::dbNet_create $block eco_split_net_$split]
@@ -413,6 +440,51 @@ foreach net [$block getNets] {
   puts "flow: [$net getName] drove $loads pins, [llength $added] of them new, now through eco_split_$split"
   lappend split_buffers $buffer
   incr split
+}
+puts "flow: $near_taps release nets take their new pins without a buffer, within [format %.0f $split_distance] um of the driver"
+
+# A new net past the fanout limit of 8 drives its loads through buffers, one to each group of
+# up to 8 loads taken in order of place. The resynthesised netlist has no fanout repair: in a
+# first run two read-select gates of the cone drove 10 pins each.
+set fanout 0
+foreach net [$block getNets] {
+  if {![string match eco_* [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] ix iy
+      lappend loads [list $ix $iy $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_fanout_$fanout]
+    set branch [odb::dbNet_create $block eco_fanout_net_$fanout]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member ix iy iterm
+      incr sum_x $ix
+      incr sum_y $iy
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lappend new_insts $buffer
+    dict set is_new [$buffer getName] 1
+    lappend split_buffers $buffer
+    incr fanout
+  }
+  puts "flow: [$net getName] drove [llength $loads] pins, now through $groups buffers"
 }
 global_connect
 if {[llength $split_buffers]} {
@@ -439,6 +511,7 @@ proc family {pin} {
 # Each net is judged by its driver, so that the new pins hang on leaves of the tree and not on
 # its trunk: a reset net taken by its nearest pin was the reset tree's root, an o21ai_1, and
 # the added wire put its slew at 2.1 ns in a first run
+set attached [dict create]
 proc attach {inst pin nets} {
   lassign [$inst getLocation] x y
   set best ""
@@ -451,14 +524,18 @@ proc attach {inst pin nets} {
     if {$pin ne "CLK" && ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
     lassign [[$driver getInst] getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    # A net that an earlier new flop took counts 40 um nearer, since it changes anyway
+    set cost [expr {[dict exists $::attached [$net getName]] ? $distance - [dbu 40.0] : $distance}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_distance $distance
+      set best_cost $cost
     }
   }
   if {$best eq ""} {
     error "no $pin net with room for [$inst getName]"
   }
+  dict set ::attached [$best getName] 1
   [$inst findITerm $pin] connect $best
   puts [format "flow: %s %s on %s, %.1f um from its driver" [plain [$inst getName]] $pin [$best getName] \
     [um $best_distance]]

@@ -32,12 +32,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup on the changed paths. The release met setup by 0.284 ns at sign-off, so a margin of
-# 0.1 ns leaves its own paths alone. No cell of the release is resized, moved or removed: on
+# Setup on the changed paths, to a margin of 0.3 ns: the ECO's goal is 0.213 ns at sign-off,
+# whose slack read up to 0.05 ns below this stage's in r36. Only new cells change, so the
+# release's own paths are left alone. No cell of the release is resized, moved or removed: on
 # each failing path a new cell takes the next drive strength, or a buffer once it has none.
 # The first extraction of the rectified patch missed by 1.109 ns on the read select, where the
 # new nor3_1 eco_41305 drove 8 pins at 1.18 ns of slew.
-set setup_margin 0.1
+set setup_margin 0.3
 set scene [sta::find_scene slow]
 proc new_cell {inst} {
   return [expr {[string match eco_* [$inst getName]] || [string match {u_reg_block.dropped_words*} [$inst getName]]}]

@@ -192,71 +192,17 @@ reason = "scan_out is read only in shift mode, where the TAP is clocked from cor
 # The ECO against the rebuilt release 1.3 database
 # Every port, pin, outline, placed cell and clock-tree cell of the release stays. The new
 # flops of the dropped-word count join the tree as sinks on leaves that already clock the
-# register block, and the gates of the replaced read-data and TAP capture cones that lost
-# their loads are removed (signoff/demod_eco_removed.toml, written by eco/frozen.py).
+# register block. The sweep of eco/patch.tcl removes any release gate left without a load;
+# eco/frozen.py writes the list below from its report, with the new flops.
 [frozen]
 # except list written by eco/frozen.py from the sweep report of eco/patch.tcl
 except = [
   "u_reg_block.dropped_words*",
-  "_39137_",
-  "_39138_",
-  "_40173_",
-  "_40174_",
-  "_40186_",
-  "_40187_",
-  "_40188_",
-  "_40189_",
-  "_40190_",
-  "_40191_",
-  "_40192_",
-  "_40193_",
-  "_40194_",
-  "_40195_",
-  "_40196_",
-  "_40199_",
-  "_40200_",
-  "_40201_",
-  "_40202_",
-  "_40205_",
-  "_40206_",
-  "_40207_",
-  "_40208_",
-  "_40209_",
-  "_40210_",
-  "_40211_",
-  "_40212_",
-  "_40213_",
-  "_40214_",
-  "_40215_",
-  "_40248_",
-  "_40249_",
-  "_40250_",
-  "_40251_",
-  "_40254_",
-  "_40255_",
-  "_40256_",
-  "_40257_",
-  "_40260_",
-  "_40261_",
-  "_40262_",
-  "_40263_",
-  "_40266_",
-  "_40267_",
-  "_40268_",
-  "_40269_",
-  "_40272_",
-  "_40273_",
-  "_40274_",
-  "_40275_",
-  "place5603",
-  "place5641",
-  "place5705",
-  "place6431",
 ]
 # end of the list written by eco/frozen.py
 start = "build/demod/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "revision 2 adds the 16 flops of dropped_words, each on a clock leaf of the register block and in the scan chain ahead of a register-block flop, and removes only the gates of the replaced read-data and TAP capture cones that were left without a load"
+reason = "revision 2 adds the 16 flops of dropped_words, each on a clock leaf of the register block and in the scan chain ahead of a register-block flop; any other name in the list is a release gate that the patch left without a load and the sweep removed"
 
 # Targets of the ECO
 # No start cell moves; at most 2% of the release top's 26,661 nets are routed again; at most
