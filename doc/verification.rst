@@ -364,13 +364,15 @@ Revision 2's layout
 The ECO's netlist is checked by sign-off against the resynthesised copy (``equiv``, and ``rtl``
 with the bench's random runs) and by gate simulation of all 16 bench runs. eco/cones.py proves
 with z3 each net that the patch takes from release 1.3 instead of copying (equal, or equal to
-the inverse), and each rectification of a release register (that the new next state differs
-from the old one only under its condition, and equals the chosen value there). ``make eco-own``
+the inverse), and each rectification of a release register: that the new next state differs
+from the old one only under its cover, equals the chosen value there and, where the gate is an
+``a21o`` on the old next state, that the old next state is 0 under the cover. ``make eco-own``
 runs the own checks of release 1.3 on the ECO's layout, with revision 2's bench for power, and
 ``make eco-checks`` holds the ECO's stage time to one hour and the frozen table's list of
 removed cells to the sweep report; ``make eco-checks-cases`` shows it failing a slow run, an
 unparsed time line and a list that differs. In r36 the own clock, layout, scan and power checks
-passed and flat timing failed on setup (runs/r36_revision2_eco.rst).
+passed and flat timing failed on setup (runs/r36_revision2_eco.rst); runs/r37_rectified_eco.rst
+gives the rectified patch's results.
 
 Decimator re-base proof
 -----------------------
