@@ -12,23 +12,27 @@ to a copy of the RTL and testbench, synthesise it with release 1.3's settings, f
 changed registers and their cones (eco/cones.py), and run the ECO's stages on release 1.3's
 routed database. signoff/demod_eco.toml is its sign-off configuration.
 
-Revision 2 is not signed off. In r36 (the build of 90c29c7, runs/r36_revision2_eco.rst) every
-function, equivalence, frozen-layout, DRC, LVS, antenna, power and IR check passes, and so do the
-own clock, layout, scan and power checks, but sign-off fails on four items, which signoff/pending
-lists:
+In r36 (the build of 90c29c7, runs/r36_revision2_eco.rst) sign-off failed on setup
+(-0.208 ns at the slow corner, on release 1.3's read path into ``read_hold[2]`` that the ECO
+ended in a rectifying ``mux2``), on two new gates over the fanout limit, on 849 nets routed
+again against 533, and on its record. r37 (the scripts of 973e394, runs/r37_rectified_eco.rst)
+rectifies every changed release register with one gate, an ``a21o`` on the old next state where
+z3 proves that state 0 under the cover, placed beside its register; buffers new nets past 8
+loads; and splits release nets only past 8 loads or 40 um. The patch falls from 208 gates to
+133, sweeps nothing, and sign-off reads setup +0.285 ns at the slow corner (release 1.3's own
+worst path), 444 nets routed again, 157 cells added, no cell moved, every other check passing;
+the ECO's stages take 14 minutes.
 
-* setup -0.208 ns in func and bist at the slow corner, on release 1.3's read path into
-  ``read_hold[2]`` that the ECO ends in a rectifying ``mux2``, also seen by the own flat check.
-  The next step is to rectify with a gate whose fast input takes the old next state where z3
-  shows the old value to be 0 under the condition (``a21o``), and to place it beside the
-  register.
-* two new gates of the read select drive 10 pins against the fanout limit of 8.
-* 849 nets routed again against the ECO's target of 533 (2% of the top's nets). The patch itself
-  changes 455 nets and removes 54, and the detailed router moves about 300 release wires next
-  to them. Holding those wires in the router left 20 violations (r36).
-* no record of the configuration yet.
+Known weaknesses of revision 2:
 
-No ``make signoff`` from a clean checkout has run with the ECO, so there is no release 1.4.
+* The ``a21o`` that rectifies each ``read_hold`` bit costs the release's read paths about
+  0.25 ns (r37: +0.563 ns and more, against +0.812 ns in release 1.3), which is margin that a
+  later change to the read path would miss.
+* The detailed router moved 218 release wires next to the new ones (r37), half the count of
+  rerouted nets; a router run with those wires held left violations that it could not clear
+  (r36).
+* ``reg_rst_n`` asserted during a captured register access (review row E8) keeps release 1.3's
+  behaviour and is not tested.
 
 Release 1.3
 -----------

@@ -164,6 +164,13 @@ eco-views: $(ECO_DEMOD)/final.odb $(ECO_DEMOD)/final.gds
 	for link in Makefile rtl tb designs design.json signoff tests model; do ln -sfn $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) views $(ECO_KEEP)
 
+# Revision 2's Liberty views against flat timing, and the clock arrival at its port registers,
+# by the flow's rules in the ECO's root, with the ECO's and the partition's sign-off runs
+ECO_SIGNOFF_OUT = OWN_DEMOD_OUT=$(CURDIR)/build/signoff/demod_eco_final OWN_FIBER_OUT=$(CURDIR)/build/signoff/fiber_final
+.PHONY: eco-views-compare
+eco-views-compare: eco-views
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) views-compare port-arrivals $(ECO_SIGNOFF_OUT) $(ECO_KEEP)
+
 # Memory BIST through the TAP and bench activity on revision 2's final netlist
 .PHONY: eco-bist eco-activity
 eco-bist: $(ECO_DEMOD)/final.odb

@@ -17,6 +17,24 @@ demod,setup_slack_ns,0.2839
 demod,synth_cells,23080
 demod,timed_endpoints,26171
 demod,wire_length_um,1.51858e+06
+demod_eco,bench_block_cycles,32768
+demod_eco,bench_cycles,100601
+demod_eco,bench_first_word_ns,673714
+demod_eco,bench_window_end_ns,192033
+demod_eco,bench_window_start_ns,25053
+demod_eco,cell_area_um2,392319
+demod_eco,core_area_um2,4.1056e+06
+demod_eco,die_area_um2,4.13888e+06
+demod_eco,excepted_endpoints,5838
+demod_eco,exceptions,19
+demod_eco,hold_slack_ns,0.056719
+demod_eco,max_delays_ns,67.5
+demod_eco,period_ns,7.5
+demod_eco,power_mw,109.453
+demod_eco,setup_slack_ns,0.284653
+demod_eco,synth_cells,23674
+demod_eco,timed_endpoints,26331
+demod_eco,wire_length_um,1.53332e+06
 fiber,bench_slot_cycles,16
 fiber,bench_slot_latency,13
 fiber,bench_window_end_ns,48264
