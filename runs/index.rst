@@ -510,6 +510,16 @@ in the files named in the first column.
      - 0
      - 296 cells added, 54 removed, 849 nets routed again
      - 90c29c7
+   * - r37_rectified_eco.rst
+     - demod, revision 2 ECO
+     - sign-off
+     - +0.285
+     - 0
+     - +0.057
+     - n/a
+     - 0
+     - 157 cells added, none removed, 444 nets routed again
+     - 973e394
 
 How the closure went
 --------------------
@@ -529,4 +539,9 @@ r27 to r30 worked on the stricter antenna deck, the top's setup margin and scan 
 release 1.3's first candidate and failed two of the top's shift-mode items, which r32 found
 mended on r31's routing. r33 is release 1.3's build, and r34 reads the own power check's worst
 nodes in the solver's network.
+
+r35 and r36 built revision 2 as an ECO of r33's routed top, first by copying the changed
+registers' cones and then with release nets proved equal by z3 and seven registers rectified by
+a mux; r36 missed setup, fanout and the count of rerouted nets. r37 rectified every changed
+release register with one gate and met every ECO target.
 
