@@ -23,12 +23,17 @@ Pachanga-DEMOD interface.
 
 The current part is revision 2, made as an ECO of release 1.3's top. It keeps the outline, pins,
 clocks, budgets and floorplan of release 1.3, and the layout figures in these notes are release
-1.3's (r33) unless they name r36, the ECO's build (runs/r36_revision2_eco.rst). Revision 2 is not
-signed off: in r36 its setup at the slow corner is -0.208 ns on the register block's read path.
-``make eco-views`` writes its views into build/eco/build/views, from the ECO's final database
-and release 1.3's partition views. Its LEF is byte for byte release 1.3's, and its ``core_clk``
-pin loads the chip's clock net with 152.6 fF at the slow corner (152.2 fF in release 1.3). The
-parts differ as follows:
+1.3's (r33) unless they name r37, the ECO's build (runs/r37_rectified_eco.rst). Sign-off of that
+build passes (``signoff run signoff/demod_eco.toml``, setup +0.285 ns at the slow corner, hold
++0.057 ns). ``make eco-views`` writes its views into build/eco/build/views, from the ECO's final
+database and release 1.3's partition views. Its LEF is byte for byte release 1.3's, and its
+``core_clk`` pin loads the chip's clock net with 152.6 fF at the slow corner (152.2 fF in release
+1.3). ``make eco-views-compare`` (r37) finds revision 2's Liberty views within 6 ps of flat
+timing under the views' conditions and within 2 ps of release 1.3's figures in section Views,
+and the clock reaches the port registers within 2 ps of release 1.3 (sample buses 2.262 to 2.316 ns at
+the slow corner). For chain integration nothing changes but register 0x004, the two
+identification values and the length of scan chain 16; pins, pin order, outline and timing
+views stay within the targets. The parts differ as follows:
 
 .. list-table::
    :header-rows: 1
@@ -625,8 +630,9 @@ and 601 flops; chain 19 has two flops on the falling edge, so it shifts in 600 c
 Revision 2 adds the 16 flops of ``dropped_words`` as scan flops. The ECO script stitches them into
 the chain of the register block, ahead of a register-block flop whose scan input comes from
 another flop, so every chain keeps its ``scan_in`` and ``scan_out``. In the ECO build of run
-r36 they sit in chain 16 ahead of ``u_reg_block.state[1]``, and chain 16 holds 616 flops
-(own scan check on that build, every chain shifted through). A scan load of revision 2 therefore
+r37 they sit in chain 16 ahead of ``u_reg_block.read_hold[11]`` (r36: ahead of
+``u_reg_block.state[1]``), and chain 16 holds 616 flops (own scan check on that build, every
+chain shifted through). A scan load of revision 2 therefore
 takes 616 shift cycles, against 601 in release 1.3.
 
 ``test_mode`` must be high for every scan test and low in functional use. While it is high, the

@@ -12,42 +12,42 @@ eco/revision2.patch, made as an ECO of release 1.3's routed top. It adds registe
 (`dropped_words`, the words dropped at a full output buffer), and its identification reads
 0x44454D32 and its TAP IDCODE 0x2DE30001.
 
-![Routed top of r36, revision 2 on release 1.3's layout: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r36_small.png)
+![Routed top of r37, revision 2 on release 1.3's layout: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r37_small.png)
 
 ## Targets and results
 
 | Item | Target | Release 1.3 | Run | Revision 2 |
 |---|---|---|---|---|
-| Slot throughput, latency | 16 cycles, at most 17 | 16, 13 | r33 bench | bench passes (r36) |
-| Block throughput | 256 words in 32,768 cycles | 32,768 | r33 bench | 32,768 (r36) |
+| Slot throughput, latency | 16 cycles, at most 17 | 16, 13 | r33 bench | bench passes (r37) |
+| Block throughput | 256 words in 32,768 cycles | 32,768 | r33 bench | 32,768 (r37) |
 | Partition cells | about 16,000 | 16,983 after synthesis | r33 | release 1.3's partition |
-| Top's own cells | about 13,000, at most 26,000 | 23,080 after synthesis | r33 | 23,674 after synthesis (r36) |
-| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um | r33 | unchanged (r36) |
+| Top's own cells | about 13,000, at most 26,000 | 23,080 after synthesis | r33 | 23,674 after synthesis (r37) |
+| Outline | 3:2, at most 4,180,000 um2 | 2491.65 x 1661.10 um | r33 | unchanged (r37) |
 | Partition outline | at most 606,000 um2 | 1588.32 x 378.00 um | r33 | unchanged |
 | Partition utilization at start | 53% | 52.9% | r33 | unchanged |
-| Channels | at most 30 um | 29.82 um | r33 | 29.82 um (r36) |
+| Channels | at most 30 um | 29.82 um | r33 | 29.82 um (r37) |
 | Partition setup, hold | met | +0.142 ns, +0.051 ns | r33 | unchanged |
-| Top setup, slow corner | met, +0.213 ns | +0.284 ns, shift +2.271 ns | r33 | **-0.208 ns**, shift +2.223 ns (r36) |
-| Top hold | met | +0.056 ns | r33 | +0.057 ns (r36) |
-| Flat timing, setup, hold | met | +0.142 ns, +0.042 ns | r33 | **-0.208 ns**, +0.042 ns (r36) |
-| Clock insertion | at most 5.1 ns | 2.708 ns | r33 | 2.708 ns (r36) |
-| Clock skew | at most 0.7 ns | 0.533 ns | r33 | 0.534 ns (r36) |
-| Static IR at the largest run, partition, top | 0.5%, 1.1% | 0.0665%, 0.516% | r33 | top 0.516% (r36) |
+| Top setup, slow corner | met, +0.213 ns | +0.284 ns, shift +2.271 ns | r33 | +0.285 ns, shift +2.263 ns (r37) |
+| Top hold | met | +0.056 ns | r33 | +0.057 ns (r37) |
+| Flat timing, setup, hold | met | +0.142 ns, +0.042 ns | r33 | +0.142 ns, +0.042 ns (r37) |
+| Clock insertion | at most 5.1 ns | 2.708 ns | r33 | 2.708 ns (r37) |
+| Clock skew | at most 0.7 ns | 0.533 ns | r33 | 0.534 ns (r37) |
+| Static IR at the largest run, partition, top | 0.5%, 1.1% | 0.0665%, 0.516% | r33 | top 0.517% (r37) |
 | IR of both levels at 1.25 times | at most 2% | 0.852% | r33 | 0.852% (r36) |
-| DRC, LVS, antenna, routing | clean | clean | r33 | clean (r36) |
-| Slew, load, fanout | clean | clean | r33 | **fanout: 2 new gates drive 10** (r36) |
-| Keep-out below TopMetal2 | empty | empty | r33 | empty (r36) |
-| Coverage, lines and branches | at least 90% | at least 99.56% | r33 | 99.69%, 99.57% (r36) |
-| Mutants, all and control | 26 of 30, 14 of 20 | at least 28 of 30, 17 of 20 | r33 | 28 of 30, 17 of 20 (r36) |
+| DRC, LVS, antenna, routing | clean | clean | r33 | clean (r37) |
+| Slew, load, fanout | clean | clean | r33 | clean (r37) |
+| Keep-out below TopMetal2 | empty | empty | r33 | empty (r37) |
+| Coverage, lines and branches | at least 90% | at least 99.56% | r33 | 99.69%, 99.57% (r37) |
+| Mutants, all and control | 26 of 30, 14 of 20 | at least 28 of 30, 17 of 20 | r33 | 28 of 30, 17 of 20 (r37) |
 | CI time | about 20 minutes | 539 s | 9ed379b | 1,199 s, fresh clone of 7008c13 |
-| ECO: start cells moved, cells added | 0, at most 854 | | | 0, 296 (r36) |
-| ECO: nets routed again | at most 533 (2%) | | | **849** (r36) |
-| ECO: stages, release database to GDS | under 1 hour on 8 threads | | | about 28 min (r36) |
+| ECO: start cells moved, cells added | 0, at most 854 | | | 0, 157 (r37) |
+| ECO: nets routed again | at most 533 (2%) | | | 444 (r37) |
+| ECO: stages, release database to GDS | under 1 hour on 8 threads | | | 14 min (r37) |
 
 Each figure is the worst over levels, rails, modes and corners; figures in bold miss their
-target. runs/r33_release_1_3.rst and runs/r36_revision2_eco.rst give the paths, rails and bench
-runs behind them. The revision 2 figures are from the ECO build of commit 90c29c7 on release
-1.3's database (run r36).
+target. runs/r33_release_1_3.rst and runs/r37_rectified_eco.rst give the paths, rails and bench
+runs behind them. The revision 2 figures are from the ECO build of commit 973e394's scripts on
+release 1.3's database (run r37), the IR at 1.25 times from the own power check on that build.
 
 ## What is closed and what is open
 
@@ -55,18 +55,17 @@ Release 1.3 is closed. Its figures come from the build of commit e5cd799 (run r3
 runs/r33_release_1_3.rst). The top's record on that build was committed at 1b348c7, where
 `signoff run --release` gave SIGNOFF PASS at both levels, and the tag `release-1.3` is on
 1b348c7. Every own check passes on that layout, as do the hand-off views, the BIST through the
-TAP on the final netlists and the activity of both levels. signoff/pending is empty. The RTL
-has been frozen since a709fde, and doc/specification.rst lists the three changes after it.
+TAP on the final netlists and the activity of both levels. The RTL has been frozen since
+a709fde, and doc/specification.rst lists the three changes after it.
 
-Revision 2 is open and not signed off. The ECO of r36 (build of 90c29c7,
-runs/r36_revision2_eco.rst) passes every function, equivalence, frozen-layout, DRC, LVS,
-antenna, power and IR check and the own clock, layout, scan and power checks, but
-`signoff run signoff/demod_eco.toml` gives SIGNOFF FAIL on four items, each listed in
-signoff/pending: setup -0.208 ns at the slow corner on release 1.3's read path into
-`read_hold[2]`, which the ECO ends in a rectifying mux, two new gates over the fanout limit,
-849 rerouted nets against 533, and no record yet. No `make signoff` from a clean checkout has
-run for it, so there is no release 1.4. runs/r35_eco_cones.rst records how the patch was cut
-from 411 copied gates to 208.
+Revision 2 signs off on its development build. On the ECO build of r37
+(runs/r37_rectified_eco.rst), `signoff run signoff/demod_eco.toml --record` gave SIGNOFF PASS
+(32 passed), and the record is committed at d2ba852. Every ECO target is met: no start cell
+moved, 157 cells added (at most 854), 444 nets routed again (at most 533), setup +0.285 ns at
+the slow corner in func and bist (at least +0.213 ns), and 14 minutes of ECO stages. The own
+clock, flat timing, layout and scan checks pass on that layout. signoff/pending is empty.
+Release 1.4 waits for one `make signoff` from a clean checkout that passes all three
+configurations and the own checks; runs/r37_rectified_eco.rst says what of that has run.
 
 doc/release_notes.rst lists the known weaknesses of release 1.3 and the earlier releases
 (`release-1.2`, `release-1.1`, `release-1.0`). The main weakness is that the own power check's
