@@ -201,3 +201,23 @@ Own checks (``make eco-own``)
    * - scan
      - SCAN PASS: 20 chains of the top shifted; chain 16 holds 616 flops, the new ones ahead of
        ``u_reg_block.read_hold[11]``
+   * - power and IR
+     - POWER PASS: through both levels 0.682% VDD and 0.407% VSS at the worst runs, 0.852% and
+       0.508% at 1.25 times virus power (at most 2%)
+
+Revision 2's netlist and views
+------------------------------
+
+* ``make eco-bist`` (the memory BIST through the TAP on the ECO's final netlist with SDF at the
+  slow and fast corners, revision 2's netlist bench, which also shifts out IDCODE 0x2DE30001),
+  on 3 threads from 06:08 to 06:59: ``BIST PASS: 43 cases, bist_en high for 10568 core
+  cycles``.
+* ``make eco-activity`` (07:09 to 07:27): ``ACTIVITY PASS: demod, SAIF of virus, workload, bist
+  in build/activity_eco/demod; the bist run draws most, 102.33 mW``.
+* ``make eco-views-compare`` (eco-views, then views-compare and port-arrivals in the ECO's root
+  against this build's sign-off run): VIEW SDC PASS; the LEF is byte for byte release 1.3's;
+  ``core_clk`` loads 152.6 fF at the slow corner (152.2 fF in release 1.3). Every Liberty arc
+  compared is within 6 ps of flat timing under the view's conditions (``adc3_data[10]`` setup,
+  slow: view 0.521 ns, flat 0.527 ns) and within 2 ps of release 1.3's view; the clock reaches
+  the sample-bus registers at 2.262 to 2.316 ns (slow), the phase-stream registers at 2.341 to
+  2.516 ns.
