@@ -33,7 +33,7 @@ eco/revision2.patch, made as an ECO of release 1.3's routed top. It adds registe
 | Clock insertion | at most 5.1 ns | 2.708 ns | r33 | 2.708 ns (r37) |
 | Clock skew | at most 0.7 ns | 0.533 ns | r33 | 0.534 ns (r37) |
 | Static IR at the largest run, partition, top | 0.5%, 1.1% | 0.0665%, 0.516% | r33 | top 0.517% (r37) |
-| IR of both levels at 1.25 times | at most 2% | 0.852% | r33 | 0.852% (r36) |
+| IR of both levels at 1.25 times | at most 2% | 0.852% | r33 | 0.852% (r37) |
 | DRC, LVS, antenna, routing | clean | clean | r33 | clean (r37) |
 | Slew, load, fanout | clean | clean | r33 | clean (r37) |
 | Keep-out below TopMetal2 | empty | empty | r33 | empty (r37) |
