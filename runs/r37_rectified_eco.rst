@@ -221,3 +221,9 @@ Revision 2's netlist and views
   slow: view 0.521 ns, flat 0.527 ns) and within 2 ps of release 1.3's view; the clock reaches
   the sample-bus registers at 2.262 to 2.316 ns (slow), the phase-stream registers at 2.341 to
   2.516 ns.
+
+The stricter antenna deck then passed on the partition's GDS and the ECO's (``ANTENNA PASS:
+fiber and demod``), and ``make eco-own`` ended::
+
+    OWN PASS: own-clock own-flat-timing own-layout own-scan own-power antenna-strict
+    ECO CHECKS PASS: stage time and the frozen table's list

@@ -101,7 +101,7 @@ the own checks in scripts/signoff. It then builds revision 2 as an ECO of that t
 the patched copy in build/eco/src, its synthesis, the cone patch and its stages in build/eco),
 signs it off (build/signoff/demod_eco_final) and runs its own checks (`make eco-own`, with
 `eco-checks` for the ECO's stage time and frozen list). Release 1.3's part took 3 h 50 min in
-r33. `make views` and `make eco-views` write the hand-off views of the two revisions
+r33. `make views` and `make eco-views` write the hand-off views of the two revisions (`make eco-views-compare` compares revision 2's with flat timing)
 (doc/integration.rst), and `make eco-bist` and `make eco-activity` run the BIST and the bench
 activity on revision 2's netlist. Over a kept `build/`, run `make restamp` first so that only
 changed stages are redone.
