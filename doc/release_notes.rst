@@ -23,6 +23,10 @@ loads; and splits release nets only past 8 loads or 40 um. The patch falls from 
 worst path), 444 nets routed again, 157 cells added, no cell moved, every other check passing;
 the ECO's stages take 14 minutes.
 
+Release 1.4 is revision 2 as built by r38 (runs/r38_release_1_4.rst): one ``make signoff``
+from an empty build gave SIGNOFF PASS at fiber, demod and demod_eco and OWN PASS, and
+``signoff run --release`` passed on all three.
+
 Known weaknesses of revision 2:
 
 * The ``a21o`` that rectifies each ``read_hold`` bit costs the release's read paths about

@@ -520,6 +520,16 @@ in the files named in the first column.
      - 0
      - 157 cells added, none removed, 444 nets routed again
      - 973e394
+   * - r38_release_1_4.rst
+     - both levels and revision 2
+     - make signoff from an empty build
+     - +0.285
+     - 0
+     - +0.056
+     - n/a
+     - 0
+     - release 1.3 rebuilt byte for byte
+     - 574570c
 
 How the closure went
 --------------------

@@ -39,7 +39,7 @@ eco/revision2.patch, made as an ECO of release 1.3's routed top. It adds registe
 | Keep-out below TopMetal2 | empty | empty | r33 | empty (r37) |
 | Coverage, lines and branches | at least 90% | at least 99.56% | r33 | 99.69%, 99.57% (r37) |
 | Mutants, all and control | 26 of 30, 14 of 20 | at least 28 of 30, 17 of 20 | r33 | 28 of 30, 17 of 20 (r37) |
-| CI time | about 20 minutes | 539 s | 9ed379b | 1,199 s, fresh clone of 7008c13 |
+| CI time | about 20 minutes | 539 s | 9ed379b | 963 s, fresh clone of 574570c |
 | ECO: start cells moved, cells added | 0, at most 854 | | | 0, 157 (r37) |
 | ECO: nets routed again | at most 533 (2%) | | | 444 (r37) |
 | ECO: stages, release database to GDS | under 1 hour on 8 threads | | | 14 min (r37) |
@@ -58,14 +58,13 @@ runs/r33_release_1_3.rst). The top's record on that build was committed at 1b348
 TAP on the final netlists and the activity of both levels. The RTL has been frozen since
 a709fde, and doc/specification.rst lists the three changes after it.
 
-Revision 2 signs off on its development build. On the ECO build of r37
-(runs/r37_rectified_eco.rst), `signoff run signoff/demod_eco.toml --record` gave SIGNOFF PASS
-(32 passed), and the record is committed at d2ba852. Every ECO target is met: no start cell
-moved, 157 cells added (at most 854), 444 nets routed again (at most 533), setup +0.285 ns at
-the slow corner in func and bist (at least +0.213 ns), and 14 minutes of ECO stages. The own
-clock, flat timing, layout and scan checks pass on that layout. signoff/pending is empty.
-Release 1.4 waits for one `make signoff` from a clean checkout that passes all three
-configurations and the own checks; runs/r37_rectified_eco.rst says what of that has run.
+Revision 2 is release 1.4, tag `release-1.4`. One `make signoff` from an empty `build/`
+(run r38, runs/r38_release_1_4.rst) gave SIGNOFF PASS for fiber, demod and demod_eco and OWN
+PASS for both revisions, with release 1.3's databases rebuilt byte for byte; the clone began at
+c4fb4e1 and was pulled to 574570c before any file that changed was read (the record says how).
+`signoff run --release` passed on all three. Every ECO target is met (r37, r38): no start cell
+moved, 157 cells added (at most 854), 444 nets routed again (at most 533), setup +0.285 ns in
+func and bist at the slow corner, ECO stages 10 to 14 minutes. signoff/pending is empty.
 
 doc/release_notes.rst lists the known weaknesses of release 1.3 and the earlier releases
 (`release-1.2`, `release-1.1`, `release-1.0`). The main weakness is that the own power check's
