@@ -172,9 +172,9 @@ build/%/place.png: build/%/6_place.odb flow/image.tcl flow/image.py
 .PRECIOUS: build/%/11_fill.odb build/%/routed.odb build/%/12_eco.odb build/%/final.odb build/demod/14_antenna.odb
 
 build/demod/7_cts.odb: $(FIBER_VIEWS) flow/demod/clock_sinks.tcl flow/demod/clock_branches.tcl \
-  flow/demod/register_latency.tcl
+  flow/demod/register_latency.tcl flow/demod/clock_leaves.tcl
 build/demod/8_global_route.odb: flow/demod/diodes.tcl
-build/demod/12_eco.odb: flow/demod/sram_clock_shift.tcl
+build/demod/12_eco.odb: flow/demod/sram_clock_shift.tcl flow/demod/clock_window.tcl flow/demod/clock_balance.tcl
 
 build/%/7_cts.odb: build/%/6_place.odb flow/cts.tcl
 	$(call stage,$*,flow/cts.tcl,7_cts)
@@ -205,7 +205,7 @@ build/demod/eco1.odb: build/demod/12_eco.odb flow/finish.tcl
 	$(call stage,demod,flow/finish.tcl,eco1,FLOW_FINISH_FROM=12_eco FLOW_FINISH_NAME=eco1)
 
 build/demod/13_eco.odb: build/demod/eco1.odb flow/eco.tcl flow/scale_spef.py flow/demod/port_hold.tcl \
-  flow/demod/leaf_skew.tcl
+  flow/demod/leaf_skew.tcl flow/demod/clock_window.tcl
 	$(call stage,demod,flow/eco.tcl,13_eco,FLOW_ECO_FROM=eco1 FLOW_ECO_NAME=13_eco)
 
 # Diodes where the stricter antenna deck finds gates, on the second round's extraction and wires

@@ -5,8 +5,14 @@
 # arrival best meets the group's target at the slow corner. The SRAMs aim 0.1 ns ahead of the
 # mean register, since their read paths are the top's longest and their inputs have hold
 # to spare after repair. At 0.3 ns ahead (r33) the earliest SRAM clock pin came 0.21 ns before
-# the earliest register, and the spread over every sink reached 0.744 ns against 0.7. A clock mux aims so that, in test mode, the registers behind it see
-# core_clk at the mean register arrival.
+# the earliest register, and the spread over every sink reached 0.744 ns against 0.7. A clock
+# mux aims so that, in test mode, the registers behind it see core_clk at the mean register
+# arrival.
+#
+# Tree buffers whose sinks lie far apart are split first (flow/demod/clock_leaves.tcl), so
+# that the trim and the branches below see the leaves that are routed.
+source flow/demod/clock_leaves.tcl
+estimate_parasitics -placement
 source flow/demod/register_latency.tcl
 
 set block [ord::get_db_block]

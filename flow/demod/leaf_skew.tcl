@@ -6,9 +6,12 @@
 # the canceller's worst paths start on late leaves and end on such early ones. A leaf whose
 # registers capture a path under the repair margin, and launch with more room, gets buffers
 # ahead of it. It moves by half the difference of its capture and launch slack, at most 0.3 ns
-# and never past the 90th percentile of the leaves' arrivals, so the spread over all registers
-# does not grow. This runs on the extracted wires of the first round, and names its own
-# variables apart from the ECO's, whose scope it shares.
+# and never past the 90th percentile of the leaves' arrivals, nor past the earliest core_clk
+# sink plus the span that the ECO aims at, less the register tree's offset to flat timing
+# (flow/demod/clock_window.tcl, partitions and SRAMs included), so that the spread over all
+# sinks stays within the limit. This runs on the extracted wires
+# of the first round, and names its own variables apart from the ECO's, whose scope it shares.
+source flow/demod/clock_window.tcl
 set block [ord::get_db_block]
 set skew_margin 0.3
 set skew_limit 0.3
@@ -68,6 +71,10 @@ set arrivals [lsort -real $arrivals]
 set late [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
 puts [format "flow: %d leaves from %.3f to %.3f ns, 90th percentile %.3f ns" [llength $leaves] \
   [lindex $arrivals 0] [lindex $arrivals end] $late]
+lassign [clock_window] skew_window_low skew_window_high
+set late [expr {min($late, $skew_window_low + $clock_window_span - $clock_tree_offset)}]
+puts [format "flow: core_clk sinks from %.3f to %.3f ns; leaves move up to %.3f ns" \
+  $skew_window_low $skew_window_high $late]
 
 set delayed 0
 set buffers 0

@@ -31,38 +31,20 @@ proc worst_pin_slack {pins} {
   return $worst
 }
 
-# The clock skew limit counts the SRAM clock pins with the registers, so a moved SRAM clock
-# stays between the earliest and the latest core_clk register of the top. The timer also
-# clocks the reg_clk and tck registers from core_clk through the test clock muxes, so a
-# register counts only when its clock path, through buffers, inverters and clock gates, meets
-# no mux.
-proc behind_clock_mux {net} {
-  for {set depth 0} {$depth < 80} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_mux2_2"} {
-      return 1
-    } elseif {$master eq "sg13g2_slgcp_1"} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return 0
-    }
-  }
-  error "clock path of [$net getName] longer than 80 cells"
-}
+# The clock skew limit counts the SRAM clock pins with every other sink, so a moved SRAM clock
+# stays between the earliest and the latest core_clk register of the top, and no earlier than
+# the span that the ECO aims at before the latest sink of all (flow/demod/clock_window.tcl,
+# partitions included). The timer also clocks the reg_clk and tck registers from core_clk
+# through the test clock muxes, so a register counts only when its clock path, through
+# buffers, inverters and clock gates, meets no mux.
+source flow/demod/clock_window.tcl
 
 set register_low ""
 set register_high ""
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL" || [behind_clock_mux $clock_net]} continue
+  if {$clock_net eq "NULL" || [window_behind_mux $clock_net]} continue
   if {[catch {rise_arrival [$inst getName]/CLK} arrival]} continue
   if {$register_low eq "" || $arrival < $register_low} {
     set register_low $arrival
@@ -75,6 +57,10 @@ if {$register_low eq ""} {
   error "no register clock arrivals"
 }
 puts [format "flow: top register clock arrivals %.3f to %.3f ns" $register_low $register_high]
+lassign [clock_window] window_low window_high
+set register_low [expr {max($register_low, $window_high - $clock_window_span)}]
+puts [format "flow: core_clk sinks from %.3f to %.3f ns; SRAM clocks stay within %.3f to %.3f ns" \
+  $window_low $window_high $register_low $register_high]
 
 set moved {}
 foreach inst [$block getInsts] {
@@ -129,3 +115,6 @@ foreach inst [$block getInsts] {
   puts [format "flow: %s clock from %s (%.3f ns) to %s (%.3f ns)" $name [$old_net getName] $now \
     [$best getName] $best_arrival]
 }
+
+# Then the early parts of the tree take their clock later, within the span of the latest sink
+source flow/demod/clock_balance.tcl

@@ -1,0 +1,119 @@
+# Top demod ECO, first round: early parts of the clock tree take their clock later, so that
+# every core_clk sink lies within the clock skew limit of the latest
+#
+# On the routed r39 layout the ADC capture registers, on a subtree of their own from the clock
+# pin, came 0.73 ns before the latest sink, and leaves of four decimator line gates 0.66 ns
+# before it, while the latest sinks (the partitions' and the register tree's latest) had no
+# room to come earlier. Here the spread is read on the extracted wires (flow/demod/
+# clock_window.tcl), and the tree is walked from the clock pin: each buffer or clock gate
+# whose sinks all lie more than clock_window_span before the latest sink gets buffers ahead
+# of it, one at a time, until its earliest sink is within that span, while its latest stays
+# before the latest of all. A part with some sink inside the span is not delayed; its
+# children are looked at instead.
+source flow/demod/clock_window.tcl
+set block [ord::get_db_block]
+
+lassign [clock_window] balance_low balance_high
+set balance_bound [expr {$balance_high - $clock_window_span}]
+puts [format "flow: core_clk sinks from %.3f to %.3f ns; parts wholly before %.3f ns are delayed" \
+  $balance_low $balance_high $balance_bound]
+
+# The clock input of a tree cell, or empty for a sink or a test clock mux
+proc balance_clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    return [$inst findITerm A]
+  }
+  return ""
+}
+
+proc balance_output_net {inst} {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  if {$output eq "NULL"} {
+    return "NULL"
+  }
+  return [$output getNet]
+}
+
+# Earliest and latest sink behind a net, through tree cells
+proc balance_range {net} {
+  set range [window_net_sinks $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[balance_clock_input $inst] ne $iterm} continue
+    set next [balance_output_net $inst]
+    if {$next eq "NULL"} continue
+    set below [balance_range $next]
+    if {$below eq ""} continue
+    if {$range eq ""} {
+      set range $below
+    } else {
+      set range [list [expr {min([lindex $range 0], [lindex $below 0])}] \
+        [expr {max([lindex $range 1], [lindex $below 1])}]]
+    }
+  }
+  return $range
+}
+
+# The highest tree cells whose sinks all lie before the bound
+proc balance_early_parts {net bound} {
+  set parts {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[balance_clock_input $inst] ne $iterm} continue
+    set next [balance_output_net $inst]
+    if {$next eq "NULL"} continue
+    set range [balance_range $next]
+    if {$range eq ""} continue
+    if {[lindex $range 1] < $bound} {
+      lappend parts [list $inst {*}$range]
+    } else {
+      lappend parts {*}[balance_early_parts $next $bound]
+    }
+  }
+  return $parts
+}
+
+set clock_net [$block findNet core_clk]
+if {$clock_net eq "NULL"} {
+  error "no core_clk net"
+}
+set parts [balance_early_parts $clock_net $balance_bound]
+puts "flow: [llength $parts] parts of the tree lie wholly before the bound"
+
+set balance_buffers 0
+foreach part $parts {
+  lassign $part inst early late
+  set input [balance_clock_input $inst]
+  set pin_name [$inst getName]/[[$input getMTerm] getName]
+  lassign [$input getAvgXY] found x y
+  set count 0
+  set step 0.08
+  set start $early
+  while {$count < 6 && $early < $balance_bound - 0.02 && $late + $step < $balance_high} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_name] \
+      -location [list [um $x] [um $y]] -buffer_name balance_delay_$balance_buffers \
+      -net_name balance_delay_net_$balance_buffers
+    [$input getNet] setSigType CLOCK
+    incr balance_buffers
+    incr count
+    report_worst_slack -max -digits 3
+    set previous $early
+    lassign [balance_range [balance_output_net $inst]] early late
+    set step [expr {max($early - $previous, 0.02)}]
+  }
+  puts [format "flow: %s sinks %.3f ns on, now %.3f to %.3f ns, %d buffers" [$inst getName] \
+    $start $early $late $count]
+}
+lassign [clock_window] balance_low balance_high
+puts [format "flow: %d delay buffers; core_clk sinks now from %.3f to %.3f ns (%.3f ns)" \
+  $balance_buffers $balance_low $balance_high [expr {$balance_high - $balance_low}]]
