@@ -205,7 +205,7 @@ build/demod/eco1.odb: build/demod/12_eco.odb flow/finish.tcl
 	$(call stage,demod,flow/finish.tcl,eco1,FLOW_FINISH_FROM=12_eco FLOW_FINISH_NAME=eco1)
 
 build/demod/13_eco.odb: build/demod/eco1.odb flow/eco.tcl flow/scale_spef.py flow/demod/port_hold.tcl \
-  flow/demod/leaf_skew.tcl flow/demod/clock_window.tcl
+  flow/demod/leaf_skew.tcl flow/demod/clock_window.tcl flow/demod/clock_balance.tcl
 	$(call stage,demod,flow/eco.tcl,13_eco,FLOW_ECO_FROM=eco1 FLOW_ECO_NAME=13_eco)
 
 # Diodes where the stricter antenna deck finds gates, on the second round's extraction and wires

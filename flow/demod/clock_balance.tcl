@@ -1,4 +1,4 @@
-# Top demod ECO, first round: early parts of the clock tree take their clock later, so that
+# Top demod ECO, both rounds: early parts of the clock tree take their clock later, so that
 # every core_clk sink lies within the clock skew limit of the latest
 #
 # On the routed r39 layout the ADC capture registers, on a subtree of their own from the clock
@@ -9,7 +9,8 @@
 # whose sinks all lie more than clock_window_span before the latest sink gets buffers ahead
 # of it, one at a time, until its earliest sink is within that span, while its latest stays
 # before the latest of all. A part with some sink inside the span is not delayed; its
-# children are looked at instead.
+# children are looked at instead. The second round does the same on the first round's
+# extraction, since the first round's reroute moves some leaves again.
 source flow/demod/clock_window.tcl
 set block [ord::get_db_block]
 
@@ -101,8 +102,8 @@ foreach part $parts {
   set start $early
   while {$count < 6 && $early < $balance_bound - 0.02 && $late + $step < $balance_high} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_name] \
-      -location [list [um $x] [um $y]] -buffer_name balance_delay_$balance_buffers \
-      -net_name balance_delay_net_$balance_buffers
+      -location [list [um $x] [um $y]] -buffer_name ${tag}_balance_delay_$balance_buffers \
+      -net_name ${tag}_balance_delay_net_$balance_buffers
     [$input getNet] setSigType CLOCK
     incr balance_buffers
     incr count

@@ -10,8 +10,10 @@
 # sink plus the span that the ECO aims at, less the register tree's offset to flat timing
 # (flow/demod/clock_window.tcl, partitions and SRAMs included), so that the spread over all
 # sinks stays within the limit. This runs on the extracted wires
-# of the first round, and names its own variables apart from the ECO's, whose scope it shares.
-source flow/demod/clock_window.tcl
+# of the first round, after the early parts of the tree have been delayed as in the first round
+# (flow/demod/clock_balance.tcl), and names its own variables apart from the ECO's, whose scope
+# it shares.
+source flow/demod/clock_balance.tcl
 set block [ord::get_db_block]
 set skew_margin 0.3
 set skew_limit 0.3
