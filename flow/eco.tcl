@@ -147,8 +147,8 @@ if {$level eq "demod" && $first_round} {
         incr sum_x $x
         incr sum_y $y
       }
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_split_$split]
-      set branch [odb::dbNet_create $block clock_split_$split]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_fanout_$split]
+      set branch [odb::dbNet_create $block clock_fanout_$split]
       $branch setSigType CLOCK
       $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $buffer setPlacementStatus PLACED
