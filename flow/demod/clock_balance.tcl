@@ -14,11 +14,6 @@
 source flow/demod/clock_window.tcl
 set block [ord::get_db_block]
 
-lassign [clock_window] balance_low balance_high
-set balance_bound [expr {$balance_high - $clock_window_span}]
-puts [format "flow: core_clk sinks from %.3f to %.3f ns; parts wholly before %.3f ns are delayed" \
-  $balance_low $balance_high $balance_bound]
-
 # The clock input of a tree cell, or empty for a sink or a test clock mux
 proc balance_clock_input {inst} {
   set master [[$inst getMaster] getName]
@@ -88,32 +83,46 @@ set clock_net [$block findNet core_clk]
 if {$clock_net eq "NULL"} {
   error "no core_clk net"
 }
-set parts [balance_early_parts $clock_net $balance_bound]
-puts "flow: [llength $parts] parts of the tree lie wholly before the bound"
 
+# A delayed part no longer loads its parent net with its own input, so its siblings can come
+# earlier (r40: a line gate's far leaves by 0.1 ns); the tree is read again, three times at most.
 set balance_buffers 0
-foreach part $parts {
-  lassign $part inst early late
-  set input [balance_clock_input $inst]
-  set pin_name [$inst getName]/[[$input getMTerm] getName]
-  lassign [$input getAvgXY] found x y
-  set count 0
-  set step 0.08
-  set start $early
-  while {$count < 6 && $early < $balance_bound - 0.02 && $late + $step < $balance_high} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_name] \
-      -location [list [um $x] [um $y]] -buffer_name ${tag}_balance_delay_$balance_buffers \
-      -net_name ${tag}_balance_delay_net_$balance_buffers
-    [$input getNet] setSigType CLOCK
-    incr balance_buffers
-    incr count
-    report_worst_slack -max -digits 3
-    set previous $early
-    lassign [balance_range [balance_output_net $inst]] early late
-    set step [expr {max($early - $previous, 0.02)}]
+for {set balance_pass 1} {$balance_pass <= 3} {incr balance_pass} {
+  lassign [clock_window] balance_low balance_high
+  set balance_bound [expr {$balance_high - $clock_window_span}]
+  puts [format "flow: pass %d: core_clk sinks from %.3f to %.3f ns; parts wholly before %.3f ns are delayed" \
+    $balance_pass $balance_low $balance_high $balance_bound]
+  set parts {}
+  foreach part [balance_early_parts $clock_net $balance_bound] {
+    if {[lindex $part 1] < $balance_bound - 0.02} {
+      lappend parts $part
+    }
   }
-  puts [format "flow: %s sinks %.3f ns on, now %.3f to %.3f ns, %d buffers" [$inst getName] \
-    $start $early $late $count]
+  puts "flow: [llength $parts] parts of the tree lie wholly before the bound"
+  if {[llength $parts] == 0} break
+  foreach part $parts {
+    lassign $part inst early late
+    set input [balance_clock_input $inst]
+    set pin_name [$inst getName]/[[$input getMTerm] getName]
+    lassign [$input getAvgXY] found x y
+    set count 0
+    set step 0.08
+    set start $early
+    while {$count < 6 && $early < $balance_bound - 0.02 && $late + $step < $balance_high} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_name] \
+        -location [list [um $x] [um $y]] -buffer_name ${tag}_balance_delay_$balance_buffers \
+        -net_name ${tag}_balance_delay_net_$balance_buffers
+      [$input getNet] setSigType CLOCK
+      incr balance_buffers
+      incr count
+      report_worst_slack -max -digits 3
+      set previous $early
+      lassign [balance_range [balance_output_net $inst]] early late
+      set step [expr {max($early - $previous, 0.02)}]
+    }
+    puts [format "flow: %s sinks %.3f ns on, now %.3f to %.3f ns, %d buffers" [$inst getName] \
+      $start $early $late $count]
+  }
 }
 lassign [clock_window] balance_low balance_high
 puts [format "flow: %d delay buffers; core_clk sinks now from %.3f to %.3f ns (%.3f ns)" \

@@ -92,21 +92,35 @@ foreach inst [$block getInsts] {
   puts [format "flow: %s write %.3f ns, read %.3f ns, clock to move %+.3f ns" $name $write $read $shift]
   if {abs($shift) < 0.05} continue
 
+  # Only a leaf net of the register tree within 150 um may take the branch. On r40's routed
+  # database the shift hung dec_a's branch on a net two levels below the tree's root, 0.14 ns
+  # earlier; its wire to the SRAM delayed every register below that net by up to 0.12 ns, and
+  # the latest sink with them (2.98 to 3.10 ns). A leaf net carries only its own registers.
   lassign [$input getAvgXY] found pin_x pin_y
   set best ""
   foreach candidate [$block getInsts] {
-    if {![regexp {^clkbuf.*core_clk_regs} [$candidate getName]]} continue
+    if {![regexp {^clkbuf_leaf_.*core_clk_regs} [$candidate getName]]} continue
     set net [[$candidate findITerm X] getNet]
     if {$net eq [$input getNet] || [llength [$net getITerms]] > 8} continue
     if {[catch {rise_arrival [$candidate getName]/X} arrival]} continue
     lassign [[$candidate findITerm X] getAvgXY] found x y
     set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$distance > 150.0} continue
     set error [expr {abs($arrival + 0.0001 * $distance - ($now + $shift)) + 0.0002 * $distance}]
     if {$best eq "" || $error < $best_error} {
       set best $net
       set best_error $error
       set best_arrival $arrival
     }
+  }
+  if {$best eq ""} {
+    puts "flow: $name keeps its clock, no register-tree leaf within 150 um"
+    continue
+  }
+  if {abs($best_arrival - ($now + $shift)) >= abs($shift)} {
+    puts [format "flow: %s keeps its clock, the nearest leaf net (%.3f ns) moves it no nearer" \
+      $name $best_arrival]
+    continue
   }
   set old_net [$input getNet]
   $input disconnect
