@@ -6,10 +6,9 @@
 # before it, while the latest sinks (the partitions' and the register tree's latest) had no
 # room to come earlier. Here the spread is read on the extracted wires (flow/demod/
 # clock_window.tcl), and the tree is walked from the clock pin: each buffer or clock gate
-# whose sinks all lie more than clock_window_span before the latest sink gets buffers ahead
-# of it, one at a time, until its earliest sink is within that span, while its latest stays
-# before the latest of all. A part with some sink inside the span is not delayed; its
-# children are looked at instead. The second round does the same on the first round's
+# with a sink more than clock_window_span before the latest sink gets buffers ahead of it, one
+# at a time, until its earliest sink is within that span, if its latest sink can move as far
+# and stay before the latest of all; otherwise its children are looked at instead. The second round does the same on the first round's
 # extraction, since the first round's reroute moves some leaves again.
 source flow/demod/clock_window.tcl
 set block [ord::get_db_block]
@@ -59,8 +58,9 @@ proc balance_range {net} {
   return $range
 }
 
-# The highest tree cells whose sinks all lie before the bound
-proc balance_early_parts {net bound} {
+# The highest tree cells with a sink before the bound that can be delayed up to it while their
+# latest sink stays before the latest of all
+proc balance_early_parts {net bound high} {
   set parts {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -70,10 +70,12 @@ proc balance_early_parts {net bound} {
     if {$next eq "NULL"} continue
     set range [balance_range $next]
     if {$range eq ""} continue
-    if {[lindex $range 1] < $bound} {
-      lappend parts [list $inst {*}$range]
+    lassign $range early late
+    if {$early >= $bound - 0.02} continue
+    if {$late + ($bound - $early) < $high} {
+      lappend parts [list $inst $early $late]
     } else {
-      lappend parts {*}[balance_early_parts $next $bound]
+      lappend parts {*}[balance_early_parts $next $bound $high]
     }
   }
   return $parts
@@ -90,15 +92,10 @@ set balance_buffers 0
 for {set balance_pass 1} {$balance_pass <= 3} {incr balance_pass} {
   lassign [clock_window] balance_low balance_high
   set balance_bound [expr {$balance_high - $clock_window_span}]
-  puts [format "flow: pass %d: core_clk sinks from %.3f to %.3f ns; parts wholly before %.3f ns are delayed" \
+  puts [format "flow: pass %d: core_clk sinks from %.3f to %.3f ns; parts with sinks before %.3f ns are delayed" \
     $balance_pass $balance_low $balance_high $balance_bound]
-  set parts {}
-  foreach part [balance_early_parts $clock_net $balance_bound] {
-    if {[lindex $part 1] < $balance_bound - 0.02} {
-      lappend parts $part
-    }
-  }
-  puts "flow: [llength $parts] parts of the tree lie wholly before the bound"
+  set parts [balance_early_parts $clock_net $balance_bound $balance_high]
+  puts "flow: [llength $parts] parts of the tree have sinks before the bound and room to move"
   if {[llength $parts] == 0} break
   foreach part $parts {
     lassign $part inst early late
