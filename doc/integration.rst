@@ -21,19 +21,15 @@ rectangle, 2,491.65 x 1,661.10 um in the final layout of run r33. ``make views``
 views that the chip needs (section Views). The ports, registers and their rules are given in
 Pachanga-DEMOD interface.
 
-The current part is revision 2, made as an ECO of release 1.3's top. It keeps the outline, pins,
-clocks, budgets and floorplan of release 1.3, and the layout figures in these notes are release
-1.3's (r33) unless they name r37, the ECO's build (runs/r37_rectified_eco.rst). Sign-off of that
-build passes (``signoff run signoff/demod_eco.toml``, setup +0.285 ns at the slow corner, hold
-+0.057 ns). ``make eco-views`` writes its views into build/eco/build/views, from the ECO's final
-database and release 1.3's partition views. Its LEF is byte for byte release 1.3's, and its
-``core_clk`` pin loads the chip's clock net with 152.6 fF at the slow corner (152.2 fF in release
-1.3). ``make eco-views-compare`` (r37) finds revision 2's Liberty views within 6 ps of flat
-timing under the views' conditions and within 2 ps of release 1.3's figures in section Views,
-and the clock reaches the port registers within 2 ps of release 1.3 (sample buses 2.262 to 2.316 ns at
-the slow corner). For chain integration nothing changes but register 0x004, the two
-identification values and the length of scan chain 16; pins, pin order, outline and timing
-views stay within the targets. The parts differ as follows:
+The current part is revision 2, whose top run r40 laid out anew (runs/r40_top_clock_balance.rst)
+with clock gates in the top and the register port's and TAP's reset crossings mended. It keeps
+the outline, pins, pin order, partition, clocks and budgets of release 1.3. ``make views``
+writes its views from r40's final database and the partition of release 1.3 (VIEW SDC PASS on
+r40's build); in its slow Liberty view the ``core_clk`` pin has a capacitance of 101.5 fF. The
+layout figures in these notes are release 1.3's (r33) unless they name r40: ``make
+views-compare`` and ``make port-arrivals`` were not run on r40, so section Views and the
+clock-pin loads below are release 1.3's. For chain integration the differences are register
+0x004, the two identification values and the top's scan chains:
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +48,9 @@ views stay within the targets. The parts differ as follows:
      - reads zero, writes ignored
      - ``dropped_words``, the words dropped at a full output buffer since the last clear
        (bits 15:0, saturating at 65,535), cleared by a write of any value
-   * - Scan chains
-     - as in section Scan and test mode
-     - the register block's chain longer by 16 flops
+   * - Scan chains 16 to 19
+     - 600, 601, 601 and 601 flops
+     - 607, 607, 607 and 608 flops (section Scan and test mode)
 
 Clocks
 ------
@@ -623,18 +619,11 @@ Scan and test mode
 ------------------
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``: chains 4f to 4f + 3 run through
-``u_fiber<f>`` and chains 16 to 19 through the top's own flops. Shift runs at 25 MHz on
-``core_clk`` with ``scan_en`` high. In the final netlists (own scan check, r33) chains 0 to
-15 hold 351 or 352 flops each (even chains 351, odd 352), and chains 16 to 19 hold 600, 601, 601
-and 601 flops; chain 19 has two flops on the falling edge, so it shifts in 600 cycles.
-
-Revision 2 adds the 16 flops of ``dropped_words`` as scan flops. The ECO script stitches them into
-the chain of the register block, ahead of a register-block flop whose scan input comes from
-another flop, so every chain keeps its ``scan_in`` and ``scan_out``. In the ECO build of run
-r37 they sit in chain 16 ahead of ``u_reg_block.read_hold[11]`` (r36: ahead of
-``u_reg_block.state[1]``), and chain 16 holds 616 flops (own scan check on that build, every
-chain shifted through). A scan load of revision 2 therefore
-takes 616 shift cycles, against 601 in release 1.3.
+``u_fiber<f>`` and chains 16 to 19 through the top's own flops, the 16 of ``dropped_words``
+among them. Shift runs at 25 MHz on ``core_clk`` with ``scan_en`` high. In r40's final netlists
+(own scan check, every chain shifted through) chains 0 to 15 hold 351 or 352 flops each (even
+chains 351, odd 352), and chains 16 to 19 hold 607, 607, 607 and 608 flops; chain 19 has two
+flops on the falling edge, so a scan load takes 607 shift cycles (601 in release 1.3).
 
 ``test_mode`` must be high for every scan test and low in functional use. While it is high, the
 ``reg_clk`` and ``tck`` domains are clocked from ``core_clk`` through clock muxes, every reset

@@ -16,11 +16,14 @@ again from it, with three faults of release 1.4 mended:
   ``reg_ack`` low is gone from the documents.
 * The top had no clock gating. 1,393 of its 2,429 flops now sit behind 36 clock gates.
 
-tests/reset_crossing fails on release 1.4's RTL and passes on r39's. r39 is not a release: the
-top's sign-off fails on the clock slew behind the decimator's line gates, and the own clock
-check on the skew over every sink, SRAM clock pins included (0.980 ns against 0.7 ns), a
-measure that releases up to 1.4 did not judge (r33 read 0.744 ns on it). signoff/pending lists
-both.
+tests/reset_crossing fails on release 1.4's RTL and passes on this RTL. Run r40
+(runs/r40_top_clock_balance.rst) laid the top out again with the clock tree stage splitting
+tree buffers whose sinks lie far apart and both ECO rounds delaying the early parts of the
+tree: the skew over every sink, SRAM clock pins included, is 0.571 ns at the slow corner
+(0.7 ns limit; release 1.3's layout read 0.744 ns on this measure, r39 0.980 ns), and every own
+check passes. r40 is not a release: the top's sign-off still fails the clock slew at the
+typical corner, 190.5 ps against 150 ps at 13 result-line flops whose leaf buffer the tree
+builder left 300 um away. signoff/pending lists it.
 
 Revision 2 (release 1.4)
 ------------------------

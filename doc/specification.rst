@@ -947,10 +947,12 @@ The skew limit counts every clock sink, the SRAM clock pins with the registers. 
 SRAMs are clocked a little early, inside that limit. Their read paths are among the top's
 longest, while their inputs have hold to spare, so the clock tree aims each SRAM clock 0.1 ns
 ahead of the mean register arrival. After routing, the ECO moves an SRAM's clock toward the
-middle of its read and write slack where one side misses, by at most 0.5 ns, and into the span
-of the top's ``core_clk`` register arrivals. No clock moves by less than 0.05 ns, so an SRAM
-clock can lead the earliest top register by at most 0.05 ns, which is its budget inside the
-0.7 ns.
+middle of its read and write slack where one side misses, by at most 0.5 ns, onto a register-tree
+leaf within 150 um, and never earlier than 0.62 ns before the latest ``core_clk`` sink of both
+levels nor later than the latest top register. Both ECO rounds then delay every part of the
+tree with a sink more than 0.62 ns before that latest sink. The SRAM clocks therefore have no
+budget of their own: they lie within the same 0.7 ns as every other sink, of which 0.08 ns is
+left for the ECO's estimate against flat timing.
 
 Floorplan
 =========
@@ -1005,19 +1007,19 @@ register stays on the free clock, as a port register. In ``test_mode`` the ``reg
 bypassed by the reset pins, and clock gates are held open by their test enable. Clock gates use ``clock_gate`` (sg13g2_slgcp_1), clock
 muxes ``clock_mux`` and synchronizers ``sync_2ff`` and ``reset_sync``.
 
-Revision 2 adds the 16 flops of ``dropped_words``. They are scan flops, and the ECO script stitches
-them into the chain of the register block, ahead of a register-block flop whose scan input comes
-from another flop. Every chain keeps its ends, and the one chain among 16 to 19 that holds that
-flop grows by 16 flops.
+The flow stitches the top's own flops, the 16 of ``dropped_words`` among them, into chains 16 to
+19 by location after global placement, in four chains of nearly equal length; no chain ends on
+a synchronizer's first stage.
 
 Revision 2
 ==========
 
 Revision 2 adds the dropped-word count and new identification values, and nothing else changes in
-function. The partition, the BIST, the stream and ``outbuf_overflow`` behave as in release 1.3,
-and the floorplan, clocks and budgets above are those of release 1.3. The count's 16 flops lengthen
-one scan chain (section Test), and the limits that the fixed register leaves are given in section
-Reading the dropped-word count.
+function. The partition, the BIST, the stream and ``outbuf_overflow`` behave as in release 1.3.
+Its top is laid out anew with the clock gates and the mended reset crossings (section Test and
+Register crossing); the outline, pins, partition and budgets above are release 1.3's. The
+count's 16 flops join the top's scan chains (section Test), and the limits that the fixed
+register leaves are given in section Reading the dropped-word count.
 
 .. list-table::
    :header-rows: 1
@@ -1035,5 +1037,5 @@ Reading the dropped-word count.
      - 0x1DE30001 (version 1)
      - 0x2DE30001 (version 2)
    * - Scan
-     - chains as built in release 1.3
-     - the register block's chain longer by 16 flops
+     - chains 16 to 19 as built in release 1.3
+     - chains 16 to 19 stitched again over the top's flops, the count's 16 among them

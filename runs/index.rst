@@ -540,6 +540,16 @@ in the files named in the first column.
      - 0
      - 21,718 cells after synthesis, 1,393 of 2,429 flops gated
      - 679cb7b
+   * - r40_top_clock_balance.rst
+     - demod
+     - final; sign-off fails on clock slew at 13 pins, skew over every sink 0.571 ns (met)
+     - +0.371
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 21,718 cells after synthesis, 1,393 of 2,429 flops gated
+     - 82ce43b
 
 How the closure went
 --------------------
@@ -570,3 +580,9 @@ gates in the top. The tree builder balanced the gates' trees to the register tre
 target, which the chain trim now covers; setup, IR and every other check of the layout passed,
 and sign-off failed on the clock slew behind the decimator's line gates and the own clock
 check on the skew over every sink (0.980 ns), which the record traces to three causes.
+
+r40 rebuilt the top from r39's placement with the tree stage splitting far-flung tree buffers
+and the ECO rounds delaying every part of the tree more than 0.62 ns before the latest sink, on
+an estimate that counts the partitions' sinks and the register tree's offset to flat timing.
+The skew over every sink came to 0.571 ns; the clock slew still misses at 13 flops whose leaf
+buffer stands 300 um from them.

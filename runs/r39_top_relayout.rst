@@ -98,7 +98,9 @@ kit's only clock gate) drives its 25 flops directly: the tree builder made no tr
 small gated nets, while it did behind the larger ones (``reference_clk``, ``stage7_clk``,
 ``stage9_clk`` each have four buffers). The mend belongs in the clock tree stage: a buffer
 behind every gate whose net it leaves unbuffered with more than 8 loads, as Liberty's fanout of
-8 already asks of the other clock nets.
+8 already asks of the other clock nets. (This cause is wrong: each line gate had a tree of
+five ``buf_16``, whose leaves mixed the gate's two groups of registers 300 um apart;
+runs/r40_top_clock_balance.rst.)
 
 gatesim (22 of 22), mutants (28 of 30, and 17 of 20 control mutants), levels and goals passed
 as well. The verdict was ``SIGNOFF FAIL demod (not signed off): 29 passed; failed: clocks,
@@ -196,37 +198,6 @@ Three causes, each about a third of the miss:
   round then delayed 16 leaves by a buffer each for setup, toward 2.936 ns.
 * The ADC capture registers (2.30 ns), on a subtree of their own that no step balances against
   the rest.
-
-Attempts on the skew
---------------------
-
-1. This build (46c8c97, 679cb7b): SRAM branches aimed 0.1 ns ahead of the mean register instead
-   of 0.3 ns, the ECO's SRAM clock shift kept inside the top's register range, and every delay
-   chain of the tree trimmed toward the partitions' registers. 0.980 ns, because the range was
-   read wrong (above).
-2. The ECO rounds again on this build's routed database with the range read from the
-   ``core_clk`` registers only (6280d29), in a separate build folder with the same stages
-   (``make demod-final demod-gds FLOW_THREADS=8`` from 12_eco). The shift moved ``dec_a``'s
-   clock by -0.267 ns instead of -0.5 ns::
-
-       flow: top register clock arrivals 2.273 to 2.950 ns
-       flow: u_result_path.u_dec_a.u_macro write 1.364 ns, read -0.336 ns, clock to move -0.267 ns
-
-   Setup came to +0.496 ns (func and bist, slow), hold +0.039 ns. On ``signoff run --only
-   parasitics`` of that database and ``make own-clock`` with it::
-
-       clock: func   slow   core_clk       7899     16      3.092  0.804          0.804      0.704
-       clock: func slow: core_clk skew 0.804 ns over 0.7 ns
-
-   The SRAM clock pins now lie inside the registers' spread, which is the whole miss. This is
-   the best figure so far. Its database was not signed off in full.
-3. Planned, in the clock tree stage, for the next layout: the chain trim aims 0.22 ns earlier,
-   by the difference between the CTS estimate and the routed arrival read here; the ADC
-   subtree's root takes its input from the tree net whose arrival meets the mean register, as
-   the SRAM and mux branches do; and the second ECO round's leaf delays stop at the latest
-   arrival that keeps every sink within 0.7 ns of the earliest, not at the leaves' 90th
-   percentile. With the same buffer behind the line gates that the slew miss needs, this is one
-   new layout of the top.
 
 Attempts on the skew
 --------------------

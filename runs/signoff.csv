@@ -4,19 +4,19 @@ demod,bench_cycles,100601
 demod,bench_first_word_ns,673714
 demod,bench_window_end_ns,192033
 demod,bench_window_start_ns,25053
-demod,cell_area_um2,390052
+demod,cell_area_um2,410178
 demod,core_area_um2,4.1056e+06
 demod,die_area_um2,4.13888e+06
-demod,excepted_endpoints,5806
+demod,excepted_endpoints,5674
 demod,exceptions,19
-demod,hold_slack_ns,0.056459
+demod,hold_slack_ns,0.031253
 demod,max_delays_ns,67.5
 demod,period_ns,7.5
-demod,power_mw,109.332
-demod,setup_slack_ns,0.2839
-demod,synth_cells,23080
-demod,timed_endpoints,26171
-demod,wire_length_um,1.51858e+06
+demod,power_mw,97.844
+demod,setup_slack_ns,0.233992
+demod,synth_cells,21710
+demod,timed_endpoints,26357
+demod,wire_length_um,1.54397e+06
 demod_eco,bench_block_cycles,32768
 demod_eco,bench_cycles,100601
 demod_eco,bench_first_word_ns,673714

@@ -10,14 +10,14 @@ each sensor by 32 with a triangular window and streams 256 words every 32,768 cy
 The RTL in rtl/ is revision 2: register 0x004 (`dropped_words`, the words dropped at a full
 output buffer), identification 0x44454D32 and TAP IDCODE 0x2DE30001. Its top level holds clock
 gates on every register group that loads on an enable, and its register port and TAP take each
-reset crossing whole (doc/specification.rst, Register crossing and Test). Run r39 laid the top
-out once from this RTL.
+reset crossing whole (doc/specification.rst, Register crossing and Test). Run r40 laid the top
+out from this RTL with a mended clock tree stage and clock steps in the ECO.
 
-![Routed top of r39: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r39_small.png)
+![Routed top of r40: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r40_small.png)
 
 ## Targets and results
 
-| Item | Target | r39, this layout | Release 1.4 |
+| Item | Target | r40, this layout | Release 1.4 |
 |---|---|---|---|
 | Slot throughput, latency | 16 cycles, at most 17 | 16, 13 | 16, 13 |
 | Block throughput | 256 words in 32,768 cycles | 32,768 | 32,768 |
@@ -28,15 +28,15 @@ out once from this RTL.
 | Partition outline, utilization at start | at most 606,000 um2, 53% | 1588.32 x 378.00 um, 52.9% | same |
 | Channels | at most 30 um | 29.82 um | same |
 | Partition setup, hold | met | +0.142 ns, +0.051 ns | same |
-| Top setup, slow corner | met | +0.466 ns, shift +2.388 ns | +0.285 ns |
-| Top hold | met | +0.043 ns | +0.057 ns |
-| Flat timing, setup, hold | met | +0.142 ns, +0.038 ns | +0.142 ns, +0.042 ns |
-| Clock insertion | at most 5.1 ns | 3.083 ns | 2.708 ns |
-| Clock skew over every sink, SRAM clock pins included | at most 0.7 ns | **0.980 ns**; **0.804 ns** on the second ECO attempt (registers alone) | 0.744 ns (r33, not judged then) |
-| Clock slew | at most 150 ps at the typical corner | **188.6 ps at 16 of 2,429 top clock pins** | met |
-| Static IR, partition and top (sign-off) | 0.5%, 1.1% | 0.0665%, 0.461% | 0.0665%, 0.517% |
-| IR of both levels at 1.25 times | at most 2% | 0.814% | 0.852% |
-| Top power (own check, largest run) | | 90.6 mW (bist), 89.2 mW (virus) | |
+| Top setup, slow corner | met | +0.371 ns, shift +2.102 ns | +0.285 ns |
+| Top hold | met | +0.027 ns | +0.057 ns |
+| Flat timing, setup, hold | met | +0.142 ns, +0.035 ns | +0.142 ns, +0.042 ns |
+| Clock insertion | at most 5.1 ns | 3.102 ns | 2.708 ns |
+| Clock skew over every sink, SRAM clock pins included | at most 0.7 ns | 0.571 ns | 0.744 ns (r33, not judged then) |
+| Clock slew | at most 150 ps at the typical corner | **190.5 ps at 13 of 2,429 top clock pins** | met |
+| Static IR, partition and top (sign-off) | 0.5%, 1.1% | 0.0665%, 0.46% | 0.0665%, 0.517% |
+| IR of both levels at 1.25 times | at most 2% | 0.821% | 0.852% |
+| Top power (own check, largest run) | | 90.7 mW (bist), 89.3 mW (virus) | |
 | DRC, LVS, antenna, routing | clean | clean | clean |
 | Keep-out below TopMetal2 | empty | empty | empty |
 | Coverage, lines and branches | at least 90% | 99.70%, 99.57% | 99.69%, 99.57% |
@@ -44,38 +44,34 @@ out once from this RTL.
 | CI time | about 20 minutes | 1,885 s (fresh clone of 4975ac8, 6 cores, beside the layout run) | 963 s |
 
 Each figure is the worst over levels, rails, modes and corners; figures in bold miss their
-target. The r39 figures are from the build of commit 679cb7b's flow (runs/r39_top_relayout.rst),
-signed off with `signoff run` and `make own` at 6280d29; the release 1.4 figures are from r33,
-r37 and r38.
+target. The r40 figures are from the build and sign-off of commit 82ce43b's flow
+(runs/r40_top_clock_balance.rst), with `signoff run` and `make own`; CI's time is from the
+previous run's commit, since CI builds nothing that r40 changed. The release 1.4 figures are
+from r33, r37 and r38.
 
 ## What is closed and what is open
 
-The layout of r39 is not signed off. `signoff run signoff/demod.toml` gave `SIGNOFF FAIL demod
-(not signed off): 29 passed; failed: clocks, faults, record`, and the own clock check fails.
-The record check fails because the figures moved with the new layout (it is taken again once a
-layout of this RTL is signed off), and the faults check because one planted fault's patch no
-longer applied to the RTL (rewritten since, and `--only faults` then passed 10 of 10). The
-two misses of the layout stand in signoff/pending:
+The layout of r40 is not signed off. `signoff run signoff/demod.toml` on it passed every check
+up to the faults and record checks but one: the clock check's slew items fail at the typical
+corner, 190.5 ps against 150 ps at 13 of the top's 2,429 clock pins, all of them `time_tag`
+flops of the decimator's result lines. Those flops stand about 300 um north of their line
+gate, and the tree builder left the leaf buffer that drives them beside the gate; the tree
+stage's split mends leaves whose sinks lie far apart, not a leaf far from sinks that lie
+together. signoff/pending holds the miss and the mend planned for the next layout of the top.
 
-* Clock slew: 16 clock pins of the decimator's result lines read 188.6 ps at the typical corner
-  against 150 ps. The line gates drive 25 flops each from a `sg13g2_slgcp_1`, and the tree
-  builder put no buffer behind them.
-* Clock skew over every sink: **0.980 ns** at the slow corner against 0.7 ns; the target is
-  missed. The registers alone spread 0.785 ns, from the ADC capture registers (2.30 ns) to
-  register-tree leaves that the second ECO round delayed for setup (3.08 ns), and `dec_a`'s
-  clock was moved 0.44 ns ahead of the earliest register (2.10 ns) by the ECO's SRAM clock shift,
-  which counted the synchronizers on reg_clk's side in its range. A second attempt, the ECO
-  rounds again with that range mended, reads **0.804 ns**, all of it the registers' own spread.
-  The third attempt is planned in runs/r39_top_relayout.rst, and needs a new layout of the top.
+The clock skew over every sink, SRAM clock pins included, is met: 0.571 ns at the slow corner
+(own clock check), after the ECO's clock steps delay every part of the tree that lies more than
+0.62 ns before the latest sink (doc/specification.rst, Port timing).
 
-The partition is signed off: `signoff run signoff/fiber.toml` gave SIGNOFF PASS (31 passed) on
-this run's partition, whose figures equal release 1.3's. The reset-crossing tests, CI, the
-floorplan check (with the clock-gating share), flat timing, layout, scan, power and the
-stricter antenna deck pass (`make own`: OWN FAIL: own-clock).
+The partition is signed off: `signoff run signoff/fiber.toml` gave SIGNOFF PASS (31 passed) at
+this commit on the partition of release 1.3, which r40 uses. The reset-crossing tests, CI, the
+floorplan check (with the clock-gating share), the own clock check (skew 0.571 ns over every
+sink, SRAM clock pins included), flat timing, layout, scan, power and the stricter antenna deck
+pass (`make own`: OWN PASS, with sign-off's parasitics of r40's top).
 
 Release 1.4 (tag `release-1.4`, 19d65ba) remains the last signed-off release: revision 2 as an
 ECO on release 1.3's layout, without clock gating in the top and with the reset-crossing faults
-that r39's RTL mends. Its ECO scripts and patches (eco/, signoff/demod_eco.toml,
+that this RTL mends. Its ECO scripts and patches (eco/, signoff/demod_eco.toml,
 designs/demod_eco.json) stay in the tree and run at that tag, not in this tree's build or CI.
 doc/release_notes.rst lists the known weaknesses of each release, and runs/index.rst holds the
 run table and the history of the closure.
@@ -105,7 +101,7 @@ no slack. The full build is
 
 which builds both levels from RTL to GDS with the flow's ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks in scripts/signoff. r39's top took 2 h 39 min on 8 flow threads. `make views`
+the own checks in scripts/signoff. r40's top took 3 h 10 min from the clock tree stage on 8 flow threads, beside other runs. `make views`
 writes the hand-off views (doc/integration.rst), and `make activity` the activity of both
 levels' final netlists. Over a kept `build/`, run `make restamp` first so that only changed
 stages are redone.
