@@ -28,8 +28,8 @@ out from this RTL with a mended clock tree stage and clock steps in the ECO.
 | Partition outline, utilization at start | at most 606,000 um2, 53% | 1588.32 x 378.00 um, 52.9% | same |
 | Channels | at most 30 um | 29.82 um | same |
 | Partition setup, hold | met | +0.142 ns, +0.051 ns | same |
-| Top setup, slow corner | met | +0.371 ns, shift +2.102 ns | +0.285 ns |
-| Top hold | met | +0.027 ns | +0.057 ns |
+| Top setup, slow corner | met | +0.234 ns (sign-off; +0.371 ns in the flow's report), shift +2.102 ns | +0.285 ns |
+| Top hold | met | +0.031 ns (sign-off; +0.027 ns in the flow's report) | +0.057 ns |
 | Flat timing, setup, hold | met | +0.142 ns, +0.035 ns | +0.142 ns, +0.042 ns |
 | Clock insertion | at most 5.1 ns | 3.102 ns | 2.708 ns |
 | Clock skew over every sink, SRAM clock pins included | at most 0.7 ns | 0.571 ns | 0.744 ns (r33, not judged then) |
@@ -51,8 +51,11 @@ from r33, r37 and r38.
 
 ## What is closed and what is open
 
-The layout of r40 is not signed off. `signoff run signoff/demod.toml` on it passed every check
-up to the faults and record checks but one: the clock check's slew items fail at the typical
+The layout of r40 is not signed off. `signoff run signoff/demod.toml --record` on it gave
+`SIGNOFF FAIL demod (not signed off): 30 passed; failed: record; open: clocks`. The record check
+failed only because its pending row had nothing left under it: the run wrote r40's figures to
+runs/signoff.csv (sign-off power 97.84 mW, cell area 410,178 um2), and the row is gone, so the
+next run's verdict is SIGNOFF OPEN. The open item is the clock check's slew at the typical
 corner, 190.5 ps against 150 ps at 13 of the top's 2,429 clock pins, all of them `time_tag`
 flops of the decimator's result lines. Those flops stand about 300 um north of their line
 gate, and the tree builder left the leaf buffer that drives them beside the gate; the tree
