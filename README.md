@@ -44,9 +44,10 @@ out from this RTL with a mended clock tree stage and clock steps in the ECO.
 | CI time | about 20 minutes | 1,885 s (fresh clone of 4975ac8, 6 cores, beside the layout run) | 963 s |
 
 Each figure is the worst over levels, rails, modes and corners; figures in bold miss their
-target. The r40 figures are from the build and sign-off of commit 82ce43b's flow
-(runs/r40_top_clock_balance.rst), with `signoff run` and `make own`; CI's time is from the
-previous run's commit, since CI builds nothing that r40 changed. The release 1.4 figures are
+target. The r40 figures are from its build (runs/r40_top_clock_balance.rst): the stages up to
+the first ECO round at 3aa08c4's flow, the second round and after at 82ce43b's, which a build
+of this tree runs in both rounds; sign-off and `make own` ran at 82ce43b. CI's time is from
+4975ac8, since CI builds nothing that r40 changed and was not run again. The release 1.4 figures are
 from r33, r37 and r38.
 
 ## What is closed and what is open
@@ -67,7 +68,8 @@ The clock skew over every sink, SRAM clock pins included, is met: 0.571 ns at th
 0.62 ns before the latest sink (doc/specification.rst, Port timing).
 
 The partition is signed off: `signoff run signoff/fiber.toml` gave SIGNOFF PASS (31 passed) at
-this commit on the partition of release 1.3, which r40 uses. The reset-crossing tests, CI, the
+029fc2d on the partition of release 1.3, which r40 uses. The reset-crossing tests, CI (last run
+at 4975ac8), the
 floorplan check (with the clock-gating share), the own clock check (skew 0.571 ns over every
 sink, SRAM clock pins included), flat timing, layout, scan, power and the stricter antenna deck
 pass (`make own`: OWN PASS, with sign-off's parasitics of r40's top).
@@ -107,7 +109,8 @@ which builds both levels from RTL to GDS with the flow's ECO stages and the part
 the own checks in scripts/signoff. r40's top took 3 h 10 min from the clock tree stage on 8 flow threads, beside other runs. `make views`
 writes the hand-off views (doc/integration.rst), and `make activity` the activity of both
 levels' final netlists. Over a kept `build/`, run `make restamp` first so that only changed
-stages are redone.
+stages are redone; flow/eco.tcl changed at 029fc2d in code that runs at the top only, and
+restamping then redoes the partition's ECO stage and what follows it too.
 
 Tools: the installed `signoff` command, which is the project's sign-off, OpenROAD and
 OpenROAD-flow-scripts ($FLOW_HOME), Yosys, Verilator, Icarus Verilog 13, KLayout and Python 3, with the IHP SG13G2 PDK in $PDK_ROOT. The own power check needs Debian's `verilator` 5.032
