@@ -174,7 +174,8 @@ build/%/place.png: build/%/6_place.odb flow/image.tcl flow/image.py
 build/demod/7_cts.odb: $(FIBER_VIEWS) flow/demod/clock_sinks.tcl flow/demod/clock_branches.tcl \
   flow/demod/register_latency.tcl flow/demod/clock_leaves.tcl
 build/demod/8_global_route.odb: flow/demod/diodes.tcl
-build/demod/12_eco.odb: flow/demod/sram_clock_shift.tcl flow/demod/clock_window.tcl flow/demod/clock_balance.tcl
+build/demod/12_eco.odb: flow/demod/sram_clock_shift.tcl flow/demod/clock_window.tcl flow/demod/clock_balance.tcl \
+  flow/demod/clock_leaf_moves.tcl
 
 build/%/7_cts.odb: build/%/6_place.odb flow/cts.tcl
 	$(call stage,$*,flow/cts.tcl,7_cts)

@@ -132,3 +132,6 @@ foreach inst [$block getInsts] {
 
 # Then the early parts of the tree take their clock later, within the span of the latest sink
 source flow/demod/clock_balance.tcl
+
+# Last, clock buffers that stand far from their sinks move to them
+source flow/demod/clock_leaf_moves.tcl
