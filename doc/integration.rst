@@ -21,13 +21,14 @@ rectangle, 2,491.65 x 1,661.10 um in the final layout of run r33. ``make views``
 views that the chip needs (section Views). The ports, registers and their rules are given in
 Pachanga-DEMOD interface.
 
-The current part is revision 2, whose top run r40 laid out anew (runs/r40_top_clock_balance.rst)
-with clock gates in the top and the register port's and TAP's reset crossings mended. It keeps
-the outline, pins, pin order, partition, clocks and budgets of release 1.3. ``make views``
-writes its views from r40's final database and the partition of release 1.3 (VIEW SDC PASS on
-r40's build); in its slow Liberty view the ``core_clk`` pin has a capacitance of 101.5 fF. The
-layout figures in these notes are release 1.3's (r33) unless they name r40: ``make
-views-compare`` and ``make port-arrivals`` were not run on r40, so section Views and the
+The current part is revision 2, whose top run r40 laid out anew and run r41 finished with new
+ECO stages (runs/r40_top_clock_balance.rst, runs/r41_top_clock_leaf_moves.rst), with clock gates
+in the top and the register port's and TAP's reset crossings mended. It keeps the outline,
+pins, pin order, partition, clocks and budgets of release 1.3. ``make views`` writes its views
+from r41's final database and the partition of release 1.3 (VIEW SDC PASS on r41's build); in
+its slow Liberty view the ``core_clk`` pin has a capacitance of 114.8 fF. The layout figures in
+these notes are release 1.3's (r33) unless they name r41: ``make views-compare`` and ``make
+port-arrivals`` were not run on r41, so section Views and the
 clock-pin loads below are release 1.3's. For chain integration the differences are register
 0x004, the two identification values and the top's scan chains:
 
@@ -620,7 +621,7 @@ Scan and test mode
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``: chains 4f to 4f + 3 run through
 ``u_fiber<f>`` and chains 16 to 19 through the top's own flops, the 16 of ``dropped_words``
-among them. Shift runs at 25 MHz on ``core_clk`` with ``scan_en`` high. In r40's final netlists
+among them. Shift runs at 25 MHz on ``core_clk`` with ``scan_en`` high. In r41's final netlists
 (own scan check, every chain shifted through) chains 0 to 15 hold 351 or 352 flops each (even
 chains 351, odd 352), and chains 16 to 19 hold 607, 607, 607 and 608 flops; chain 19 has two
 flops on the falling edge, so a scan load takes 607 shift cycles (601 in release 1.3).

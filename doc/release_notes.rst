@@ -19,11 +19,12 @@ again from it, with three faults of release 1.4 mended:
 tests/reset_crossing fails on release 1.4's RTL and passes on this RTL. Run r40
 (runs/r40_top_clock_balance.rst) laid the top out again with the clock tree stage splitting
 tree buffers whose sinks lie far apart and both ECO rounds delaying the early parts of the
-tree: the skew over every sink, SRAM clock pins included, is 0.571 ns at the slow corner
-(0.7 ns limit; release 1.3's layout read 0.744 ns on this measure, r39 0.980 ns), and every own
-check passes. r40 is not a release: the top's sign-off still fails the clock slew at the
-typical corner, 190.5 ps against 150 ps at 13 result-line flops whose leaf buffer the tree
-builder left 300 um away. signoff/pending lists it.
+tree, and run r41 (runs/r41_top_clock_leaf_moves.rst) redid its ECO stages with every clock
+buffer that stood over 150 um from its loads moved to them. On r41's layout both levels give
+SIGNOFF PASS and every own check passes: the clock slew is within 150 ps at every clock pin
+(r40: 190.5 ps at 13 result-line flops), and the skew over every sink, SRAM clock pins
+included, is 0.533 ns at the slow corner (0.7 ns limit; release 1.3's layout read 0.744 ns on
+this measure, r39 0.980 ns).
 
 Revision 2 (release 1.4)
 ------------------------

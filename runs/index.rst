@@ -550,6 +550,16 @@ in the files named in the first column.
      - 0
      - 21,718 cells after synthesis, 1,393 of 2,429 flops gated
      - 82ce43b
+   * - r41_top_clock_leaf_moves.rst
+     - demod
+     - final; SIGNOFF PASS at both levels, skew over every sink 0.533 ns
+     - +0.303
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 21,718 cells after synthesis, 1,393 of 2,429 flops gated
+     - 7ce6555
 
 How the closure went
 --------------------
@@ -586,3 +596,8 @@ and the ECO rounds delaying every part of the tree more than 0.62 ns before the 
 an estimate that counts the partitions' sinks and the register tree's offset to flat timing.
 The skew over every sink came to 0.571 ns; the clock slew still misses at 13 flops whose leaf
 buffer stands 300 um from them.
+
+r41 redid the top's ECO stages on r40's routed database with one step more: the first round
+moves every clock buffer whose loads' middle lies over 150 um from it to that middle (17
+buffers, 14 of them behind the line gates). The clock slew passed sign-off, and the skew over
+every sink fell to 0.533 ns.

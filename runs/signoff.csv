@@ -4,19 +4,19 @@ demod,bench_cycles,100601
 demod,bench_first_word_ns,673714
 demod,bench_window_end_ns,192033
 demod,bench_window_start_ns,25053
-demod,cell_area_um2,410178
+demod,cell_area_um2,410751
 demod,core_area_um2,4.1056e+06
 demod,die_area_um2,4.13888e+06
-demod,excepted_endpoints,5674
+demod,excepted_endpoints,5672
 demod,exceptions,19
-demod,hold_slack_ns,0.031253
+demod,hold_slack_ns,0.036738
 demod,max_delays_ns,67.5
 demod,period_ns,7.5
-demod,power_mw,97.844
-demod,setup_slack_ns,0.233992
+demod,power_mw,97.8575
+demod,setup_slack_ns,0.154468
 demod,synth_cells,21710
-demod,timed_endpoints,26357
-demod,wire_length_um,1.54397e+06
+demod,timed_endpoints,26356
+demod,wire_length_um,1.54536e+06
 demod_eco,bench_block_cycles,32768
 demod_eco,bench_cycles,100601
 demod_eco,bench_first_word_ns,673714

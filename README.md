@@ -11,13 +11,14 @@ The RTL in rtl/ is revision 2: register 0x004 (`dropped_words`, the words droppe
 output buffer), identification 0x44454D32 and TAP IDCODE 0x2DE30001. Its top level holds clock
 gates on every register group that loads on an enable, and its register port and TAP take each
 reset crossing whole (doc/specification.rst, Register crossing and Test). Run r40 laid the top
-out from this RTL with a mended clock tree stage and clock steps in the ECO.
+out from this RTL with a mended clock tree stage and clock steps in the ECO, and run r41 redid
+its ECO stages with far clock buffers moved to their sinks.
 
-![Routed top of r40: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r40_small.png)
+![Routed top of r41: four partitions stacked on the west, the top's column east, the keep-out north-east](runs/images/demod_route_r41_small.png)
 
 ## Targets and results
 
-| Item | Target | r40, this layout | Release 1.4 |
+| Item | Target | r41, this layout | Release 1.4 |
 |---|---|---|---|
 | Slot throughput, latency | 16 cycles, at most 17 | 16, 13 | 16, 13 |
 | Block throughput | 256 words in 32,768 cycles | 32,768 | 32,768 |
@@ -28,51 +29,48 @@ out from this RTL with a mended clock tree stage and clock steps in the ECO.
 | Partition outline, utilization at start | at most 606,000 um2, 53% | 1588.32 x 378.00 um, 52.9% | same |
 | Channels | at most 30 um | 29.82 um | same |
 | Partition setup, hold | met | +0.142 ns, +0.051 ns | same |
-| Top setup, slow corner | met | +0.234 ns (sign-off; +0.371 ns in the flow's report), shift +2.102 ns | +0.285 ns |
-| Top hold | met | +0.031 ns (sign-off; +0.027 ns in the flow's report) | +0.057 ns |
-| Flat timing, setup, hold | met | +0.142 ns, +0.035 ns | +0.142 ns, +0.042 ns |
-| Clock insertion | at most 5.1 ns | 3.102 ns | 2.708 ns |
-| Clock skew over every sink, SRAM clock pins included | at most 0.7 ns | 0.571 ns | 0.744 ns (r33, not judged then) |
-| Clock slew | at most 150 ps at the typical corner | **190.5 ps at 13 of 2,429 top clock pins** | met |
+| Top setup, slow corner | met | +0.154 ns (sign-off; +0.303 ns in the flow's report), shift +2.040 ns | +0.285 ns |
+| Top hold | met | +0.037 ns (sign-off; +0.034 ns in the flow's report) | +0.057 ns |
+| Flat timing, setup, hold | met | +0.142 ns, +0.037 ns | +0.142 ns, +0.042 ns |
+| Clock insertion | at most 5.1 ns | 3.123 ns | 2.708 ns |
+| Clock skew over every sink, SRAM clock pins included | at most 0.7 ns | 0.533 ns | 0.744 ns (r33, not judged then) |
+| Clock slew | at most 150 ps at the typical corner | met (sign-off's clock check) | met |
 | Static IR, partition and top (sign-off) | 0.5%, 1.1% | 0.0665%, 0.46% | 0.0665%, 0.517% |
-| IR of both levels at 1.25 times | at most 2% | 0.821% | 0.852% |
+| IR of both levels at 1.25 times | at most 2% | 0.828% | 0.852% |
 | Top power (own check, largest run) | | 90.7 mW (bist), 89.3 mW (virus) | |
 | DRC, LVS, antenna, routing | clean | clean | clean |
 | Keep-out below TopMetal2 | empty | empty | empty |
 | Coverage, lines and branches | at least 90% | 99.70%, 99.57% | 99.69%, 99.57% |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| CI time | about 20 minutes | 1,885 s (fresh clone of 4975ac8, 6 cores, beside the layout run) | 963 s |
+| CI time | about 20 minutes | 1,138 s (CI of 03bff5b) | 963 s |
 
 Each figure is the worst over levels, rails, modes and corners; figures in bold miss their
-target. The r40 figures are from its build (runs/r40_top_clock_balance.rst): the stages up to
-the first ECO round at 3aa08c4's flow, the second round and after at 82ce43b's, which a build
-of this tree runs in both rounds; sign-off and `make own` ran at 82ce43b. CI's time is from
-4975ac8, since CI builds nothing that r40 changed and was not run again. The release 1.4 figures are
-from r33, r37 and r38.
+target. The r41 figures are from its build at 7ce6555 (runs/r41_top_clock_leaf_moves.rst): r40's
+routed top (runs/r40_top_clock_balance.rst) with both ECO rounds and every later stage run again
+at this tree's flow, the same flow that a build of this tree runs from the clock tree stage on.
+Sign-off and `make own` ran on that build at 7ce6555 with signoff/pending emptied, as the
+commit that records the run leaves it. CI's time is that of its run at 03bff5b; CI builds
+nothing that r41 changed. The release 1.4 figures are from r33, r37 and r38.
 
 ## What is closed and what is open
 
-The layout of r40 is not signed off. `signoff run signoff/demod.toml --record` on it gave
-`SIGNOFF FAIL demod (not signed off): 30 passed; failed: record; open: clocks`. The record check
-failed only because its pending row had nothing left under it: the run wrote r40's figures to
-runs/signoff.csv (sign-off power 97.84 mW, cell area 410,178 um2), and the row is gone, so the
-next run's verdict is SIGNOFF OPEN. The open item is the clock check's slew at the typical
-corner, 190.5 ps against 150 ps at 13 of the top's 2,429 clock pins, all of them `time_tag`
-flops of the decimator's result lines. Those flops stand about 300 um north of their line
-gate, and the tree builder left the leaf buffer that drives them beside the gate; the tree
-stage's split mends leaves whose sinks lie far apart, not a leaf far from sinks that lie
-together. signoff/pending holds the miss and the mend planned for the next layout of the top.
+Both levels are signed off on r41's layout. `signoff run signoff/demod.toml --record` gave
+`SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, record` (setup +0.154 ns and
+hold +0.037 ns at sign-off, power 97.86 mW, cell area 410,750 um2; the figures are in
+runs/signoff.csv), and `signoff run signoff/fiber.toml` gave `SIGNOFF PASS fiber: 31 passed;
+not applicable: frozen, rebuilt, levels` on the partition of release 1.3, which r41 uses.
+signoff/pending holds no row.
 
-The clock skew over every sink, SRAM clock pins included, is met: 0.571 ns at the slow corner
-(own clock check), after the ECO's clock steps delay every part of the tree that lies more than
-0.62 ns before the latest sink (doc/specification.rst, Port timing).
+The clock slew limit, which r39 and r40 missed behind the decimator's line gates, is met: the
+first ECO round moves every clock buffer that stands over 150 um from the middle of its loads to
+that middle (flow/demod/clock_leaf_moves.tcl; 17 buffers on this layout). The clock skew over
+every sink, SRAM clock pins included, is met: 0.533 ns at the slow corner (own clock check),
+after the ECO's clock steps delay every part of the tree that lies more than 0.62 ns before the
+latest sink (doc/specification.rst, Port timing).
 
-The partition is signed off: `signoff run signoff/fiber.toml` gave SIGNOFF PASS (31 passed) at
-029fc2d on the partition of release 1.3, which r40 uses. The reset-crossing tests, CI (last run
-at 4975ac8), the
-floorplan check (with the clock-gating share), the own clock check (skew 0.571 ns over every
-sink, SRAM clock pins included), flat timing, layout, scan, power and the stricter antenna deck
-pass (`make own`: OWN PASS, with sign-off's parasitics of r40's top).
+The reset-crossing tests, CI, the floorplan check (with the clock-gating share), the own clock
+check, flat timing, layout, scan, power and the stricter antenna deck pass (`make own`: OWN
+PASS, with sign-off's parasitics of r41's top).
 
 Release 1.4 (tag `release-1.4`, 19d65ba) remains the last signed-off release: revision 2 as an
 ECO on release 1.3's layout, without clock gating in the top and with the reset-crossing faults
@@ -106,7 +104,7 @@ no slack. The full build is
 
 which builds both levels from RTL to GDS with the flow's ECO stages and the partition's views, runs
 `signoff` on each (build/signoff/fiber_final, build/signoff/demod_final) and then `make own`,
-the own checks in scripts/signoff. r40's top took 3 h 10 min from the clock tree stage on 8 flow threads, beside other runs. `make views`
+the own checks in scripts/signoff. r40's top took 3 h 10 min from the clock tree stage on 8 flow threads, and r41's 2 h 6 min from the first ECO round, both beside other runs. `make views`
 writes the hand-off views (doc/integration.rst), and `make activity` the activity of both
 levels' final netlists. Over a kept `build/`, run `make restamp` first so that only changed
 stages are redone; flow/eco.tcl changed at 029fc2d in code that runs at the top only, and
