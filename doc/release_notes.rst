@@ -1,11 +1,13 @@
 Pachanga-DEMOD release notes
 ============================
 
-After release 1.4
------------------
+Release 1.5
+-----------
 
-Revision 2 is now the RTL in rtl/, and run r39 (runs/r39_top_relayout.rst) laid the top out
-again from it, with three faults of release 1.4 mended:
+Release 1.5 is revision 2 laid out anew (tag ``release-1.5``): the top of runs r40 and r41 on
+the partition of release 1.3. Revision 2 is now the RTL in rtl/, and run r39
+(runs/r39_top_relayout.rst) laid the top out again from it, with three faults of release 1.4
+mended:
 
 * A core reset at the ``reg_clk`` edge that takes an acknowledge could hang the register port,
   leave ``reg_ack`` low with the access done, or raise it during the reset. The acknowledge is
@@ -25,6 +27,23 @@ SIGNOFF PASS and every own check passes: the clock slew is within 150 ps at ever
 (r40: 190.5 ps at 13 result-line flops), and the skew over every sink, SRAM clock pins
 included, is 0.533 ns at the slow corner (0.7 ns limit; release 1.3's layout read 0.744 ns on
 this measure, r39 0.980 ns).
+
+On r41's build, ``signoff run --release`` gave ``SIGNOFF PASS demod: 32 passed; not
+applicable: frozen, rebuilt`` and ``SIGNOFF PASS fiber: 31 passed; not applicable: frozen,
+rebuilt, levels``, and ``make own`` gave OWN PASS. CI passed on a fresh clone of 2028c60 in
+1,536 s. The release was not built from an empty build folder: r40 started from r39's placed
+database and r41 from r40's routed one, each stage as the committed flow runs it.
+
+Known weaknesses of release 1.5:
+
+* The clock tree stage still leaves a leaf buffer far from sinks that lie together; the first
+  ECO round moves it to them (flow/demod/clock_leaf_moves.tcl), so the clock slew is mended on
+  the routed database, after the tree's balance was set.
+* ``make views-compare``, ``make port-arrivals``, ``make bist-netlist`` and ``make activity``
+  were not run on this layout; the integration notes' section Views keeps release 1.3's
+  figures.
+* Sign-off's mutants leave survivors 18 and 28 of all mutants and 101, 107 and 109 of the
+  control mutants uncaught, as in release 1.4.
 
 Revision 2 (release 1.4)
 ------------------------

@@ -144,5 +144,14 @@ Not run or unchecked
 * ``make views-compare``, ``make port-arrivals``, ``make bist-netlist`` and ``make activity``
   were not run on this layout, so the integration notes' section Views keeps release 1.3's
   figures.
-* CI was not run again on this tree: its stages stop at global placement, which this run did
-  not change.
+
+Release runs
+------------
+
+After 2028c60 recorded this run, ``signoff run signoff/demod.toml --release --out
+build/signoff/demod_release -j 4`` on the same build gave ``SIGNOFF PASS demod: 32 passed; not
+applicable: frozen, rebuilt`` (record 20 of 20 against the figures above), and ``signoff run
+signoff/fiber.toml --release --out build/signoff/fiber_release -j 4`` gave ``SIGNOFF PASS fiber:
+31 passed; not applicable: frozen, rebuilt, levels``. ``.ci/run`` on a fresh clone of 2028c60
+with an empty HOME gave ``CI: make ci passed in 1536 s``, beside those two runs. This build is
+release 1.5.

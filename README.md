@@ -42,15 +42,15 @@ its ECO stages with far clock buffers moved to their sinks.
 | Keep-out below TopMetal2 | empty | empty | empty |
 | Coverage, lines and branches | at least 90% | 99.70%, 99.57% | 99.69%, 99.57% |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| CI time | about 20 minutes | 1,138 s (CI of 03bff5b) | 963 s |
+| CI time | about 20 minutes | 1,536 s (fresh clone of 2028c60, empty HOME, beside two sign-off runs) | 963 s |
 
 Each figure is the worst over levels, rails, modes and corners; figures in bold miss their
 target. The r41 figures are from its build at 7ce6555 (runs/r41_top_clock_leaf_moves.rst): r40's
 routed top (runs/r40_top_clock_balance.rst) with both ECO rounds and every later stage run again
 at this tree's flow, the same flow that a build of this tree runs from the clock tree stage on.
 Sign-off and `make own` ran on that build at 7ce6555 with signoff/pending emptied, as the
-commit that records the run leaves it. CI's time is that of its run at 03bff5b; CI builds
-nothing that r41 changed. The release 1.4 figures are from r33, r37 and r38.
+commit that records the run leaves it. CI's time is from `.ci/run` on a fresh clone of 2028c60.
+The release 1.4 figures are from r33, r37 and r38.
 
 ## What is closed and what is open
 
@@ -72,10 +72,13 @@ The reset-crossing tests, CI, the floorplan check (with the clock-gating share),
 check, flat timing, layout, scan, power and the stricter antenna deck pass (`make own`: OWN
 PASS, with sign-off's parasitics of r41's top).
 
-Release 1.4 (tag `release-1.4`, 19d65ba) remains the last signed-off release: revision 2 as an
-ECO on release 1.3's layout, without clock gating in the top and with the reset-crossing faults
-that this RTL mends. Its ECO scripts and patches (eco/, signoff/demod_eco.toml,
-designs/demod_eco.json) stay in the tree and run at that tag, not in this tree's build or CI.
+Release 1.5 (tag `release-1.5`) is this layout: `signoff run --release` gave SIGNOFF PASS at
+demod (32 passed) and fiber (31 passed) on r41's build. It was not built from an empty build
+folder (doc/release_notes.rst, Release 1.5). Release 1.4 (tag `release-1.4`, 19d65ba) was
+revision 2 as an ECO on release 1.3's layout, without clock gating in the top and with the
+reset-crossing faults that this RTL mends. Its ECO scripts and patches (eco/,
+signoff/demod_eco.toml, designs/demod_eco.json) stay in the tree and run at that tag, not in
+this tree's build or CI.
 doc/release_notes.rst lists the known weaknesses of each release, and runs/index.rst holds the
 run table and the history of the closure.
 
